@@ -1,0 +1,411 @@
+Molerat-PA specification
+========================
+
+Molerat-PA is one receive front end of a DisplayPort 2.x UHBR protocol
+analyzer. Four identical lane partitions (``mpa_lane``) each take the PHY's
+20-bit word on their own recovered clock, find 128b/132b block lock, correct
+the RS(198,194) code, descramble, and hand 32-bit payload words and
+corrected-symbol events to the core clock. The top (``mpa_top``) deskews the
+four lanes, rebuilds the MTP slot allocation and the per-VC streams, matches
+headers against trigger comparators, writes a 2,048-entry trace and keeps a
+histogram of corrected-symbol positions for each lane. Registers are reached
+over a byte-wide ring that runs through the top and the four lanes.
+
+The ports and registers are tabulated in the interface description
+(Molerat-PA interface, all sections). This document gives the behaviour
+behind them, the unit pipelines, and the budgets that the floorplan, clock
+trees and constraints are built to.
+
+Levels, clocks and resets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - memories
+   * - lane partition
+     - ``mpa_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - one ``fakeregfile_128x64`` (FEC buffer)
+   * - top
+     - ``mpa_top``
+     - one
+     - eight ``fakeram_256x128`` (trace), four ``fakeregfile_128x64`` (histograms)
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - clocks
+   * - ``rx_clk0`` to ``rx_clk3`` (lane: ``rx_clk``)
+     - 1.000 ns at UHBR20 (1.481 ns and 2.000 ns at lower rates)
+     - 10 ns
+     - the lane receive pipeline, write sides of the lane FIFOs
+   * - ``core_clk``
+     - 1.000 ns
+     - 10 ns
+     - the top, read sides of the lane FIFOs
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ring nodes and register banks
+
+The three kinds of clock are asynchronous to each other. Each has its own
+active-low reset input (``rx_rst_n0`` to ``rx_rst_n3``, ``core_rst_n``,
+``ring_rst_n``). A reset input must stay low for at least four cycles of
+every clock that samples it, so that every two-flop synchronizer that
+watches it sees the assertion.
+
+Inside a domain the reset is taken through a reset synchronizer with
+asynchronous assertion and synchronous release, and every functional flop
+uses its output as a synchronous reset. Where a domain must react to another
+domain's reset (the FIFO sides and the configuration handshake), the other
+domain's raw reset is passed through two plain flops first, so the running
+domain sees a clean synchronous stop.
+
+Frame format
+------------
+
+The DisplayPort 2.x standard (VESA DisplayPort Standard, 128b/132b channel
+coding and forward error correction) defines the real line format. The block
+implements the structure below. Where a value below is marked as the
+project's choice, it was fixed here because the standard's exact value was
+not at hand; a change of those constants is confined to ``mpa_pkg``.
+
+Bit order
+  ``rxd[0]`` is the earliest bit of a PHY word. A frame is 3,960 bits, bit 0
+  first. Frame word ``w`` (0 to 197) is frame bits ``20w`` to ``20w+19``, and
+  frame word bit ``j`` is frame bit ``20w+j``. The PHY word boundary has an
+  arbitrary offset from the frame word boundary.
+
+Blocks
+  A frame is 30 blocks of 132 bits. Block ``b`` is frame bits ``132b`` to
+  ``132b+131``. Block bits 0 to 3 are the sync header, with header value
+  ``h = bit0 + 2*bit1 + 4*bit2 + 8*bit3``. Block bits 4 to 131 are payload
+  bits 0 to 127. A data block has ``h = 4'b0011`` and a control block has
+  ``h = 4'b1100`` (project's choice; the two codes differ in all four bits).
+  Any other value is an invalid header.
+
+Block types
+  Block 0 of every frame is a control block, and blocks 1 to 29 are data
+  blocks (project's choice). A control block anywhere else, or a data block
+  in position 0, is a framing error.
+
+Codewords and interleave
+  Frame word ``w`` carries symbol ``w`` of codeword A in bits 9:0 and symbol
+  ``w`` of codeword B in bits 19:10, with the symbol's bit 0 in the lower bit.
+  Symbol position ``w`` is the coefficient of ``x^(197-w)``: the first
+  symbol received is the highest degree. Positions 194 to 197 hold the four
+  parity symbols of each codeword, so the 80 parity bits are the last 80 bits
+  of block 29 (its payload bits 48 to 127).
+
+Field and code
+  GF(2^10) with the primitive polynomial ``x^10 + x^3 + 1`` and
+  ``alpha = x`` (project's choice). The generator polynomial is
+  ``g(x) = (x + alpha^0)(x + alpha^1)(x + alpha^2)(x + alpha^3)``, and the
+  code is systematic: ``c(x) = m(x) x^4 + (m(x) x^4 mod g(x))``. The
+  syndromes are ``S_j = r(alpha^j)`` for ``j`` = 0 to 3.
+
+Scrambler
+  An additive scrambler with the 23-bit polynomial
+  ``x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1`` (project's choice). The
+  register is loaded with the lane's seed at the start of every frame and
+  advances once for every payload bit of all 30 blocks, sync headers
+  excluded, so it advances 3,840 times per frame. For each payload bit, in
+  order::
+
+      out   = in ^ s[22]
+      fb    = s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]
+      s     = {s[21:0], fb}
+
+  The transmitter scrambles the payload, then computes the parity over the
+  whole frame as sent (sync headers, scrambled payload), and puts the parity
+  unscrambled into payload bits 48 to 127 of block 29. The receiver corrects
+  first and descrambles after. The seed reset value of lane ``k`` is
+  ``23'h1DBFBC ^ (k << 19)`` (project's choice; lanes use different seeds).
+
+Payload words
+  After descrambling, a frame carries 117 payload words of 32 bits. Word 0
+  is block 0 payload bits 0 to 31, the alignment marker (tag AM). Words 1
+  to 3 are the rest of block 0 (tag control). Words 4 to 115 are blocks 1
+  to 28 (tag data, four per block, payload bit ``32i`` to ``32i+31`` as word
+  bits 0 to 31). Word 116 is block 29 payload bits 0 to 31 (tag data). Block
+  29 payload bits 32 to 47 are fill and are dropped (project's choice).
+  A lane therefore delivers 117 words per 198 rx cycles, 0.591 words per
+  cycle.
+
+Payload tags (``pay_tag``): 0 data, 1 control, 2 alignment marker (AM),
+3 gap. A gap word carries no data (``pay_data`` is 0) and marks a
+discontinuity in the lane's stream: it is sent ahead of the first frame
+after block or frame lock is gained, and in place of the first word that
+finds room in the elastic buffer after an overflow.
+
+Link symbols
+  The top forms one 128-bit link symbol from one word of each lane, lane
+  ``k`` in bits ``32k+31`` to ``32k``. A link symbol has the common tag of
+  its four words.
+
+MTP structure
+  Data link symbols (tag data) form MTPs of 64 slots. Slot 0 is the MTP
+  header (MTPH). Lane 0's word of an MTPH holds the sync pattern
+  ``24'hC35A96`` in bits 31:8 and flags in bits 7:0, where bit 0 is ACT
+  (project's choice). Slots 1 to 63 carry the VC streams as the slot
+  allocation table says. An SDP header is a data symbol in an allocated
+  slot whose lane 0 word has ``8'h5C`` in bits 31:24 (project's choice).
+  Control and AM symbols do not occupy slots.
+
+Lane partition
+--------------
+
+The pipeline runs west to east on ``rx_clk``, with the FIFO read sides and
+the payload and event ports on ``core_clk`` and the ring node on
+``ring_clk``.
+
+lane_capture
+  Registers ``rxd`` at the west edge. The 20 capture flops share one leaf of
+  the tree.
+
+block_sync
+  A 20-to-132 gearbox and the lock state machine. Blocks are tested at a
+  candidate bit offset. In search, 16 consecutive valid headers at the
+  offset give block lock; an invalid header before that slips the offset by
+  one bit and restarts the count. In lock, 4 consecutive invalid headers
+  drop lock, and the search starts again at the next offset. Each loss of
+  lock is counted. Output: one 132-bit block at a time with its header, and
+  the lock state.
+
+fec_frame
+  Frame lock and de-interleave. After block lock, the first control block is
+  taken as block 0 and the lane has frame lock. From then the block count
+  runs modulo 30. A control block at a position other than 0, or a data
+  block at position 0, drops frame lock, and the next control block is
+  searched for. Losing block lock drops frame lock too. A frame that is not
+  received whole under frame lock is discarded. Output: frame-aligned 20-bit
+  words with their index 0 to 197, and a mark on the first word of a frame
+  that does not follow the previous output frame without a break.
+  ``lane_locked`` is block lock and frame lock together.
+
+fec_syndrome
+  Four syndromes for each of codewords A and B by Horner's rule, one symbol
+  of each codeword per cycle: ``S_j <= S_j * alpha^j + r_w``.
+
+fec_buffer
+  Packs three frame words (six symbols, 60 bits) into each 64-bit word of
+  the FEC SRAM, used as a 128-word circular buffer. A pair occupies 66
+  buffer words, written and read back at one word per three cycles. Bits
+  63:60 of a buffer word are written as zero.
+
+fec_solver
+  For each codeword: no error if every syndrome is zero. Otherwise the
+  decoder proposes zero, one or two errors. With
+  ``D = S0 S2 + S1^2`` nonzero, the two-error locator is
+  ``L2 = (S2^2 + S1 S3) / D`` and ``L1 = (S0 S3 + S1 S2) / D``, and the
+  error locations ``X1``, ``X2`` are the inverses of its roots. With ``D``
+  zero and ``S0`` nonzero, one error is proposed at ``X = S1 / S0`` with
+  value ``S0``. For two errors the values are
+  ``Y1 = (S1 + S0 X2) / (X1 + X2)`` and ``Y2 = S0 + Y1``. A location
+  ``X = alpha^d`` is position ``197 - d``, and is valid only for ``d`` from
+  0 to 197.
+
+  A codeword is corrected only if the locator has exactly as many distinct
+  roots as its degree, every location is valid, every value is nonzero, and
+  the proposed errors reproduce all four syndromes
+  (``S_j = sum Y_i X_i^j``). Any other codeword is uncorrectable: it is left
+  as received, is counted, and posts no events. Every position and value is
+  known before read-out of the pair starts.
+
+fec_correct
+  Applies the corrections as words are read back, counts corrected and
+  uncorrectable codewords (each of A and B counts on its own), and posts one
+  event for each corrected symbol with its position 0 to 197. Codewords A
+  and B can both be corrected at one position, so up to two events arise in
+  one cycle. With ``correct_enable`` clear (register ``CONTROL``) the words
+  pass as received, and nothing is counted or posted.
+
+descramble
+  Rebuilds the 132-bit blocks from the corrected frame words, strips the
+  sync headers and the parity, and descrambles the payload with the lane's
+  seed. A new seed takes effect at the next frame start.
+
+payload_pack
+  Splits the payload into 32-bit words with their tags as listed under
+  Frame format, and inserts the gap word ahead of a frame that is marked as
+  following a break.
+
+elastic_fifo
+  32 entries of 34 bits (tag and data) in flops, written on ``rx_clk`` and
+  read on ``core_clk``, with Gray-coded pointers. A word that arrives while
+  the FIFO is full is dropped and the overflow is counted; the first word
+  that then finds room is replaced by a gap word.
+
+event_fifo
+  8 entries of one 8-bit position, up to two writes per rx cycle (A first),
+  one read per core cycle, Gray-coded pointers. An event that finds no room
+  is dropped and counted.
+
+lane_regs
+  The lane's ring node and register bank on ``ring_clk`` (Registers in the
+  interface description). Configuration is copied into the rx domain by a
+  synchronized update handshake after every write to a configuration
+  register, after a ring reset (which pushes the reset values), and on a
+  request that the rx side raises at the end of every rx reset. Counters are
+  copied from the rx domain into holding registers on a synchronized
+  request, and from there into ring-domain registers that the ring reads.
+
+The FEC buffer must not be overrun. A lane accepts one codeword pair every
+198 rx cycles with no stall. Read-out of a pair must start within 186 cycles
+of the write of its last buffer word, less the read pipeline, or the next
+pair overwrites it.
+
+Payload and event ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both ports are credit-based on ``core_clk``. ``pay_credit`` and
+``evt_credit`` are one-cycle pulses, each worth one word. The partition keeps
+a credit count for each port, which is zero while ``lane_ready`` is low, and
+sends a word (``pay_valid`` or ``evt_valid`` high for one cycle) in any cycle
+in which it holds a credit and a word. A credit pulse that arrives while
+``lane_ready`` is low, including the first cycle after ``lane_ready`` falls,
+is ignored.
+
+The top grants the first credits after it sees ``lane_ready`` high: 8 for the
+payload port (its skid buffer in the lane strip has 8 entries) and 4 for the
+event port. It then returns one credit for each word that it takes out of a
+skid buffer. When it sees ``lane_ready`` low it empties that lane's skid
+buffers and forgets the credits it has granted.
+
+FIFO resets
+~~~~~~~~~~~
+
+A reset of one domain alone empties every FIFO that the domain writes or
+reads, on both sides. Each FIFO side runs a four-state sequencer:
+
+RUN
+  Normal operation. The side leaves RUN when its own domain's reset or the
+  other domain's reset (through two plain flops) is asserted.
+FREEZE
+  No reads or writes, and the side's outgoing Gray pointer is held. The
+  side waits until it sees the other side out of RUN.
+CLEAR
+  The side clears its pointers, so its outgoing Gray pointer goes to zero
+  only after the other side has stopped.
+DONE
+  The side waits for its resets to be released and for the other side to
+  have left FREEZE (seen as DONE, or back in RUN), then returns to RUN.
+
+Words written by the rx side after it returns to RUN are kept, and are read
+once the core side returns to RUN. ``lane_ready`` is high exactly while the
+core sides of both FIFOs are in RUN, the rx sides of both have been in RUN
+since the last reset, and the rx copy of the configuration has landed since
+the last rx reset.
+
+Top
+---
+
+deskew
+  Takes words from each lane's 8-entry skid buffer in the lane strip. In
+  SEARCH, while every lane is ready and locked, a lane whose head word is not
+  an AM has it discarded, and a lane whose head is an AM holds it; when all
+  four heads are AMs they are taken together, the link is aligned, and the
+  AM link symbol is passed on. While any lane is not ready or not locked,
+  SEARCH discards every lane's words. In ALIGNED, one word is taken from
+  every lane in each cycle in which all four skid buffers hold a word, and
+  gives one valid link symbol. Tags that differ between lanes, a gap word,
+  or a lane that is not ready or not locked, return deskew to SEARCH and
+  count a realignment. Up to 16 words of skew are absorbed, because an early
+  lane's words wait in its skid buffer and its elastic FIFO.
+
+mtp_track
+  Counts slots over data link symbols. Out of MTP lock, a data symbol with
+  the sync pattern in lane 0 is taken as slot 0 and gives MTP lock. In MTP
+  lock the slot count runs modulo 64, and a slot 0 symbol without the sync
+  pattern drops MTP lock. A realignment drops MTP lock too. The pending
+  allocation table (64 entries of a 6-bit VC number, 0 meaning
+  unallocated) is written over the ring. An MTPH with ACT set copies the
+  pending table into the active table, and the new allocation applies from
+  the next MTP. Each data symbol in slots 1 to 63 under MTP lock is tagged
+  with the VC number of its slot in the active table.
+
+header_match
+  ``NUM_TRIGGERS`` comparators (default 4, allowed 2 to 8). Comparator ``k``
+  matches a link symbol when it is enabled, the symbol is of the selected
+  kind, and ``((symbol ^ pattern) & mask) == 0``. Kinds: 0 any data symbol,
+  1 MTP header (slot 0 under MTP lock), 2 SDP header (of VC ``vc``, or of
+  any VC when ``vc`` is 0), 3 any data symbol of VC ``vc`` in slots 1 to 63.
+  The trigger is the OR of the comparator matches and, when
+  ``trig_in_enable`` is set, of ``trig_in``. ``trig_in`` is registered at
+  its pin and ``trig_out`` is driven from a register beside its pin.
+  ``trig_out`` pulses for one cycle for each cycle of comparator match, and
+  also for each ``trig_in`` pulse when ``trig_out_forward`` is set.
+
+trace_ctrl
+  States IDLE, ARMED, TRIGGERED and STOPPED. An arm command clears the write
+  address and the wrap flag and enters ARMED. Data and control link symbols
+  are stored in ARMED and TRIGGERED, one entry each at the write address,
+  which then advances modulo 2,048; AM symbols and cycles without a link
+  symbol store nothing. The first trigger in ARMED enters TRIGGERED and
+  holds the trigger entry address: the address of the entry that holds the
+  symbol presented with the trigger, or of the next stored entry if that
+  symbol is not stored. After ``post_trigger_count`` more entries the
+  capture stops. A stop command enters STOPPED at once. A trace read-out
+  over the ring is served only in IDLE or STOPPED.
+
+trace_write
+  Two register stages: stage one beside the centre column, and stage two in
+  the channel of each pair of trace banks, which drives both banks' data
+  pins. Entry address bits 10:8 select the bank and bits 7:0 the word.
+
+hist_update
+  One for each lane. Each event increments counter ``index mod 2`` of
+  histogram word ``index / 2`` (counter 0 in bits 31:0, counter 1 in bits
+  63:32), wrapping modulo 2^32. The read-modify-write takes one cycle: the
+  SRAM read data passes through the forwarding mux and the 32-bit increment
+  straight into the SRAM write data, and a register of the last write
+  forwards it when the next update hits the same word. Ring read-outs use the
+  read port in cycles without an event and pass through the same forwarding
+  mux. After every core reset, and on the clear command, every word 0 to 127
+  is written with zero, one word per cycle; the top grants no event credits
+  while it clears, and events that reach the skid buffer before or during
+  the clear are discarded. A histogram read-out requested during a clear is
+  served after it.
+
+top_regs
+  The top's ring node and register bank, the configuration copy into the
+  core domain, and the handshakes that read the trace and the histograms.
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+Counted from the edge that presents a link symbol to the comparators
+(edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - symbol register at the comparators; ``trig_in`` pin register
+   * - 1
+     - partial compare of 16-bit slices
+   * - 2
+     - match of each comparator
+   * - 3
+     - trigger (OR of matches and ``trig_in``)
+   * - 4
+     - trace_ctrl: entry address assigned, write stage one; ``trig_out`` register
+   * - 5
+     - trace_write stage two
+   * - 6
+     - the trace bank stores the entry
+
+A matching symbol is therefore stored 6 core cycles after it is presented,
+within the 9-cycle bound, and ``trig_out`` rises 4 cycles after the
+presentation. A ``trig_in`` pulse sampled at edge 0 marks the symbol
+presented at edge 0, and with ``trig_out_forward`` set it reaches
+``trig_out`` at edge 4.

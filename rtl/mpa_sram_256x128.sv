@@ -1,0 +1,20 @@
+// Wrapper of the single-port 256x128 trace bank.
+module mpa_sram_256x128 (
+  input  logic         clk,
+  input  logic         en,
+  input  logic         wr_en,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wr_data,
+  output logic [127:0] rd_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk    (clk),
+    .ce_in  (en),
+    .we_in  (wr_en),
+    .addr_in(addr),
+    .wd_in  (wr_data),
+    .rd_out (rd_data)
+  );
+
+endmodule
