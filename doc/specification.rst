@@ -312,7 +312,12 @@ deskew
   SEARCH, while every lane is ready and locked, a lane whose head word is not
   an AM has it discarded, and a lane whose head is an AM holds it; when all
   four heads are AMs they are taken together, the link is aligned, and the
-  AM link symbol is passed on. While any lane is not ready or not locked,
+  AM link symbol is passed on. An AM that has been held for 48 core cycles
+  without all four lanes presenting one is discarded as well. This matters
+  after one lane relocks: its ``lane_locked`` rises about a frame before its
+  first payload word, and the other lanes' AMs of that earlier frame must
+  not wait for it. The limit is above the 27 cycles that 16 words of skew
+  take at 0.591 words per cycle, with room for synchronizer latency. While any lane is not ready or not locked,
   SEARCH discards every lane's words. In ALIGNED, one word is taken from
   every lane in each cycle in which all four skid buffers hold a word, and
   gives one valid link symbol. Tags that differ between lanes, a gap word,
@@ -409,3 +414,78 @@ within the 9-cycle bound, and ``trig_out`` rises 4 cycles after the
 presentation. A ``trig_in`` pulse sampled at edge 0 marks the symbol
 presented at edge 0, and with ``trig_out_forward`` set it reaches
 ``trig_out`` at edge 4.
+
+Sizes and margins
+-----------------
+
+Partition outline
+  The outline follows from the utilization target of 56%, which counts
+  standard cells (taps and buffers included, fill and decap excluded) and
+  the FEC SRAM over the core area. With about 22,000 cells of 0.13 um2 on
+  average and the SRAM's 8.36 x 33.6 um (281 um2), the core needs
+  ``(2,860 + 281) / 0.56 = 5,609 um2``. A 2:1 outline with the long side
+  west gives about 53 x 106 um. The outline is recomputed from the
+  synthesized area and fixed at RTL freeze.
+
+Top outline
+  The four partitions stack down the west edge: four heights of 106 um
+  and three channels of 6 um give 442 um. East of them lie the lane
+  strips with the histogram SRAMs, the centre column, and the trace banks
+  in four facing pairs (16.72 + 14 + 16.72 = 47.4 um wide, 84 um tall
+  each). The first estimate is 170 x 460 um.
+
+Clock insertion
+  Limits are met with the 5% late derate, so budgets are set on figures
+  before derating. rx_clk takes at most 30 ps in the top (port buffer and
+  wire) and 300 ps in the partition: ``1.05 x 330 = 347 ps`` against
+  350 ps. core_clk takes at most 390 ps to a partition pin and 140 ps
+  inside it: ``1.05 x 530 = 557 ps`` against 595 ps. The partition's
+  core_clk skew is held to 40 ps and the four pin arrivals to within 10 ps
+  of each other, so skew across the hierarchy stays within the 100 ps
+  limit. Skew within each partition domain is at most 80 ps.
+
+Partition core_clk ports
+  300 ps outside the partition in each direction, counted from the mean
+  clock arrival at the partition's registers. The top registers every
+  partition output at the lane strip and drives every partition input
+  from a register there.
+
+rxd hold window
+  With the capture flops at insertion ``L`` and the input delay taken at
+  the pin, the path ``d`` from pin to capture flop must satisfy
+  ``60 + 0.95 d >= 1.05 L + 8 + t_hold`` and
+  ``450 + 1.05 d + t_setup <= 1000 + 0.95 L - 30``. At ``L = 150 ps`` the
+  window is about 100 ps to 600 ps at SS, so each rxd input carries hold
+  delay cells, and rxd is exempt from the rule of one cell between an input
+  pin and its register.
+
+Gray buses
+  Every Gray-coded pointer across the lane and core boundary (elastic and
+  event FIFOs, both directions, all four lanes) has each bit at most 700 ps
+  from its launch flop to the first synchronizer stage, and at most 200 ps
+  spread over the bits of one bus, counting launch and capture clock
+  arrival. The constraints bound each bit with a datapath-only maximum
+  delay. The spread is measured per bus, per corner, on the routed
+  database in all four placements by the project's spread report.
+
+Histogram loop
+  SRAM clock to read data 218 ps, derated by 10% to 240 ps, the forwarding
+  mux and 32-bit increment about 250 ps, wire 50 ps, SRAM write setup
+  50 ps derated to 55 ps, and 30 ps of uncertainty leave about 375 ps of
+  the 1,000 ps period, provided the logic is placed against the SRAM's
+  pins.
+
+FEC buffer occupancy
+  A pair fills 66 of the 128 buffer words, one every three cycles. After
+  the last write of pair ``n``, the next pair's writes reach pair ``n``'s
+  first word after 63 more writes, 189 cycles. Read-out also advances one
+  word every three cycles, so it stays ahead of the writes if it starts
+  within 186 cycles of pair ``n``'s last write, which leaves three cycles
+  for the read pipeline.
+
+Throughput
+  A lane accepts one codeword pair per 198 rx cycles and delivers 117
+  payload words per pair, 0.591 words per cycle. At +300 ppm the lane runs
+  0.03% faster than core_clk, which deskew takes out by withholding
+  credits. The link delivers 117 link symbols per 198 core cycles, of
+  which 116 are stored in the trace.

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second reading of the plan later added
+four cases (R12 to R15). Each row gives the failing case, its severity, the
+fix now in the specification, and the testbench run or sign-off run that
+covers it. The bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A registered valid-and-pop handshake across the partition boundary
+       moves at most one word every two core cycles, against 0.59 words per
+       cycle from a lane. A lane already holding 16 words of skew overflows
+       its elastic buffer within a few hundred cycles.
+     - serious
+     - Credit-based payload and event ports with 8-entry (payload) and
+       4-entry (event) skid buffers in the lane strips. Deskew holds an early
+       lane back by withholding credits.
+     - ``workload`` and ``ppm_plus`` (16 words of skew, +300 ppm), which
+       read the ``DROPS`` overflow field of every lane and require zero
+   * - R2
+     - Writing a trace entry every core cycle stores the empty cycles too,
+       and their places depend on the phase of the asynchronous clocks, so
+       no model can predict the trace.
+     - serious
+     - An entry is written only for a stored link symbol (data or
+       control). The trigger entry address is held in ``TRIGGER_ADDR``.
+     - ``ppm_plus`` and ``ppm_minus``: the trace equals the model
+   * - R3
+     - A burst that corrupts symbol k of codewords A and B is corrected in
+       one rx cycle. An event FIFO with one write port loses one of the two
+       events.
+     - serious
+     - ``event_fifo`` takes two writes per rx cycle.
+     - ``burst``: histogram counts equal the model with A and B hit at one
+       position
+   * - R4
+     - After a reset of one domain, a pointer bit can cross before the ready
+       flag, and the reading side pops entries that were never written.
+     - serious
+     - Both domains' resets reach both sides of every FIFO. Each side runs
+       the FIFO reset sequence (specification, FIFO resets), and
+       ``lane_ready`` waits for both sides.
+     - ``rx_resets`` and ``core_reset``, with the RTL assertions that no
+       FIFO is read while empty and no entry is overwritten unread
+   * - R5
+     - With the Chien search during read-out, a codeword with three errors
+       has one symbol changed and its event posted before the missing root
+       shows that it is uncorrectable.
+     - serious
+     - The solver finds every position and value before read-out starts.
+     - ``errors``: corrected data, counters and events equal the model for
+       three and more errors per codeword
+   * - R6
+     - A configuration copy started only by ring writes leaves the rx copy
+       at its reset values after an rx reset.
+     - serious
+     - The rx side requests a copy at the end of every rx reset and holds
+       ``lane_ready`` low until it lands. A ring reset pushes the reset
+       values.
+     - ``rx_resets`` (a lane programmed before the reset keeps its seed
+       after it) and ``ring_reset`` (defaults in both domains)
+   * - R7
+     - 420 ps to the partition pin plus 150 ps inside is 598.5 ps with the
+       5% late derate, against the 595 ps limit. The top's rx_clk buffer
+       came on top of the partition's whole 350 ps.
+     - serious
+     - core_clk budgets of 390 ps to the pin and 140 ps inside (556 ps
+       derated). rx_clk budgets of 30 ps in the top and 300 ps in the
+       partition.
+     - The project's insertion and skew report on the routed databases and
+       on flat timing (not yet run)
+   * - R8
+     - A histogram read-out granted in the cycle after an update returns the
+       word that is being written at the same edge.
+     - minor
+     - Read-outs pass through the update's address compare and forwarding
+       mux.
+     - ``burst``: a histogram read over the ring while events hit the same
+       word
+   * - R9
+     - Two whole pairs need 132 buffer words, more than 128, if read-out
+       may start a full pair period late.
+     - minor
+     - Read-out of a pair starts within 186 cycles of its last buffer write,
+       less the read pipeline.
+     - An RTL assertion in every bench run
+   * - R10
+     - trig_in at 500 ps and trig_out at 450 ps with 30 ps of uncertainty
+       leave 20 ps for a combinational path.
+     - minor
+     - Both are registered at their pins. The extra cycle is counted in the
+       specification (Trigger latency).
+     - ``trigger``: trig_in to trig_out latency. Top port timing in sign-off
+   * - R11
+     - At 150 ps of insertion each rxd path needs about 100 ps of hold
+       padding, two or more delay cells, against the rule of one cell
+       between an input and its register.
+     - minor
+     - rxd is exempt from the rule, and its window is derived in the
+       specification.
+     - Top rxd port timing and port skew in sign-off at SS and FF (not yet
+       run)
+   * - R12
+     - Lane 0 is sending payload when ``rx_rst_n0`` falls just before a
+       core_clk edge. A core-side reset synchronizer with asynchronous
+       assertion drives the synchronous reset of running core-side flops
+       from an asynchronous edge, so some reset and some don't, and
+       ``pay_valid`` can go metastable.
+     - serious
+     - Another domain's raw reset passes two plain flops before any
+       synchronous reset uses it. A resetting side freezes its Gray pointer
+       and clears it only after the other side has stopped.
+     - The sign-off crossings check (each raw reset reaches only
+       synchronizer chains) and ``rx_resets``. Simulation cannot show the
+       metastability itself.
+   * - R13
+     - Lane 2 loses block lock for 1,000 cycles while ``lane_ready`` stays
+       high. Deskew withholds credits from the other lanes, whose buffers
+       overflow unmarked, and on relock old words are joined to new ones.
+     - serious
+     - Deskew discards every lane's words while any lane is unlocked or not
+       ready. An overflow is marked in the stream by a gap word, and a gap
+       word or a tag mismatch forces realignment.
+     - ``lanestop``
+   * - R14
+     - Histogram SRAMs are never cleared, so counts start from the power-up
+       contents. A model that starts at zero passes every test.
+     - serious
+     - Every word is written with zero after each core reset and on the
+       clear command, with event credits withheld meanwhile.
+     - ``clear`` and ``core_reset``. Gate-level runs start with random
+       memory contents, which the clear must remove for ``burst`` to pass.
+   * - R15
+     - Syndromes (1, 1, 1, 0) give a single-error locator with a valid root,
+       so a root-count rule corrects a symbol wrongly. Syndromes
+       (0, 0, 0, 1) give a locator of degree zero and pass as clean.
+     - serious
+     - A codeword is corrected only if the proposed errors reproduce all
+       four syndromes. Otherwise it is uncorrectable.
+     - ``errors``, and the reference model's unit tests

@@ -1,0 +1,556 @@
+import random
+
+from . import frame
+from . import gf
+from . import lane
+from . import rs
+from . import scrambler
+from . import top
+
+LANES = 4
+GARBAGE_WORDS = 256
+START_WORD = 3008
+RESET_RELEASE_WORD = 256
+OVERHEAD_WORDS = 3072
+FIRST_ACT_MTP = 15
+ACT_PERIOD = 8
+CLEAN_TAIL_FRAMES = 4
+
+ALLOCATION = [0] + [1] * 6 + [2] * 4 + [3] * 2 + [0] * 51
+SDP_SLOTS = {vc: ALLOCATION.index(vc) for vc in (1, 2, 3)}
+
+AM_MARK = 0x4D
+CONTROL_MARK = 0xC7
+
+
+class CaseError(Exception):
+    pass
+
+
+# TRANSMITTED LINK
+
+def random_lane0(rng):
+    while True:
+        value = rng.getrandbits(32)
+        if (value >> 24) != top.SDP_START and (value >> 8) != top.MTP_SYNC:
+            return value
+
+
+def random_symbol(rng):
+    return random_lane0(rng) | rng.getrandbits(96) << 32
+
+
+class Link:
+    def __init__(self, rng, frames):
+        self.symbols = []
+        self.kind = {}
+        self.sdp = {}
+        self.mtp = {}
+        data_count = 0
+        active = [0] * top.MTP_SLOTS
+        apply_pending = False
+        sequence = {vc: 0 for vc in SDP_SLOTS}
+        for f in range(frames):
+            row = []
+            for w in range(frame.PAYLOAD_WORDS):
+                if w == 0:
+                    row.append(top.link_symbol([AM_MARK << 24 | k << 16 | f for k in range(LANES)]))
+                    continue
+                if w < 4:
+                    row.append(top.link_symbol([CONTROL_MARK << 24 | w << 18 | k << 16 | f for k in range(LANES)]))
+                    continue
+
+                slot = data_count % top.MTP_SLOTS
+                number = data_count // top.MTP_SLOTS
+                data_count += 1
+                if slot == 0:
+                    if apply_pending:
+                        active = list(ALLOCATION)
+                        apply_pending = False
+                    act = number >= FIRST_ACT_MTP and (number - FIRST_ACT_MTP) % ACT_PERIOD == 0
+                    apply_pending = apply_pending or act
+                    words = [top.MTP_SYNC << 8 | int(act), number, rng.getrandbits(32), rng.getrandbits(32)]
+                    row.append(top.link_symbol(words))
+                    self.mtp[number] = (f, w)
+                    self.kind[(f, w)] = ("mtp_header", 0, 0)
+                    continue
+
+                vc = active[slot]
+                if vc and SDP_SLOTS[vc] == slot:
+                    lane0 = top.SDP_START << 24 | vc << 16 | sequence[vc]
+                    row.append(lane0 | rng.getrandbits(96) << 32)
+                    self.sdp[(vc, sequence[vc])] = (f, w)
+                    sequence[vc] += 1
+                    self.kind[(f, w)] = ("sdp_header", slot, vc)
+                    continue
+                row.append(random_symbol(rng))
+                self.kind[(f, w)] = ("data", slot, vc)
+            self.symbols.append(row)
+
+    def lane_words(self, f, k):
+        return [top.lane_word(symbol, k) for symbol in self.symbols[f]]
+
+    def first_act_word(self):
+        return self.mtp[FIRST_ACT_MTP]
+
+    def find(self, kind, vc, first_frame):
+        for (f, w), (found_kind, slot, found_vc) in sorted(self.kind.items()):
+            if f >= first_frame and found_kind == kind and found_vc == vc and slot != 0:
+                return f, w
+        raise CaseError("no %s of VC %d from frame %d" % (kind, vc, first_frame))
+
+
+# ERROR PATTERNS
+
+def solve(matrix, vector):
+    size = len(vector)
+    rows = [list(matrix[i]) + [vector[i]] for i in range(size)]
+    for column in range(size):
+        pivot = next((r for r in range(column, size) if rows[r][column]), None)
+        if pivot is None:
+            return None
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        scale = gf.inv(rows[column][column])
+        rows[column] = [gf.mul(value, scale) for value in rows[column]]
+        for r in range(size):
+            if r != column and rows[r][column]:
+                factor = rows[r][column]
+                rows[r] = [a ^ gf.mul(factor, b) for a, b in zip(rows[r], rows[column])]
+    return [rows[i][size] for i in range(size)]
+
+
+def pattern_for_syndromes(positions, syndrome):
+    locations = [rs.position_to_location(p) for p in positions]
+    matrix = [[gf.power(x, j) for x in locations] for j in range(rs.PARITY)]
+    values = solve(matrix, list(syndrome))
+    if values is None or not all(values):
+        return None
+    return list(zip(positions, values))
+
+
+def miscorrecting_pattern(positions):
+    locations = [rs.position_to_location(p) for p in positions]
+    matrix = [[gf.power(x, j) for x in locations[:4]] for j in range(rs.PARITY)]
+    values = solve(matrix, [gf.power(locations[4], j) for j in range(rs.PARITY)])
+    if values is None or not all(values):
+        return None
+    return list(zip(positions[:3], values[:3]))
+
+
+def clear_of_headers(which, position):
+    first = position * frame.WORD_BITS + which * frame.SYMBOL_BITS
+    for block in range(frame.BLOCKS):
+        header = block * frame.BLOCK_BITS
+        if first < header + 4 and header < first + frame.SYMBOL_BITS:
+            return False
+    return True
+
+
+# Random symbol errors stay off the sync headers, because a header turned into the other valid type
+# drops frame lock. Headers are corrupted on purpose only where a case says so.
+SAFE_POSITIONS = [[p for p in range(frame.FRAME_WORDS) if clear_of_headers(which, p)] for which in (0, 1)]
+
+
+def random_errors(rng, count, which, low=0, high=frame.FRAME_WORDS):
+    positions = rng.sample([p for p in SAFE_POSITIONS[which] if low <= p < high], count)
+    return [(p, rng.randrange(1, gf.SIZE)) for p in positions]
+
+
+# CASE DESCRIPTION
+
+class Case:
+    def __init__(self, name, frames, seed, skew, offsets):
+        self.name = name
+        self.frames = frames
+        self.rng = random.Random(seed)
+        self.skew = skew
+        self.offsets = offsets
+        self.seeds = [scrambler.default_seed(k) for k in range(LANES)]
+        self.flips = {}
+        self.event_frames = set()
+        self.comparator_plan = []
+        self.post_trigger_count = 0
+        self.capture_flags = 0
+        self.expected_lock_losses = [0] * LANES
+        self.link = Link(self.rng, frames + 1)
+
+    def flip(self, k, f, bit):
+        self.flips.setdefault((k, f), []).append(bit)
+        self.event_frames.add(f)
+
+    def symbol_errors(self, k, f, which, errors):
+        for position, value in errors:
+            for i in range(frame.SYMBOL_BITS):
+                if (value >> i) & 1:
+                    self.flip(k, f, position * frame.WORD_BITS + which * frame.SYMBOL_BITS + i)
+
+    def burst(self, k, f, first_bit, length):
+        while True:
+            value = self.rng.getrandbits(length)
+            bits = [first_bit + i for i in range(length) if (value >> i) & 1]
+            symbols = {b // frame.SYMBOL_BITS for b in bits}
+            if len(symbols) == len({(first_bit + i) // frame.SYMBOL_BITS for i in range(length)}):
+                break
+        for bit in bits:
+            self.flip(k, f, bit)
+
+    def header(self, k, global_block, value):
+        f, block = divmod(global_block, frame.BLOCKS)
+        sent = frame.HEADER_CONTROL if block == 0 else frame.HEADER_DATA
+        change = sent ^ value
+        for i in range(4):
+            if (change >> i) & 1:
+                self.flip(k, f, block * frame.BLOCK_BITS + i)
+
+    def sparse_errors(self, first, last, step):
+        for f in range(first, last + 1, step):
+            k = self.rng.randrange(LANES)
+            which = self.rng.randrange(2)
+            self.symbol_errors(k, f, which, random_errors(self.rng, self.rng.randrange(1, 3), which))
+
+
+LANE0 = 0xFFFFFFFF
+
+
+def lane_mask(k):
+    return LANE0 << (32 * k)
+
+
+def full_mask():
+    return (1 << 128) - 1
+
+
+# CASES
+
+def workload():
+    case = Case("workload", 36, 101, (0, 3, 7, 11), (0, 7, 13, 19))
+    case.sparse_errors(2, 30, 2)
+    target = case.link.sdp[(2, 26)]
+    case.comparator_plan = [(0, top.KIND_SDP_HEADER, 2, target, lane_mask(0))]
+    case.post_trigger_count = 1000
+    return case
+
+
+def ppm(name, seed, skew, offsets, kind):
+    case = Case(name, 36, seed, skew, offsets)
+    case.sparse_errors(3, 29, 3)
+    if kind == top.KIND_DATA:
+        case.comparator_plan = [(0, top.KIND_DATA, 0, (22, 60), full_mask())]
+    else:
+        target = case.link.find("data", 1, 22)
+        case.comparator_plan = [(0, top.KIND_VC_DATA, 1, target, lane_mask(1))]
+    case.post_trigger_count = 1200
+    return case
+
+
+def burst():
+    case = Case("burst", 68, 202, (0, 2, 4, 6), (1, 5, 10, 15))
+    for f in range(4, 64):
+        case.burst(0, f, 40 * frame.WORD_BITS, 40)
+        case.burst(1, f, 100 * frame.WORD_BITS + 10, 20)
+        case.burst(2, f, 197 * frame.WORD_BITS, 20)
+        case.burst(3, f, 4, 16)
+    target = case.link.mtp[35]
+    case.comparator_plan = [(0, top.KIND_MTP_HEADER, 0, target, lane_mask(0) & ~0xFF | lane_mask(1))]
+    case.post_trigger_count = 500
+    return case
+
+
+def trigger():
+    case = Case("trigger", 36, 303, (0, 5, 10, 15), (19, 0, 4, 8))
+    case.sparse_errors(4, 30, 6)
+    sdp = case.link.sdp[(2, 10)]
+    mtp = case.link.mtp[39]
+    vc_data = case.link.find("data", 3, 25)
+    free = case.link.find("data", 0, 28)
+    case.comparator_plan = [
+        (0, top.KIND_SDP_HEADER, 2, sdp, lane_mask(0)),
+        (1, top.KIND_MTP_HEADER, 0, mtp, lane_mask(0) & ~0xFF | lane_mask(1)),
+        (2, top.KIND_VC_DATA, 3, vc_data, lane_mask(2)),
+        (3, top.KIND_DATA, 0, free, full_mask()),
+    ]
+    case.post_trigger_count = 100
+    case.capture_flags = 1 << 16 | 1 << 17
+    return case
+
+
+def errors():
+    case = Case("errors", 48, 404, (0, 4, 8, 12), (2, 14, 6, 18))
+    rng = case.rng
+
+    # three or more errors
+    case.symbol_errors(0, 3, 0, random_errors(rng, 3, 0))
+    case.symbol_errors(1, 4, 1, random_errors(rng, 4, 1))
+    case.symbol_errors(2, 4, 0, random_errors(rng, 5, 0))
+    for f in (10, 11):
+        case.symbol_errors(0, f, 0, random_errors(rng, 8, 0))
+        case.symbol_errors(0, f, 1, random_errors(rng, 8, 1))
+
+    # syndromes (1,1,1,0) and (0,0,0,1)
+    case.symbol_errors(3, 5, 0, syndrome_pattern(rng, 0, (1, 1, 1, 0)))
+    case.symbol_errors(3, 5, 1, syndrome_pattern(rng, 1, (0, 0, 0, 1)))
+
+    # three errors that decode to a wrong codeword
+    case.symbol_errors(0, 6, 0, miscorrection(rng, 0))
+
+    # two errors at one position in A and B, and the end positions
+    pair = random_errors(rng, 2, 0, high=190)
+    while not all(clear_of_headers(1, p) for p, _ in pair):
+        pair = random_errors(rng, 2, 0, high=190)
+    case.symbol_errors(1, 7, 0, pair)
+    case.symbol_errors(1, 7, 1, [(p, rng.randrange(1, gf.SIZE)) for p, _ in pair])
+    case.symbol_errors(2, 7, 0, [(197, rng.randrange(1, gf.SIZE))])
+    case.symbol_errors(2, 7, 1, [(0, rng.randrange(1, gf.SIZE))])
+
+    # single invalid headers under lock
+    case.header(2, 8 * frame.BLOCKS + 10, 0x0)
+    case.header(3, 9 * frame.BLOCKS, 0xF)
+
+    # loss and regain of block lock
+    for block in range(18 * frame.BLOCKS + 6, 18 * frame.BLOCKS + 14):
+        case.header(1, block, 0x5)
+    case.expected_lock_losses[1] = 1
+    for block in range(28 * frame.BLOCKS + 5, 29 * frame.BLOCKS + 11):
+        case.header(3, block, 0xA)
+    case.expected_lock_losses[3] = 1
+
+    for f in range(36, 42):
+        case.symbol_errors(f % LANES, f, f % 2, random_errors(rng, 3 + f % 3, f % 2))
+
+    case.comparator_plan = [(0, top.KIND_DATA, 0, (12, 70), full_mask())]
+    case.post_trigger_count = 200
+    return case
+
+
+def message_positions(which):
+    return [p for p in SAFE_POSITIONS[which] if p < rs.MESSAGE]
+
+
+def syndrome_pattern(rng, which, syndrome):
+    while True:
+        pattern = pattern_for_syndromes(rng.sample(message_positions(which), 4), syndrome)
+        if pattern:
+            return pattern
+
+
+def miscorrection(rng, which):
+    while True:
+        pattern = miscorrecting_pattern(rng.sample(message_positions(which), 5))
+        if pattern:
+            return pattern
+
+
+def resets():
+    case = Case("resets", 112, 505, (0, 6, 12, 18), (9, 3, 15, 1))
+    case.seeds[1] = 0x2A5A5A
+    case.seeds[3] = 0x13C3C3
+    for f in range(2, case.frames - CLEAN_TAIL_FRAMES - 1):
+        which = case.rng.randrange(2)
+        case.symbol_errors(f % LANES, f, which, random_errors(case.rng, case.rng.randrange(1, 3), which))
+    target = case.link.sdp[(1, 0)]
+    case.comparator_plan = [(0, top.KIND_SDP_HEADER, 1, target, 0xFFFF0000)]
+    case.post_trigger_count = 300
+    return case
+
+
+def lanestop():
+    case = Case("lanestop", 40, 606, (0, 7, 14, 21), (4, 8, 12, 16))
+    for block in range(14 * frame.BLOCKS + 6, 16 * frame.BLOCKS + 21):
+        case.header(2, block, 0x0)
+    case.expected_lock_losses[2] = 1
+    case.comparator_plan = [(0, top.KIND_DATA, 0, (30, 50), full_mask())]
+    case.post_trigger_count = 400
+    return case
+
+
+def all_cases():
+    return [
+        workload(),
+        ppm("ppm_plus", 111, (0, 9, 18, 27), (3, 11, 17, 5), top.KIND_DATA),
+        ppm("ppm_minus", 121, (27, 18, 9, 0), (16, 2, 9, 12), top.KIND_VC_DATA),
+        burst(),
+        trigger(),
+        errors(),
+        resets(),
+        lanestop(),
+    ]
+
+
+# LINE AND RECEIVER
+
+class CaseResult:
+    pass
+
+
+def line_bits(case, k, rxd_words):
+    rng = random.Random("%s line %d" % (case.name, k))
+    total = rxd_words * frame.WORD_BITS
+    frame0 = (START_WORD + case.skew[k]) * frame.WORD_BITS + case.offsets[k]
+    bits = [rng.getrandbits(1) for _ in range(total)]
+
+    idle = frame0 - frame.BLOCK_BITS
+    while idle >= GARBAGE_WORDS * frame.WORD_BITS:
+        bits[idle:idle + 4] = frame.header_bits(frame.HEADER_DATA)
+        idle -= frame.BLOCK_BITS
+
+    f = 0
+    while frame0 + f * frame.FRAME_BITS < total:
+        sent = frame.build(case.link.lane_words(f, k), case.seeds[k])
+        for bit in case.flips.get((k, f), []):
+            sent[bit] ^= 1
+        check_headers(case, k, f, sent)
+        start = frame0 + f * frame.FRAME_BITS
+        length = min(frame.FRAME_BITS, total - start)
+        bits[start:start + length] = sent[:length]
+        f += 1
+    return bits, frame0
+
+
+def check_headers(case, k, f, bits):
+    for block in range(frame.BLOCKS):
+        header = frame.header_value(bits, block * frame.BLOCK_BITS)
+        sent = frame.HEADER_CONTROL if block == 0 else frame.HEADER_DATA
+        if header != sent and frame.header_valid(header):
+            raise CaseError("%s lane %d frame %d: header of block %d turned into the other type"
+                            % (case.name, k, f, block))
+
+
+def check_search(case, k, bits, frame0):
+    memo = {}
+    for start in range(RESET_RELEASE_WORD * frame.WORD_BITS):
+        locked_at = lane.first_lock(bits, start, memo)
+        if locked_at is None or (frame0 - locked_at) % frame.BLOCK_BITS:
+            raise CaseError("%s lane %d: search from bit %d does not lock on the block grid" % (case.name, k, start))
+        if locked_at > frame0 - 2 * frame.BLOCK_BITS:
+            raise CaseError("%s lane %d: search from bit %d locks too late" % (case.name, k, start))
+
+
+def block_in_frame(position, frame0):
+    offset = position - frame0
+    if offset < 0:
+        return None
+    if offset % frame.BLOCK_BITS:
+        raise CaseError("lock event off the block grid")
+    return (offset // frame.BLOCK_BITS) % frame.BLOCKS
+
+
+def check_lock_events(case, k, received, frame0):
+    # Lock gained on a frame's block 0 or lost on its block 0 or 1 would make the first or last whole
+    # frame depend on whether the RTL passes on the block that changes the state.
+    for position in received.block_locks:
+        if block_in_frame(position, frame0) in (0, 29):
+            raise CaseError("%s lane %d: block lock gained at a frame edge" % (case.name, k))
+    for position in received.block_losses:
+        if block_in_frame(position, frame0) in (0, 1):
+            raise CaseError("%s lane %d: block lock lost at a frame edge" % (case.name, k))
+    if received.lock_losses != case.expected_lock_losses[k]:
+        raise CaseError("%s lane %d: %d lock losses" % (case.name, k, received.lock_losses))
+
+
+def run(case):
+    result = CaseResult()
+    result.case = case
+    frames = case.frames
+    result.rxd_words = OVERHEAD_WORDS + frame.FRAME_WORDS * frames
+    result.start_words = [START_WORD + s for s in case.skew]
+
+    # lanes
+    result.rxd = []
+    result.lanes = []
+    frame0s = []
+    for k in range(LANES):
+        bits, frame0 = line_bits(case, k, result.rxd_words)
+        check_search(case, k, bits, frame0)
+        received = lane.receive(bits, 0, frame0, case.seeds[k])
+        check_lock_events(case, k, received, frame0)
+        words = []
+        for i in range(result.rxd_words):
+            value = 0
+            for j in range(frame.WORD_BITS):
+                value |= bits[i * frame.WORD_BITS + j] << j
+            words.append(value)
+        result.rxd.append(words)
+        result.lanes.append(received)
+        frame0s.append(frame0)
+
+    # symbols as received
+    result.whole = []
+    result.symbols = []
+    for f in range(frames):
+        mask = 0
+        row = []
+        for w in range(frame.PAYLOAD_WORDS):
+            lane_words = []
+            for k in range(LANES):
+                output = result.lanes[k].frames.get(f)
+                lane_words.append(output["words"][w] if output else top.lane_word(case.link.symbols[f][w], k))
+            row.append(top.link_symbol(lane_words))
+        for k in range(LANES):
+            if f in result.lanes[k].frames:
+                mask |= 1 << k
+        result.whole.append(mask)
+        result.symbols.append(row)
+
+    # deskew view
+    ends = [max((frame0s[k] + (f + 1) * frame.FRAME_BITS + frame.WORD_BITS - 1) // frame.WORD_BITS
+                for k in range(LANES)) for f in range(frames)]
+    falls = []
+    for k in range(LANES):
+        for position in result.lanes[k].lane_lock_falls:
+            lost = (position - frame0s[k]) // frame.FRAME_BITS
+            regain = min([f for f in result.lanes[k].frames if f > lost] + [frames])
+            falls.append((position // frame.WORD_BITS, regain))
+    result.presentation, result.alignments = top.presentation(result.whole, ends, falls)
+    if result.alignments[:1] != [0]:
+        raise CaseError("%s: the link does not align on frame 0" % case.name)
+
+    # comparators from the received symbols
+    comparators = [top.Comparator() for _ in range(top.NUM_TRIGGERS)]
+    for slot, kind, vc, (f, w), mask in case.comparator_plan:
+        comparators[slot] = top.Comparator(True, kind, vc, result.symbols[f][w] & mask, mask)
+    result.comparators = comparators
+    target = case.comparator_plan[0][3]
+
+    view = top.LinkView(ALLOCATION, comparators)
+    result.info = []
+    stored = []
+    matches = []
+    for f in range(frames):
+        certain = result.presentation[f] == "certain"
+        if certain and f in result.alignments:
+            view.realign()
+        row = []
+        for w in range(frame.PAYLOAD_WORDS):
+            tag = frame.word_tag(w)
+            if certain:
+                info = view.symbol(result.symbols[f][w], tag)
+                if tag != frame.TAG_AM:
+                    stored.append((f, w))
+                if info["matches"]:
+                    matches.append((f, w))
+            else:
+                info = top.blank(tag)
+            row.append(view.packed(info, certain))
+        result.info.append(row)
+    for info in view.lock_headers:
+        if info["act"] or info["matches"]:
+            raise CaseError("%s: an MTP header that gains MTP lock carries ACT or a match" % case.name)
+
+    # capture
+    if not matches or matches[0] != tuple(target):
+        raise CaseError("%s: first match at %s, expected %s" % (case.name, matches[:1], target))
+    result.trigger = matches[0]
+    result.match_count = len(matches)
+    trigger_index = stored.index(result.trigger)
+    result.capture = top.capture(stored, trigger_index, case.post_trigger_count)
+    stop_frame = stored[result.capture["last"]][0]
+    result.trace_exact = all(result.presentation[f] == "certain" for f in range(stop_frame + 1))
+
+    # counters
+    result.last_event_frame = max(case.event_frames) if case.event_frames else 0
+    if result.last_event_frame > frames - 1 - CLEAN_TAIL_FRAMES:
+        raise CaseError("%s: fewer than four clean frames at the end" % case.name)
+    f, w = case.link.first_act_word()
+    first_bit = frame0s[0] + f * frame.FRAME_BITS + frame.payload_bit_position(32 * w)
+    result.alloc_deadline_word = first_bit // frame.WORD_BITS
+    return result
