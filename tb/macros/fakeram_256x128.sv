@@ -8,13 +8,15 @@ module fakeram_256x128 (
   output logic [127:0] rd_out
 );
 
+  import mpa_tb_pkg::*;
+
   logic [127:0] mem [0:255];
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        mpa_tb_pkg::note_trace_write($sformatf("%m"), addr_in, wd_in);
+        note_trace_write($sformatf("%m"), addr_in, wd_in);
       end else begin
         rd_out <= mem[addr_in];
       end

@@ -11,13 +11,15 @@ module fakeregfile_128x64 (
   output logic [63:0] rdata_out
 );
 
+  import mpa_tb_pkg::*;
+
   logic [63:0] mem [0:127];
 
   // WRITE PORT
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
-      mpa_tb_pkg::note_regfile_write($sformatf("%m"), waddr_in, wdata_in);
+      note_regfile_write($sformatf("%m"), waddr_in, wdata_in);
     end
   end
 
