@@ -1,0 +1,82 @@
+// Stage two of the trace write pipeline and the two trace banks that it drives.
+module trace_pair #(
+  parameter logic [1:0] PAIR = 2'd0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // stage one
+  input  logic         load,
+  input  logic         write,
+  input  logic [10:0]  address,
+  input  logic [127:0] data,
+  input  logic         trigger_entry,
+
+  // bank read data
+  output logic [127:0] west_data,
+  output logic [127:0] east_data,
+
+  // bank writes as stored
+  output logic         stored,
+  output logic         stored_trigger,
+  output logic [127:0] stored_data
+);
+
+  logic         selected;
+  logic [1:0]   bank_enable;  // bit 0 west bank, bit 1 east bank
+  logic         bank_write;
+  logic [7:0]   bank_address;
+  logic [127:0] bank_data;
+  logic         bank_trigger;
+
+  assign selected = load && address[10:9] == PAIR;
+
+  // STAGE TWO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_enable <= 2'b00;
+      bank_write <= 1'b0;
+      bank_trigger <= 1'b0;
+    end else begin
+      bank_enable <= {selected && address[8], selected && !address[8]};
+      bank_write <= selected && write;
+      bank_trigger <= selected && write && trigger_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (selected) begin
+      bank_address <= address[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (selected && write) begin
+      bank_data <= data;
+    end
+  end
+
+  // BANKS
+  mpa_sram_256x128 u_bank_west (
+    .clk     (clk),
+    .en      (bank_enable[0]),
+    .wr_en   (bank_write),
+    .addr    (bank_address),
+    .wr_data (bank_data),
+    .rd_data (west_data)
+  );
+
+  mpa_sram_256x128 u_bank_east (
+    .clk     (clk),
+    .en      (bank_enable[1]),
+    .wr_en   (bank_write),
+    .addr    (bank_address),
+    .wr_data (bank_data),
+    .rd_data (east_data)
+  );
+
+  assign stored = bank_write;
+  assign stored_trigger = bank_trigger;
+  assign stored_data = bank_data;
+
+endmodule
