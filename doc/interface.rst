@@ -206,7 +206,8 @@ Ring protocol
 The ring carries packets of six bytes on consecutive ``ring_clk`` cycles
 with ``ring_in_valid`` high. The first valid byte after an idle cycle, or
 after six valid bytes, is a header. A packet cut short by an idle cycle is
-dropped by the node that sees the gap, which forwards nothing of it.
+neither executed nor answered by any node. The bytes that a node had already
+forwarded pass on, and later nodes drop the cut packet in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +236,10 @@ a write to a read-only register, or another ``op``; an erroring read returns
 zero. The ring visits the top, then lanes 0 to 3, so a packet takes ten
 cycles from ``ring_in`` to ``ring_out``.
 
-While ``ring_rst_n`` is low, and until the first idle cycle after it is
-released, every node drops what it receives and ``ring_out_valid`` is low.
+While ``ring_rst_n`` is low, and until the first idle cycle that a node sees
+after its own synchronized release, every node drops what it receives and
+``ring_out_valid`` is low. A packet that starts in the first cycle after the
+release is therefore dropped.
 
 Lane registers
 --------------
@@ -393,6 +396,11 @@ Top registers
      - WO
      - 
      - bits 5:0 slot, bits 13:8 VC number; writes the pending table
+
+``CAPTURE_STATUS``, ``TRIGGER_ADDR``, ``WRITE_ADDR``, ``LINK_COUNT`` and the
+core fields of ``READ_STATUS`` are read from a copy of the core state that
+is refreshed continuously and is at most 8 ring cycles old. Bit 2 of
+``READ_STATUS`` is set from the ring write of a clear command onward.
 
 Comparator registers exist for k below ``NUM_TRIGGERS``; the rest of 0x10 to
 0x9F is an unknown address.

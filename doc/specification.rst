@@ -317,8 +317,8 @@ deskew
   after one lane relocks: its ``lane_locked`` rises about a frame before its
   first payload word, and the other lanes' AMs of that earlier frame must
   not wait for it. The limit is above the 27 cycles that 16 words of skew
-  take at 0.591 words per cycle, with room for synchronizer latency. While any lane is not ready or not locked,
-  SEARCH discards every lane's words. In ALIGNED, one word is taken from
+  take at 0.591 words per cycle, with room for synchronizer latency.
+  While any lane is not ready or not locked, SEARCH discards every lane's words. In ALIGNED, one word is taken from
   every lane in each cycle in which all four skid buffers hold a word, and
   gives one valid link symbol. Tags that differ between lanes, a gap word,
   or a lane that is not ready or not locked, return deskew to SEARCH and
@@ -332,8 +332,9 @@ mtp_track
   pattern drops MTP lock. A realignment drops MTP lock too. The pending
   allocation table (64 entries of a 6-bit VC number, 0 meaning
   unallocated) is written over the ring. An MTPH with ACT set copies the
-  pending table into the active table, and the new allocation applies from
-  the next MTP. Each data symbol in slots 1 to 63 under MTP lock is tagged
+  pending table into the active table after slot 63 of that MTP, so the new
+  allocation applies from the next MTP. The copy is cancelled if MTP lock is
+  lost first, and an ``ALLOC_WRITE`` that lands before slot 63 is included. Each data symbol in slots 1 to 63 under MTP lock is tagged
   with the VC number of its slot in the active table.
 
 header_match
@@ -357,7 +358,9 @@ trace_ctrl
   holds the trigger entry address: the address of the entry that holds the
   symbol presented with the trigger, or of the next stored entry if that
   symbol is not stored. After ``post_trigger_count`` more entries the
-  capture stops. A stop command enters STOPPED at once. A trace read-out
+  capture stops. A stop command enters STOPPED at once, from any state. A
+  command takes effect in the core cycle in which it arrives, and the symbol
+  of that cycle is not stored. An arm clears the trigger-valid flag. A trace read-out
   over the ring is served only in IDLE or STOPPED.
 
 trace_write
@@ -489,3 +492,41 @@ Throughput
   0.03% faster than core_clk, which deskew takes out by withholding
   credits. The link delivers 117 link symbols per 198 core cycles, of
   which 116 are stored in the trace.
+
+Sizing
+------
+
+Cell counts from the first synthesis of the full RTL, mapped to ASAP7 at
+the slow corner (buffers and ties included), against the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - flops
+   * - ``mpa_lane`` (each of four)
+     - 22,000
+     - 25,825
+     - 4,289
+   * - ``mpa_top`` own logic, ``NUM_TRIGGERS`` = 4
+     - 15,000
+     - 28,059
+     - 7,178
+   * - whole design
+     - 103,000
+     - 131,359
+     - 24,334
+
+Both levels are over their estimates with the function as specified. In
+the lane the elastic FIFO is the largest unit (5,418 cells): its 1,088
+entry flops each carry a load-enable mux, because ASAP7 has no enable flop.
+In the top, the register bank holds the ring and core copies of the
+comparator and capture configuration (about 10,700 cells with four
+comparators), and the payload skid buffers take about 6,200. ``NUM_TRIGGERS``
+moves the top by about 1,600 generic cells per comparator (31,193 generic
+cells at 2, 34,393 at 4, 41,178 at 8). The rule of setting it to come
+nearest the planned total would give 2. The RTL default, the reference model
+and the testbench cases are still at the planned 4, and the change to 2 is
+an open item.
