@@ -1,0 +1,101 @@
+# TOOLS
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS in its own config, so the
+# list must come from make's command line.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE_CELLS)"
+SIGNOFF = signoff run -j 4
+OPENROAD = openroad -no_init -threads 4 -exit
+PYTHON = python3
+
+.PHONY: all ci signoff clean
+all: lane-place
+
+# LANE
+LANE_WORK = build/lane
+LANE_FLOW = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=base
+LANE_RESULTS = $(LANE_WORK)/results/asap7/lane/base
+LANE_ABSTRACT = build/lane/abstract
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
+lane-synth:
+	$(LANE_FLOW) synth
+	$(MAKE) $(LANE_RESULTS)/1_synth.scan
+
+# Scan flops are swapped in on the synthesized database, before any stage reads the SDC.
+$(LANE_RESULTS)/1_synth.scan: $(LANE_RESULTS)/1_synth.odb
+	MPA_DB=$< $(OPENROAD) scripts/scan_swap.tcl
+	touch $@
+
+lane-floorplan lane-place lane-cts lane-route lane-final: lane-synth
+
+lane-floorplan:
+	$(LANE_FLOW) floorplan
+
+lane-place:
+	$(LANE_FLOW) place
+
+lane-cts:
+	$(LANE_FLOW) cts
+
+lane-route:
+	$(LANE_FLOW) route
+
+lane-final:
+	$(LANE_FLOW) finish
+
+.PHONY: lane-timing
+lane-timing:
+	$(LANE_FLOW) run RUN_SCRIPT=scripts/report_timing.tcl MPA_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=timing_$(or $(STAGE),3_place)
+
+# The abstract is written from the latest stage built, one corner to a session, since with
+# several corners loaded every view gets the slow corner's clock-to-output.
+ABSTRACT_STAGE = $(lastword $(basename $(notdir $(wildcard $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/6_final.odb))))
+.PHONY: lane-abstract
+lane-abstract:
+	mkdir -p $(LANE_ABSTRACT)
+	sed '/set_driving_cell/d' constraints/lane/func.sdc > $(LANE_ABSTRACT)/func.sdc
+	for corner in slow typical fast; do \
+	  $(LANE_FLOW) run RUN_SCRIPT=flow/lane/abstract.tcl CORNERS=$$corner MPA_STAGE=$(ABSTRACT_STAGE) \
+	    MPA_ABSTRACT=$(LANE_ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+
+.PHONY: lane-def lane-check-floorplan
+lane-def: $(LANE_RESULTS)/3_place.def
+
+$(LANE_RESULTS)/3_place.def: $(LANE_RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD) $(FLOW_HOME)/scripts/write_def.tcl
+
+lane-check-floorplan: $(LANE_RESULTS)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py $< --synth-stat build/lane/reports/asap7/lane/base/synth_stat.txt
+
+.PHONY: lane-design lane-early lane-placed-layout lane-signoff lane-clean
+lane-design:
+	$(SIGNOFF) signoff/lane.toml --only lock,design,bench --out build/signoff/lane-design
+
+lane-early:
+	$(SIGNOFF) signoff/lane.toml --early $(LANE_RESULTS)/3_place.odb
+
+lane-placed-layout:
+	$(SIGNOFF) signoff/lane.toml --only macros,grid -D odb=$(LANE_RESULTS)/3_place.odb --out build/signoff/lane-placed
+
+lane-signoff: lane-final
+	$(SIGNOFF) signoff/lane.toml
+
+lane-clean:
+	rm -rf build/lane build/signoff/lane build/signoff/lane-design build/signoff/lane.early
+
+# EXCEPTION REGISTER
+# Each level adds its name and the database whose paths are counted.
+EXCEPTION_LEVELS = lane=$(LANE_RESULTS)/3_place.odb
+EXCEPTIONS_OUT = doc/exceptions.rst
+.PHONY: exceptions
+exceptions:
+	$(PYTHON) scripts/exceptions.py $(addprefix --level ,$(EXCEPTION_LEVELS)) --out $(EXCEPTIONS_OUT)
+
+# AGGREGATES
+ci:
+	.ci/run
+
+signoff: lane-signoff
+
+clean: lane-clean

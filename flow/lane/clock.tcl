@@ -1,0 +1,2 @@
+# SRAM CLOCKS
+mpa::detach_macro_clocks

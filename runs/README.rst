@@ -1,0 +1,58 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - S1
+     - lane, top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 25,825 cells (3,779 um2 with scan); top 28,059 cells
+   * - L1
+     - lane
+     - clock tree
+     - +207
+     - 0
+     - +15
+     - not routed
+     - not run
+     - die 61.8 x 123.7 um, 31,027 cells
+
+B1 is the bench's workload run (``+test=workload``) on the RTL.
+
+L1: lane through clock tree synthesis
+-------------------------------------
+
+The lane was synthesized from the full RTL, its flops swapped to scan flops
+on the synthesized database, and floorplanned at 56% utilization of the
+synthesized cell area plus the FEC SRAM (``flow/lane/outline.mk``, written
+by ``scripts/outline.py``). Global placement reported 62.7% after timing
+buffers. Timing was read after the clock tree at the slow corner with
+estimated parasitics (``make lane-timing STAGE=4_cts``)::
+
+    worst slack max 207.3
+    tns max 0.0
+    worst slack min 14.8
+    Clock core_clk  45.75 setup skew
+    Clock rx_clk    73.13 setup skew
+    cells LVT 7481 (24.1%)  RVT 20259 (65.3%)  SLVT 3287 (10.6%)
+
+The worst setup path runs from an elastic FIFO entry to its read-out
+register. The rx_clk setup skew of 73 ps is set by the FEC SRAM's write
+clock pin, which hangs on the register tree. Nothing was routed, and no
+figure here rests on extracted parasitics. The SRAM view is typical-only,
+so paths through it are estimates.
