@@ -32,7 +32,11 @@ Runs
      - not run
      - die 61.8 x 123.7 um, 31,027 cells
 
-B1 is the bench's workload run (``+test=workload``) on the RTL.
+B1 is ``signoff run signoff/lane.toml --only lock,design,bench``: every one
+of the bench's runs passed on the RTL (16 of 16 items, the lane tested in
+place as all four instances), with the figures ``bench_pair_cycles=198``
+and ``bench_trigger_cycles=6``. The runs took 46 s together, over the 40 s
+that the sign-off tool asks for, which is open.
 
 L1: lane through clock tree synthesis
 -------------------------------------
