@@ -99,3 +99,61 @@ ci:
 signoff: lane-signoff
 
 clean: lane-clean
+
+# TOP
+# The top places the partition as a macro from the lane abstract, so that is built first.
+TOP_WORK = build/top
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base LANE_VIEWS=$(LANE_ABSTRACT)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/top/base
+
+$(LANE_ABSTRACT)/mpa_lane.lef:
+	$(MAKE) lane-abstract
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+top-synth: $(LANE_ABSTRACT)/mpa_lane.lef
+	$(TOP_FLOW) synth
+	$(MAKE) $(TOP_RESULTS)/1_synth.scan
+
+$(TOP_RESULTS)/1_synth.scan: $(TOP_RESULTS)/1_synth.odb
+	MPA_DB=$< $(OPENROAD) scripts/scan_swap.tcl
+	touch $@
+
+top-floorplan top-place top-cts top-route top-final: top-synth
+
+top-floorplan:
+	$(TOP_FLOW) floorplan
+
+top-place:
+	$(TOP_FLOW) place
+
+top-cts:
+	$(TOP_FLOW) cts
+
+top-route:
+	$(TOP_FLOW) route
+
+top-final:
+	$(TOP_FLOW) finish
+
+.PHONY: top-timing
+top-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=scripts/report_timing.tcl MPA_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=timing_$(or $(STAGE),3_place)
+
+.PHONY: top-design top-early top-signoff top-clean
+top-design:
+	$(SIGNOFF) signoff/top.toml --only lock,design,bench --out build/signoff/top-design
+
+# CI runs this on the synthesized netlist; after placement the database can be given instead.
+TOP_EARLY = $(TOP_RESULTS)/1_2_yosys.v
+top-early:
+	$(SIGNOFF) signoff/top.toml --early $(TOP_EARLY)
+
+top-signoff: top-final
+	$(SIGNOFF) signoff/top.toml
+
+top-clean:
+	rm -rf build/top build/signoff/top build/signoff/top-design build/signoff/top.early
+
+EXCEPTION_LEVELS += top=$(TOP_RESULTS)/3_place.odb
+signoff: top-signoff
+clean: top-clean
