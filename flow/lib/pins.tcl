@@ -1,8 +1,9 @@
 namespace eval mpa {}
 
 # Places ports in list order at a fixed pitch along one die edge. The port named by
-# -centre lands at -at (a y on west and east, an x on north and south); the ports before
-# it go north (or west) of it and the ports after it south (or east).
+# -centre lands on the routing track nearest -at (a y on west and east, an x on north and
+# south); the ports before it go north (or west) of it and the ports after it south (or east).
+# The pitch should be a whole number of tracks, since a pin off its track has no access point.
 proc mpa::place_pins {side ports args} {
   array set option {-pitch 0.864 -layer ""}
   array set option $args
@@ -24,17 +25,28 @@ proc mpa::place_pins {side ports args} {
     set layer $option(-layer)
   }
 
-  set position [expr {$option(-at) - $index * $step}]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$side in {west east}} {
+    lassign [$grid getGridPatternY 0] origin count track
+    set size {0.24 0.024}
+  } else {
+    lassign [$grid getGridPatternX 0] origin count track
+    set size {0.024 0.24}
+  }
+  set at [ord::microns_to_dbu $option(-at)]
+  set at [expr {$origin + round(double($at - $origin) / $track) * $track}]
+  set step [ord::microns_to_dbu $step]
+  set position [expr {$at - $index * $step}]
   foreach port $ports {
     if {[$block findBTerm $port] eq "NULL"} {
       error "place_pins: no port $port"
     }
     if {$side in {west east}} {
-      set location [list $fixed $position]
+      set location [list $fixed [ord::dbu_to_microns $position]]
     } else {
-      set location [list $position $fixed]
+      set location [list [ord::dbu_to_microns $position] $fixed]
     }
-    ::place_pin -pin_name $port -layer $layer -location $location -pin_size {0.024 0.24} -force_to_die_boundary
+    ::place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
   }
 }
