@@ -2,9 +2,10 @@
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS in its own config, so the
 # list must come from make's command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE_CELLS)"
+THREADS ?= 4
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 SIGNOFF = signoff run -j 4
-OPENROAD = openroad -no_init -threads 4 -exit
+OPENROAD = openroad -no_init -threads $(THREADS) -exit
 PYTHON = python3
 
 .PHONY: all ci signoff clean

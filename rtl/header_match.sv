@@ -1,6 +1,6 @@
 // Header extraction, trigger comparators and the trig_in and trig_out pin registers.
 module header_match #(
-  parameter int NUM_TRIGGERS = 4
+  parameter int NUM_TRIGGERS = 2
 ) (
   input  logic                               clk,
   input  logic                               rst_n,

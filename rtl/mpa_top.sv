@@ -1,6 +1,6 @@
 // Molerat-PA receive front end: four lane partitions, lane alignment, trigger, trace and histograms.
 module mpa_top #(
-  parameter int NUM_TRIGGERS = 4
+  parameter int NUM_TRIGGERS = 2
 ) (
   // PHY
   input  logic        rx_clk0,

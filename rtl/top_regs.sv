@@ -1,6 +1,6 @@
 // Top ring node, its register bank, and the handshakes between the ring and core domains.
 module top_regs #(
-  parameter int NUM_TRIGGERS = 4
+  parameter int NUM_TRIGGERS = 2
 ) (
   // ring domain
   input  logic                           ring_clk,

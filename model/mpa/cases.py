@@ -261,13 +261,9 @@ def trigger():
     case.sparse_errors(4, 30, 6)
     sdp = case.link.sdp[(2, 10)]
     mtp = case.link.mtp[39]
-    vc_data = case.link.find("data", 3, 25)
-    free = case.link.find("data", 0, 28)
     case.comparator_plan = [
         (0, top.KIND_SDP_HEADER, 2, sdp, lane_mask(0)),
         (1, top.KIND_MTP_HEADER, 0, mtp, lane_mask(0) & ~0xFF | lane_mask(1)),
-        (2, top.KIND_VC_DATA, 3, vc_data, lane_mask(2)),
-        (3, top.KIND_DATA, 0, free, full_mask()),
     ]
     case.post_trigger_count = 100
     case.capture_flags = 1 << 16 | 1 << 17
