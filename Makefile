@@ -60,6 +60,17 @@ lane-abstract:
 	    MPA_ABSTRACT=$(LANE_ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
+# Hand-off views for the top and for flat timing: the abstract of the routed lane, its
+# netlist, its parasitics and the constraints the views were written from.
+LANE_VIEWS_OUT = build/lane/views
+.PHONY: lane-views
+lane-views: lane-final
+	$(MAKE) lane-abstract
+	mkdir -p $(LANE_VIEWS_OUT)
+	cp $(LANE_ABSTRACT)/mpa_lane.lef $(LANE_ABSTRACT)/mpa_lane_*.lib $(LANE_ABSTRACT)/func.sdc $(LANE_VIEWS_OUT)/
+	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS_OUT)/mpa_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS_OUT)/mpa_lane.spef
+
 .PHONY: lane-def lane-check-floorplan
 lane-def: $(LANE_RESULTS)/3_place.def
 
@@ -97,7 +108,8 @@ exceptions:
 ci:
 	.ci/run
 
-signoff: lane-signoff
+# The lane's views are rebuilt from its final database before the top is taken further.
+signoff: lane-signoff lane-views
 
 clean: lane-clean
 
@@ -158,3 +170,6 @@ top-clean:
 EXCEPTION_LEVELS += top=$(TOP_RESULTS)/3_place.odb
 signoff: top-signoff
 clean: top-clean
+
+# THE PROJECT'S OWN CHECKS
+-include $(sort $(wildcard mk/*.mk))

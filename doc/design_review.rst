@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan later added
-four cases (R12 to R15). Each row gives the failing case, its severity, the
-fix now in the specification, and the testbench run or sign-off run that
-covers it. The bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
+four cases (R12 to R15), and R16 is a case that was considered and not
+taken. Each row gives the failing case, its severity, the fix now in the
+specification, and the testbench run or sign-off run that covers it. The
+bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +149,12 @@ covers it. The bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
      - A codeword is corrected only if the proposed errors reproduce all
        four syndromes. Otherwise it is uncorrectable.
      - ``errors``, and the reference model's unit tests
+   * - R16
+     - The review also considered trig_out setup against the core_clk
+       latency, assuming the 450 ps output budget counts from the clock pin.
+     - not taken
+     - None. Port budgets count from the mean clock arrival at the
+       registers, so the tree's latency cancels and only the trig_out
+       register's offset from the mean counts. R10 already places that
+       register at its pin.
+     - Top trig_out port timing and port skew in sign-off (not yet run)
