@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+BENCH = ROOT / "tests" / "fourstate"
+
+# CONTROL OUTPUTS
+# The top's own control outputs, and the control outputs of every lane partition as the top
+# sees them. Data buses (pay_data, pay_tag, evt_index) are left out.
+TOP_OUTPUTS = ["trig_out", "ring_out_valid", "ring_out_data", "scan_out"]
+LANE_OUTPUTS = ["pay_valid", "evt_valid", "lane_ready", "lane_locked", "ring_out_valid", "ring_out_data", "scan_out"]
+CONTROL_OUTPUTS = TOP_OUTPUTS + ["u_lane%d.%s" % (lane, port) for lane in range(4) for port in LANE_OUTPUTS]
+
+RESULT = re.compile(r"^FOURSTATE output (\S+) unknown (\d+) first (\S+) changes (\d+)$")
+PLAYED = re.compile(r"^FOURSTATE lane(\d) played (\d+) words$")
+
+
+def fail(message):
+    print("four_state: FAIL %s" % message)
+    sys.exit(1)
+
+
+def watch_module(outputs):
+    lines = ["module fourstate_watch;", "", "  bit watching = 1'b0;", ""]
+    for index, name in enumerate(outputs):
+        lines.append("  int unknown_%d = 0;" % index)
+        lines.append("  realtime first_%d = -1.0;" % index)
+        lines.append("  int changes_%d = 0;" % index)
+        lines.append("  logic [31:0] last_%d;" % index)
+    lines += ["", "  task automatic start();", "    watching = 1'b1;", "  endtask", ""]
+    lines.append("  always @(negedge fourstate_tb.core_clk) begin")
+    lines.append("    if (watching) begin")
+    for index, name in enumerate(outputs):
+        signal = "fourstate_tb.dut.%s" % name
+        lines.append("      if (^(%s) === 1'bx) begin" % signal)
+        lines.append("        if (unknown_%d == 0) first_%d = $realtime;" % (index, index))
+        lines.append("        unknown_%d = unknown_%d + 1;" % (index, index))
+        lines.append("      end else if (^last_%d !== 1'bx && 32'(%s) !== last_%d) begin" % (index, signal, index))
+        lines.append("        changes_%d = changes_%d + 1;" % (index, index))
+        lines.append("      end")
+        lines.append("      last_%d = 32'(%s);" % (index, signal))
+    lines += ["    end", "  end", ""]
+    lines.append("  task automatic report();")
+    for index, name in enumerate(outputs):
+        lines.append('    $display("FOURSTATE output %s unknown %%0d first %%0.3f changes %%0d", unknown_%d, first_%d, changes_%d);'
+                     % (name, index, index, index))
+    lines += ["  endtask", "", "endmodule", ""]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", type=pathlib.Path, default=ROOT, help="folder that holds the RTL named in the design file")
+    parser.add_argument("--design", type=pathlib.Path, default=ROOT / "designs" / "top.json")
+    parser.add_argument("--case", type=pathlib.Path, default=ROOT / "tests" / "cases" / "workload")
+    parser.add_argument("--run-ns", type=float, default=8000.0, help="time simulated after the resets are released")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "checks" / "four_state")
+    parser.add_argument("--timeout", type=int, default=900)
+    options = parser.parse_args()
+    options.out = options.out.resolve()
+
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            fail("no %s on PATH" % tool)
+    if not options.design.is_file():
+        fail("no design file %s" % options.design)
+    design = json.loads(options.design.read_text())
+    sources = [options.root / name for name in design["files"]]
+    missing = [str(path) for path in sources if not path.is_file()]
+    if missing:
+        fail("missing RTL: %s" % ", ".join(missing))
+    for lane in range(4):
+        if not (options.case / ("rxd%d.hex" % lane)).is_file():
+            fail("no line data rxd%d.hex in %s" % (lane, options.case))
+
+    options.out.mkdir(parents=True, exist_ok=True)
+    watch = options.out / "fourstate_watch.sv"
+    watch.write_text(watch_module(CONTROL_OUTPUTS))
+
+    # COMPILE
+    # Icarus 13 has no concurrent assertions, so -gsupported-assertions drops the RTL's
+    # assert property statements. Immediate assertions are kept.
+    # Icarus 13 also takes a package constant that is reached only through a wildcard import
+    # and used only in a port connection (.node_id(RING_NODE_TOP) in top_regs) for an implicit
+    # one-bit net, which floats. With implicit nets turned off it finds the constant.
+    prelude = options.out / "prelude.v"
+    prelude.write_text("`default_nettype none\n")
+    binary = options.out / "fourstate.vvp"
+    models = sorted(BENCH.glob("*.v"))
+    command = ["iverilog", "-g2012", "-gsupported-assertions", "-o", str(binary), "-s", "fourstate_tb"]
+    command += [str(path) for path in [prelude] + sources + models] + [str(BENCH / "fourstate_tb.sv"), str(watch)]
+    compiled = subprocess.run(command, capture_output=True, text=True)
+    (options.out / "compile.log").write_text(" ".join(command) + "\n" + compiled.stdout + compiled.stderr)
+    if compiled.returncode != 0:
+        errors = [line for line in (compiled.stdout + compiled.stderr).splitlines() if "error" in line.lower() or "sorry" in line]
+        fail("Icarus does not compile the RTL: %s" % "; ".join(errors[:5]))
+
+    # SIMULATE
+    command = ["vvp", "-n", str(binary), "+case=%s" % options.case.resolve(), "+run_ns=%g" % options.run_ns]
+    try:
+        simulated = subprocess.run(command, capture_output=True, text=True, timeout=options.timeout, cwd=options.out)
+    except subprocess.TimeoutExpired:
+        fail("simulation ran past %d s" % options.timeout)
+    log = simulated.stdout + simulated.stderr
+    (options.out / "simulation.log").write_text(log)
+    if simulated.returncode != 0:
+        fail("vvp exited with %d (simulation.log)" % simulated.returncode)
+
+    errors = [line for line in log.splitlines() if re.match(r"(ERROR|FATAL)\b", line)]
+    if errors:
+        fail("the simulation reported %d errors, first: %s" % (len(errors), errors[0]))
+
+    results = {}
+    played = {}
+    for line in log.splitlines():
+        match = RESULT.match(line.strip())
+        if match:
+            results[match.group(1)] = (int(match.group(2)), float(match.group(3)), int(match.group(4)))
+        match = PLAYED.match(line.strip())
+        if match:
+            played[int(match.group(1))] = int(match.group(2))
+    absent = [name for name in CONTROL_OUTPUTS if name not in results]
+    if absent:
+        fail("no result for %s" % ", ".join(absent))
+    if len(played) != 4:
+        fail("the bench did not report the line data played")
+
+    # REPORT
+    rows = ["%-24s %10s %12s %8s" % ("output", "unknown", "first (ns)", "changes")]
+    for name in CONTROL_OUTPUTS:
+        unknown, first, changes = results[name]
+        rows.append("%-24s %10d %12s %8d" % (name, unknown, "%.3f" % first if unknown else "-", changes))
+    (options.out / "report.txt").write_text("\n".join(rows) + "\n")
+    print("\n".join(rows))
+
+    unknown = [name for name in CONTROL_OUTPUTS if results[name][0]]
+    moving = sum(1 for name in CONTROL_OUTPUTS if results[name][2])
+    figures = "%d of %d control outputs unknown in %.0f ns after reset, %d of them changed, case %s, %d to %d words a lane" % (
+        len(unknown), len(CONTROL_OUTPUTS), options.run_ns, moving, options.case.name, min(played.values()), max(played.values()))
+    if unknown:
+        first = sorted(unknown, key=lambda name: results[name][1])
+        fail("%s: %s" % (figures, ", ".join("%s from %.3f ns" % (name, results[name][1]) for name in first[:8])))
+    print("four_state: PASS %s" % figures)
+
+
+if __name__ == "__main__":
+    main()
