@@ -141,6 +141,7 @@ proc mpa::stitch_scan_chains {chains} {
       puts "stitch_scan_chains: chain $index on $clock, [llength $members] flops"
     }
   }
+  global_connect
 }
 
 proc mpa::stitch_chain {index members} {
@@ -163,7 +164,26 @@ proc mpa::stitch_chain {index members} {
     $port disconnect
     mpa::remove_unloaded_tie $tied
   }
-  $port connect $previous
+
+  # The ports were buffered before the chains existed, so the last flop, which also feeds
+  # logic, gets a buffer of its own at the port.
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  lassign [mpa::port_location $port] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc mpa::port_location {port} {
+  foreach pin [$port getBPins] {
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "port_location: [$port getName] has no pin"
 }
 
 proc mpa::remove_unloaded_tie {net} {

@@ -8,8 +8,11 @@ include flow/lib/platform.mk
 # SOURCES
 export VERILOG_FILES ?= $(shell python3 scripts/design_files.py designs/lane.json)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = constraints/lane/func.sdc
-export MPA_SDC = constraints/lane/func.sdc
+
+# The flow reads the func constraints with scan_en left free, so that repair buffers the
+# scan enable and fixes hold on the shift paths too. Sign-off holds it in each mode.
+export SDC_FILE = $(WORK_HOME)/flow_func.sdc
+export MPA_SDC = $(SDC_FILE)
 
 # FLOORPLAN
 include flow/lane/outline.mk
