@@ -18,9 +18,16 @@ LANE_RESULTS = $(LANE_WORK)/results/asap7/lane/base
 LANE_ABSTRACT = build/lane/abstract
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
-lane-synth:
+lane-synth: $(LANE_WORK)/flow_func.sdc
 	$(LANE_FLOW) synth
 	$(MAKE) $(LANE_RESULTS)/1_synth.scan
+
+# The flow's constraints are the func mode's with scan_en free.
+SCAN_EN_CASE = ^set_case_analysis 0 \[get_ports scan_en\]
+$(LANE_WORK)/flow_func.sdc: constraints/lane/func.sdc
+	mkdir -p $(@D)
+	grep -q '$(SCAN_EN_CASE)' $<
+	sed '/$(SCAN_EN_CASE)/d' $< > $@
 
 # Scan flops are swapped in on the synthesized database, before any stage reads the SDC.
 $(LANE_RESULTS)/1_synth.scan: $(LANE_RESULTS)/1_synth.odb
