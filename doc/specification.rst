@@ -338,7 +338,7 @@ mtp_track
   with the VC number of its slot in the active table.
 
 header_match
-  ``NUM_TRIGGERS`` comparators (default 4, allowed 2 to 8). Comparator ``k``
+  ``NUM_TRIGGERS`` comparators (2, from the sizing rule; allowed 2 to 8). Comparator ``k``
   matches a link symbol when it is enabled, the symbol is of the selected
   kind, and ``((symbol ^ pattern) & mask) == 0``. Kinds: 0 any data symbol,
   1 MTP header (slot 0 under MTP lock), 2 SDP header (of VC ``vc``, or of
@@ -496,8 +496,13 @@ Throughput
 Sizing
 ------
 
-Cell counts from the first synthesis of the full RTL, mapped to ASAP7 at
-the slow corner (buffers and ties included), against the plan:
+Cell counts from synthesis, mapped to ASAP7 at the slow corner, buffers and
+ties aside, against the plan. The first synthesis (run S1) had four
+comparators. The sizing rule sets ``NUM_TRIGGERS`` within 2 to 8 to come
+nearest the planned 103,000 cells. Both levels were already over their
+estimates at 2, so the rule gives 2, and the RTL default, the reference
+model and the testbench cases use 2. The counts below are from the
+synthesis of run S2 with that setting.
 
 .. list-table::
    :header-rows: 1
@@ -508,25 +513,21 @@ the slow corner (buffers and ties included), against the plan:
      - flops
    * - ``mpa_lane`` (each of four)
      - 22,000
-     - 25,825
+     - 26,691
      - 4,289
-   * - ``mpa_top`` own logic, ``NUM_TRIGGERS`` = 4
+   * - ``mpa_top`` own logic, ``NUM_TRIGGERS`` = 2
      - 15,000
-     - 28,059
-     - 7,178
+     - 28,087
+     - 6,102
    * - whole design
      - 103,000
-     - 131,359
-     - 24,334
+     - 134,851
+     - 23,258
 
-Both levels are over their estimates with the function as specified. In
-the lane the elastic FIFO is the largest unit (5,418 cells): its 1,088
-entry flops each carry a load-enable mux, because ASAP7 has no enable flop.
-In the top, the register bank holds the ring and core copies of the
-comparator and capture configuration (about 10,700 cells with four
-comparators), and the payload skid buffers take about 6,200. ``NUM_TRIGGERS``
-moves the top by about 1,600 generic cells per comparator (31,193 generic
-cells at 2, 34,393 at 4, 41,178 at 8). The rule of setting it to come
-nearest the planned total would give 2. The RTL default, the reference model
-and the testbench cases are still at the planned 4, and the change to 2 is
-an open item.
+Both levels are over their estimates with the function as specified, the
+lane by 21% and the top by 87%. In the lane the elastic FIFO is the largest
+unit (about 5,400 cells): its 1,088 entry flops each carry a load-enable
+mux, because ASAP7 has no enable flop. In the top, the register bank holds
+the ring and core copies of the comparator and capture configuration, and
+the payload skid buffers take about 6,200 cells. Nothing was padded or cut
+to reach a size.
