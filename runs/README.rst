@@ -31,6 +31,29 @@ Runs
      - not routed
      - not run
      - die 61.8 x 123.7 um, 31,027 cells
+   * - S2
+     - lane, top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 26,691 cells, top 28,087 cells (``NUM_TRIGGERS`` = 2), buffers
+       and ties aside
+   * - L2
+     - lane
+     - GDS, whole sign-off run
+     - +236
+     - 0
+     - +10
+     - 0
+     - 0
+     - die 61.8 x 123.7 um, 29,558 cells, 62.1%
+
+S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
+the sizing rule (specification, Sizing). L2 is recorded in
+``L2_lane_routed.rst``.
 
 B1 is ``signoff run signoff/lane.toml --only lock,design,bench``: every one
 of the bench's runs passed on the RTL (16 of 16 items, the lane tested in
