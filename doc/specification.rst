@@ -424,18 +424,25 @@ Sizes and margins
 Partition outline
   The outline follows from the utilization target of 56%, which counts
   standard cells (taps and buffers included, fill and decap excluded) and
-  the FEC SRAM over the core area. With about 22,000 cells of 0.13 um2 on
-  average and the SRAM's 8.36 x 33.6 um (281 um2), the core needs
-  ``(2,860 + 281) / 0.56 = 5,609 um2``. A 2:1 outline with the long side
-  west gives about 53 x 106 um. The outline is recomputed from the
-  synthesized area and fixed at RTL freeze.
+  the FEC SRAM over the core area. The plan's 22,000 cells of 0.13 um2 gave
+  about 53 x 106 um. The synthesized lane with its scan flops has 3,779 um2
+  of cells, and the SRAM's 8.36 x 33.6 um adds 281 um2, so the core needs
+  ``(3,779 + 281) / 0.56 = 7,250 um2``. A 2:1 outline with the long side
+  west gives a core of 59.67 x 121.50 um and a die of 61.83 x 123.66 um
+  (``flow/lane/outline.mk``, written by ``scripts/outline.py``). The clock
+  tree, hold buffers and repair add cells after synthesis, so the final
+  database reads about 62% (run L3). The die is priced at the 56% figure,
+  so the final database must reach at least 56%, and a higher figure means
+  the die is no larger than priced.
 
 Top outline
-  The four partitions stack down the west edge: four heights of 106 um
-  and three channels of 6 um give 442 um. East of them lie the lane
-  strips with the histogram SRAMs, the centre column, and the trace banks
-  in four facing pairs (16.72 + 14 + 16.72 = 47.4 um wide, 84 um tall
-  each). The first estimate is 170 x 460 um.
+  The four partitions stack down the west edge in lane order with three
+  channels of 5.94 um, which sets the height. East of them lie the lane
+  strips with the histogram SRAMs and the trace banks in four facing pairs
+  (16.72 + 14 + 16.72 um wide, 84 um tall each). The macro columns, not
+  the top's own 4,041 um2 of cells, bind the width, so the top's own area
+  is used at about 15%. The die is 147.42 x 516.78 um
+  (``flow/top/outline.mk``, written by ``scripts/top_outline.py``).
 
 Clock insertion
   Limits are met with the 5% late derate, so budgets are set on figures

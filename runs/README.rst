@@ -50,10 +50,19 @@ Runs
      - 0
      - 0
      - die 61.8 x 123.7 um, 29,558 cells, 62.1%
+   * - L3
+     - lane
+     - GDS, whole sign-off run
+     - +233
+     - 0
+     - +11
+     - 0
+     - 0
+     - die 61.8 x 123.7 um, 29,693 cells, 62.3%
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
-the sizing rule (specification, Sizing). L2 is recorded in
-``L2_lane_routed.rst``.
+the sizing rule (specification, Sizing). L2 and L3 are recorded in
+``L2_lane_routed.rst`` and ``L3_lane_signed_off.rst``.
 
 B1 is ``signoff run signoff/lane.toml --only lock,design,bench``: every one
 of the bench's runs passed on the RTL (16 of 16 items, the lane tested in
