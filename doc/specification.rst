@@ -538,3 +538,25 @@ mux, because ASAP7 has no enable flop. In the top, the register bank holds
 the ring and core copies of the comparator and capture configuration, and
 the payload skid buffers take about 6,200 cells. Nothing was padded or cut
 to reach a size.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9b260d4``, the change that set
+``NUM_TRIGGERS`` to 2. Both levels in runs L3 and T1 onward are built from
+it. After the freeze every RTL change needs a reason from a report, a
+review or a failing test, given in its commit message. At the frozen RTL
+the outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+   * - ``mpa_lane``
+     - 61.83 x 123.66
+     - 59.67 x 121.50
+   * - ``mpa_top``
+     - 147.42 x 516.78
+     - 145.26 x 514.62
