@@ -1,0 +1,241 @@
+# LIBRARIES
+foreach library $::env(CHECK_LIBERTY) {
+  read_liberty $library
+}
+
+# NETLISTS
+read_verilog $::env(CHECK_LANE_NETLIST)
+if {$::env(CHECK_DESIGN) eq "flat"} {
+  read_verilog $::env(CHECK_TOP_NETLIST)
+  link_design mpa_top
+} else {
+  link_design mpa_lane
+}
+
+# Partition instances are found by their cell, so a missing or renamed copy shows in the
+# figures instead of being skipped.
+set lane_copies {}
+if {$::env(CHECK_DESIGN) eq "flat"} {
+  foreach instance [get_cells *] {
+    if {[get_property $instance ref_name] eq "mpa_lane"} {
+      lappend lane_copies [get_full_name $instance]
+    }
+  }
+  set lane_copies [lsort $lane_copies]
+}
+
+proc lane_instances {} {
+  return $::lane_copies
+}
+
+# PARASITICS
+proc read_parasitics {} {
+  if {$::env(CHECK_LANE_SPEF) ne ""} {
+    if {$::env(CHECK_DESIGN) eq "flat"} {
+      foreach instance [lane_instances] {
+        read_spef -path $instance $::env(CHECK_LANE_SPEF)
+      }
+    } else {
+      read_spef $::env(CHECK_LANE_SPEF)
+    }
+  }
+  if {$::env(CHECK_DESIGN) eq "flat" && $::env(CHECK_TOP_SPEF) ne ""} {
+    read_spef $::env(CHECK_TOP_SPEF)
+  }
+}
+read_parasitics
+
+# CONSTRAINTS
+# A top without a clock tree is timed with its clock nets taken as ideal up to the partition
+# pins. The port driver is then left off the clock ports, because it would otherwise drive
+# every clock pin of the top through one unbuffered net.
+set ::clock_tree_built 1
+set ideal_top [expr {$::env(CHECK_DESIGN) eq "flat" && $::env(CHECK_TOP_CLOCKS) eq "ideal"}]
+if {$ideal_top} {
+  rename set_driving_cell check_set_driving_cell
+  proc set_driving_cell {args} {
+    set sources {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend sources [get_full_name $source]
+      }
+    }
+    set ports {}
+    foreach port [lindex $args end] {
+      if {[get_full_name $port] ni $sources} {
+        lappend ports $port
+      }
+    }
+    check_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+}
+read_sdc $::env(CHECK_SDC)
+if {$ideal_top} {
+  rename set_driving_cell {}
+  rename check_set_driving_cell set_driving_cell
+}
+
+# PARTITION CROSSINGS
+# The partition's crossing constraints are applied to each copy in the flat netlist. Its
+# patterns take the instance path, its clocks become the top clocks that reach the copy's
+# clock pins, and its ports become the top ports that drive them.
+namespace eval ::lane_scope {
+  variable instance ""
+
+  proc outer_port {name} {
+    variable instance
+    set pin [::get_pins $instance/$name]
+    for {set step 0} {$step < 64} {incr step} {
+      set net [::get_nets -of_objects $pin]
+      set ports [::get_ports -quiet -of_objects $net]
+      if {[llength $ports] == 1} {
+        return $ports
+      }
+      set driver ""
+      foreach candidate [::get_pins -of_objects $net] {
+        if {[$candidate is_leaf] && [$candidate is_driver]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        error "no driver found for $instance/$name"
+      }
+      set inputs {}
+      foreach candidate [::get_pins -of_objects [$driver instance]] {
+        if {[get_property $candidate direction] eq "input"} {
+          lappend inputs $candidate
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "$instance/$name is driven through [get_full_name [$driver instance]], which is not a buffer"
+      }
+      set pin [lindex $inputs 0]
+    }
+    error "$instance/$name reaches no top port"
+  }
+
+  proc prefixed {patterns} {
+    variable instance
+    set mapped {}
+    foreach pattern $patterns {
+      lappend mapped $instance/$pattern
+    }
+    return $mapped
+  }
+
+  proc matched {kind patterns objects} {
+    variable instance
+    if {[llength $objects] == 0} {
+      error "partition constraint $kind {$patterns} matches nothing in $instance"
+    }
+    return $objects
+  }
+
+  proc get_pins {args} {
+    set patterns [lindex $args end]
+    matched pins $patterns [::get_pins {*}[lrange $args 0 end-1] [prefixed $patterns]]
+  }
+
+  proc get_cells {args} {
+    set patterns [lindex $args end]
+    matched cells $patterns [::get_cells {*}[lrange $args 0 end-1] [prefixed $patterns]]
+  }
+
+  proc get_ports {args} {
+    set ports {}
+    foreach pattern [lindex $args end] {
+      lappend ports [outer_port $pattern]
+    }
+    return $ports
+  }
+
+  proc get_clocks {args} {
+    set clocks {}
+    foreach name [lindex $args end] {
+      set port [get_full_name [outer_port $name]]
+      set found ""
+      foreach clock [::all_clocks] {
+        foreach source [get_property $clock sources] {
+          if {[get_full_name $source] eq $port} {
+            set found $clock
+          }
+        }
+      }
+      if {$found eq ""} {
+        error "no top clock is defined on $port, which drives $name"
+      }
+      lappend clocks $found
+    }
+    return $clocks
+  }
+}
+
+if {$::env(CHECK_DESIGN) eq "flat"} {
+  foreach instance [lane_instances] {
+    set ::lane_scope::instance $instance
+    namespace eval ::lane_scope [list source $::env(CHECK_LANE_CROSSINGS)]
+  }
+}
+set_propagated_clock [all_clocks]
+
+# A load set by the SDC after the parasitics is timed wrongly until they are read again.
+read_parasitics
+
+# COMMON MEASURES
+proc ps {seconds} {
+  format %.2f [expr {$seconds * 1e12}]
+}
+
+proc instance_group {name} {
+  foreach instance [lane_instances] {
+    if {[string first $instance/ $name] == 0} {
+      return $instance
+    }
+  }
+  return top
+}
+
+# Latest and earliest arrival of a rising edge of a propagated clock at a pin, as
+# {clock late early}, or {} where no clock arrives.
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set clock ""
+  set late ""
+  set early ""
+  foreach side {max min} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name]} {
+        continue
+      }
+      set time [$path arrival]
+      set clock $name
+      if {$side eq "max"} {
+        if {$late eq "" || $time > $late} { set late $time }
+      } else {
+        if {$early eq "" || $time < $early} { set early $time }
+      }
+    }
+    $paths finish
+  }
+  if {$clock eq "" || $late eq "" || $early eq ""} {
+    return {}
+  }
+  return [list $clock $late $early]
+}
+
+proc clock_pin {instance} {
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  error "[get_full_name $instance] has no register clock pin"
+}
+
+proc record {args} {
+  puts "RECORD [join $args { }]"
+}
+
+sta::worst_slack_cmd max
