@@ -77,6 +77,7 @@
       "rtl/top_regs.sv",
       "rtl/mpa_top.sv",
       "tb/mpa_tb_pkg.sv",
+      "tb/mpa_tb_model.sv",
       "tb/mpa_tb_clock.sv",
       "tb/mpa_tb_phy.sv",
       "tb/mpa_ring_master.sv",

@@ -107,6 +107,7 @@
     "top": "mpa_tb",
     "files": [
       "tb/mpa_tb_pkg.sv",
+      "tb/mpa_tb_model.sv",
       "tb/mpa_tb_clock.sv",
       "tb/mpa_tb_phy.sv",
       "tb/mpa_ring_master.sv",

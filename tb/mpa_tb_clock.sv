@@ -34,11 +34,6 @@ module mpa_tb_clock (
     return longint'((stamp - first_rise) / period);
   endfunction
 
-  // The last rising edge at or before a time that may fall between edges.
-  function automatic longint last_rise(realtime stamp);
-    return longint'($floor((stamp - first_rise) / period + 0.001));
-  endfunction
-
   function automatic realtime rise_time(longint index);
     return first_rise + index * period;
   endfunction

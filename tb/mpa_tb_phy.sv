@@ -14,7 +14,7 @@ module mpa_tb_phy (
   int          next_word = 0;
   bit          playing = 1'b0;
 
-  task automatic load(string file_name);
+  function automatic void load(string file_name);
     for (int i = 0; i < MAX_WORDS; i++) begin
       words[i] = 21'h100000;
     end
@@ -23,7 +23,7 @@ module mpa_tb_phy (
     while (word_count < MAX_WORDS && !words[word_count][20]) begin
       word_count++;
     end
-  endtask
+  endfunction
 
   // The PHY cannot be held, so the file plays on every edge from the first
   // one, reset or not, and zeros follow its last word.

@@ -257,7 +257,7 @@ def burst():
 
 
 def trigger():
-    case = Case("trigger", 36, 303, (0, 5, 10, 15), (19, 0, 4, 8))
+    case = Case("trigger", 60, 303, (0, 5, 10, 15), (19, 0, 4, 8))
     case.sparse_errors(4, 30, 6)
     sdp = case.link.sdp[(2, 10)]
     mtp = case.link.mtp[39]

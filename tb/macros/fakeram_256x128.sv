@@ -11,12 +11,17 @@ module fakeram_256x128 (
   import mpa_tb_pkg::*;
 
   logic [127:0] mem [0:255];
+  string        path;
+
+  initial begin
+    path = $sformatf("%m");
+  end
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        note_trace_write($sformatf("%m"), addr_in, wd_in);
+        note_trace_write(path, addr_in, wd_in);
       end else begin
         rd_out <= mem[addr_in];
       end

@@ -14,12 +14,17 @@ module fakeregfile_128x64 (
   import mpa_tb_pkg::*;
 
   logic [63:0] mem [0:127];
+  string       path;
+
+  initial begin
+    path = $sformatf("%m");
+  end
 
   // WRITE PORT
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
-      note_regfile_write($sformatf("%m"), waddr_in, wdata_in);
+      note_regfile_write(path, waddr_in, wdata_in);
     end
   end
 
