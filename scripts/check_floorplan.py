@@ -66,7 +66,7 @@ def read_def(path, design):
     for words in statements(section(text, "PINS")):
         if words[0] != "-":
             continue
-        pin = {"net": None, "layer": None, "at": None, "use": "SIGNAL", "direction": "INPUT"}
+        pin = {"net": None, "layer": None, "at": None, "use": "SIGNAL", "direction": "INPUT", "shape": (0.0, 0.0)}
         for index, word in enumerate(words):
             if word == "NET":
                 pin["net"] = words[index + 1]
@@ -76,6 +76,8 @@ def read_def(path, design):
                 pin["direction"] = words[index + 1]
             elif word == "LAYER" and pin["layer"] is None:
                 pin["layer"] = words[index + 1]
+                corners = [int(words[index + offset]) / design.units for offset in (3, 4, 7, 8)]
+                pin["shape"] = (min(corners[0], corners[2]), max(corners[0], corners[2]))
             elif word in ("PLACED", "FIXED", "FIRM"):
                 pin["at"] = (int(words[index + 2]) / design.units, int(words[index + 3]) / design.units)
         design.pins[words[1].replace("\\", "")] = pin
@@ -239,9 +241,9 @@ def check_pins(design, report):
             continue
         if pin["at"] is None:
             other.append(name)
-        elif abs(pin["at"][0] - x1) < 0.05:
+        elif abs(pin["at"][0] + pin["shape"][0] - x1) < 0.05:
             west.append(name)
-        elif abs(pin["at"][0] - x2) < 0.05:
+        elif abs(pin["at"][0] + pin["shape"][1] - x2) < 0.05:
             east.append(name)
         else:
             other.append(name)

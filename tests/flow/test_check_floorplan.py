@@ -43,6 +43,11 @@ class CheckFloorplan(unittest.TestCase):
         result = self.mutate("rx_clk_east", r"(- rx_clk \+ NET rx_clk[^;]*?FIXED \( )\d+( \d+ \))", r"\g<1>%d\2" % east)
         self.assertFailsWith(result, "west edge holds exactly rxd, rx_clk and rx_rst_n")
 
+    def test_pin_inside_the_edge(self):
+        result = self.mutate("core_clk_inside", r"(- core_clk \+ NET core_clk[^;]*?FIXED \( )(\d+)( \d+ \))",
+                             lambda match: "%s%d%s" % (match.group(1), int(match.group(2)) - 2000, match.group(3)))
+        self.assertFailsWith(result, "every signal pin on the west or east edge: core_clk")
+
     def test_mirrored_sram(self):
         result = self.mutate("sram_mirrored", r"(fakeregfile_128x64 \+ \w+ \( \d+ \d+ \) )N\b", r"\1FN")
         self.assertFailsWith(result, "FEC SRAM unrotated (N), pins facing west: FN")
