@@ -1,5 +1,5 @@
-L3: lane routed again, every check but mutants passes
-=====================================================
+L3: lane routed again and signed off
+====================================
 
 The lane was rebuilt from synthesis with the two flow fixes that L2 called
 for (scan enable buffered by repair, a buffer at each scan output) and
@@ -65,3 +65,17 @@ mutant survivors are taken up in the bench.
 
 .. image:: lane_final.png
    :width: 200
+
+Sign-off pass
+-------------
+
+Once the bench caught 26 of 30 mutants (and 19 of 20 in control logic), the
+whole run was repeated on the same database from the project's own
+checkout, with the lock compared::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures were those above. The antenna check is not applicable because
+the kit has no antenna rules.
