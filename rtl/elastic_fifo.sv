@@ -172,8 +172,10 @@ module elastic_fifo (
   end
 
   // CHECKS
+  // Random starts can clock the design at time zero, before any reset has acted, so no check
+  // is made then.
   // Both checks read the pointer of the other side directly, which only simulation can do.
-  no_read_when_empty: assert property (@(posedge rd_clk) !send || rd_bin != wr_bin);
-  no_overwrite_unread: assert property (@(posedge wr_clk) !write || (wr_bin - rd_bin) < POINTER_BITS'(DEPTH));
+  no_read_when_empty: assert property (@(posedge rd_clk) disable iff ($time == 0) !send || rd_bin != wr_bin);
+  no_overwrite_unread: assert property (@(posedge wr_clk) disable iff ($time == 0) !write || (wr_bin - rd_bin) < POINTER_BITS'(DEPTH));
 
 endmodule

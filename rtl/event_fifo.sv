@@ -203,7 +203,9 @@ module event_fifo (
   end
 
   // CHECKS
-  no_read_when_empty: assert property (@(posedge rd_clk) !send || rd_bin != shown_bin);
-  no_overwrite_unread: assert property (@(posedge wr_clk) accepted == 2'd0 || POINTER_BITS'(wr_bin + {2'd0, accepted} - rd_bin) <= POINTER_BITS'(DEPTH));
+  // Random starts can clock the design at time zero, before any reset has acted, so no check
+  // is made then.
+  no_read_when_empty: assert property (@(posedge rd_clk) disable iff ($time == 0) !send || rd_bin != shown_bin);
+  no_overwrite_unread: assert property (@(posedge wr_clk) disable iff ($time == 0) accepted == 2'd0 || POINTER_BITS'(wr_bin + {2'd0, accepted} - rd_bin) <= POINTER_BITS'(DEPTH));
 
 endmodule

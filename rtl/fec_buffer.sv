@@ -176,13 +176,15 @@ module fec_buffer
     end
   end
 
-  read_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+  // Random starts can clock the design at time zero, before any reset has acted, so no check
+  // is made then.
+  read_in_time: assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
     !(rd_en && read_word == '0) || pair_age <= 8'(READ_LIMIT));
 
-  read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  read_write_apart: assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
     !(rd_en && wr_en && rd_addr == wr_addr));
 
-  read_idle_at_start: assert property (@(posedge clk) disable iff (!rst_n)
+  read_idle_at_start: assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
     !(sv_valid && read_active));
 
 endmodule

@@ -180,7 +180,9 @@ module fec_frame
   end
 
   // CHECKS
-  slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+  // Random starts can clock the design at time zero, before any reset has acted, so no check
+  // is made then.
+  slot_free: assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
     !blk_valid || !slot_valid[write_slot] || (emit && emit_last && read_slot == write_slot));
 
 endmodule

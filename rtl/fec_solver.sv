@@ -347,7 +347,9 @@ module fec_solver
   end
 
   // CHECKS
-  solver_idle_at_start: assert property (@(posedge clk) disable iff (!rst_n)
+  // Random starts can clock the design at time zero, before any reset has acted, so no check
+  // is made then.
+  solver_idle_at_start: assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
     !(sd_valid && busy));
 
 endmodule

@@ -125,7 +125,9 @@ module lane_strip (
     end
   end
 
-  no_word_without_credit: assert property (@(posedge clk) disable iff (!rst_n) !(pay_arrived && ready) || pay_owed != '0);
-  no_event_without_credit: assert property (@(posedge clk) disable iff (!rst_n) !(evt_arrived && ready) || evt_owed != '0);
+  // Random starts can clock the design at time zero, before any reset has acted, so no check
+  // is made then.
+  no_word_without_credit: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) !(pay_arrived && ready) || pay_owed != '0);
+  no_event_without_credit: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) !(evt_arrived && ready) || evt_owed != '0);
 
 endmodule

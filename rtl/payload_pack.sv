@@ -79,6 +79,8 @@ module payload_pack (
   end
 
   // CHECKS
-  no_block_overrun: assert property (@(posedge clk) disable iff (!rst_n) !pl_valid || (!gap_pending && remaining == 3'd0));
+  // Random starts can clock the design at time zero, before any reset has acted, so no check
+  // is made then.
+  no_block_overrun: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) !pl_valid || (!gap_pending && remaining == 3'd0));
 
 endmodule

@@ -87,6 +87,8 @@ module skid_buffer #(
     end
   end
 
-  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n) flush || !push || take || count != CW'(DEPTH));
+  // Random starts can clock the design at time zero, before any reset has acted, so no check
+  // is made then.
+  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n || $time == 0) flush || !push || take || count != CW'(DEPTH));
 
 endmodule

@@ -369,7 +369,9 @@ module top_regs #(
     end
   end
 
-  held_write_single: assert property (@(posedge ring_clk) disable iff (!ring_rst_n) !(config_write && held_valid && config_hold));
+  // Random starts can clock the design at time zero, before any reset has acted, so no check
+  // is made then.
+  held_write_single: assert property (@(posedge ring_clk) disable iff (!ring_rst_n || $time == 0) !(config_write && held_valid && config_hold));
 
   // CONFIGURATION COPY
   // A ring reset starts a copy of the reset values, and the end of a core

@@ -151,7 +151,9 @@ module trace_write (
   // Each trigger entry must reach its bank within nine edges of the edge that
   // presented its symbol to the comparators.
   for (genvar p = 0; p < 4; p++) begin : latency
-    trigger_stored_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    // Random starts can clock the design at time zero, before any reset has acted, so no check
+    // is made then.
+    trigger_stored_in_time: assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
       !(pair_stored[p] && pair_trigger[p])
       || ($past(presented_valid, 1) && $past(presented_symbol, 1) == pair_data[p])
       || ($past(presented_valid, 2) && $past(presented_symbol, 2) == pair_data[p])

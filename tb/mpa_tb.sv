@@ -1414,6 +1414,9 @@ module mpa_tb;
     g_lane[2].u_phy.playing = 1'b1;
     g_lane[3].u_phy.playing = 1'b1;
 
+    // A gate-level run starts its nets at random values. The resets fall 1 ps in, after the
+    // nets have settled, so that every asynchronous reset sees a falling edge.
+    #0.001;
     apply_reset();
     started = 1'b1;
   end

@@ -1,6 +1,6 @@
 // Free-running testbench clock with its period and first edge set at run time.
 module mpa_tb_clock (
-  output logic clk
+  output logic clk = 1'b0
 );
 
   timeunit 1ns;
@@ -21,7 +21,6 @@ module mpa_tb_clock (
   // rounded half period, so that a period 300 ppm off nominal keeps its
   // average frequency at a 1 ps time precision.
   initial begin
-    clk = 1'b0;
     wait (running);
     forever begin
       #(first_rise + toggles * period / 2.0 - $realtime);
