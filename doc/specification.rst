@@ -545,8 +545,11 @@ RTL freeze
 The RTL is frozen at commit ``9b260d4``, the change that set
 ``NUM_TRIGGERS`` to 2. Both levels in runs L3 and T1 onward are built from
 it. After the freeze every RTL change needs a reason from a report, a
-review or a failing test, given in its commit message. At the frozen RTL
-the outlines are:
+review or a failing test, given in its commit message. One such change
+followed: the top's gate-level runs showed that the RTL assertions fired at
+time zero, before any reset had acted, so every assertion now skips time
+zero. Synthesis ignores assertions, so the netlists did not change. At the
+frozen RTL the outlines are:
 
 .. list-table::
    :header-rows: 1
