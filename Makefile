@@ -130,9 +130,15 @@ $(LANE_ABSTRACT)/mpa_lane.lef:
 	$(MAKE) lane-abstract
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
-top-synth: $(LANE_ABSTRACT)/mpa_lane.lef
+top-synth: $(LANE_ABSTRACT)/mpa_lane.lef $(TOP_WORK)/flow_func.sdc
 	$(TOP_FLOW) synth
 	$(MAKE) $(TOP_RESULTS)/1_synth.scan
+
+# As in the lane, the flow reads the func constraints with scan_en free.
+$(TOP_WORK)/flow_func.sdc: constraints/top/func.sdc
+	mkdir -p $(@D)
+	grep -q '$(SCAN_EN_CASE)' $<
+	sed '/$(SCAN_EN_CASE)/d' $< > $@
 
 $(TOP_RESULTS)/1_synth.scan: $(TOP_RESULTS)/1_synth.odb
 	MPA_DB=$< $(OPENROAD) scripts/scan_swap.tcl
@@ -180,3 +186,4 @@ clean: top-clean
 
 # THE PROJECT'S OWN CHECKS
 -include $(sort $(wildcard mk/*.mk))
+signoff: checks-a checks-b

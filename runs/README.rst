@@ -59,6 +59,33 @@ Runs
      - 0
      - 0
      - die 61.8 x 123.7 um, 29,693 cells, 62.3%
+   * - T1
+     - top
+     - placement
+     - +90
+     - 0
+     - -11 (before repair)
+     - not routed
+     - not run
+     - die 147.4 x 516.8 um, 31,048 cells, 64.0%
+   * - T2
+     - top
+     - clock tree
+     - +82
+     - 0
+     - +15
+     - not routed
+     - not run
+     - 3,507 hold buffers
+   * - T3
+     - top
+     - GDS, whole sign-off run
+     - -14
+     - -31
+     - -68 (shift)
+     - 0
+     - 0
+     - die 147.4 x 516.8 um, 35,789 cells, 64.7%
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in

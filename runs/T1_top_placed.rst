@@ -33,46 +33,51 @@ Two floorplans were rejected on the way:
   the banks now stand flush with the core's east edge and the die is 3.2 um
   narrower.
 
+As in the lane, the flow reads the func constraints with ``scan_en`` free
+(``build/top/flow_func.sdc``, made by the Makefile), so that repair buffers
+the scan enable. With 6,102 loads on it, the timing-driven placer's
+rebuffering then stopped::
+
+    [CRITICAL RSZ-2008] buffering pin input370/Y: wire step options empty
+
+``input370`` is the scan enable's port buffer. The net is now held out of
+global placement with ``set_dont_touch`` (``flow/top/global_place.tcl``) and
+released in the resize step (``flow/top/resize.tcl``), which gives it its
+port buffer and its buffer tree (112 buffers in 5 nets).
+
 Placement timing with estimated parasitics and ideal clocks
 (``make top-timing STAGE=3_place``), on the lane's routed views::
 
-    worst slack max 89.5
+    worst slack max 89.8
     tns max 0.0
-    core_clk                               89.53
-    u_top_regs.hist_held[47]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  933.45  843.91   89.53 (MET)
+    core_clk                               89.82
     worst slack min -11.2
-    cells LVT 21499 (49.6%)  RVT 18459 (42.6%)
+    cells LVT 21499 (49.5%)  RVT 18564 (42.7%)  SLVT 3389 (7.8%)
 
-The worst path runs from the histogram lane select through the 4-to-1
-read-out mux, whose inputs come from all four lane strips. The hold misses
-at this stage are trace bank enables at the fast corner, which the clock
-tree stage repairs. ``make top-early`` passed on the synthesized netlist and
-on this database (5 of 5 checks, ``SIGNOFF PARTIAL``).
+The worst path (+89.5 ps in the run before the scan enable change) runs from
+the histogram lane select through the 4-to-1 read-out mux, whose inputs come
+from all four lane strips. The hold misses at this stage are trace bank
+enables at the fast corner, which the clock tree stage repairs.
+``make top-early`` passed on the synthesized netlist and on this database
+(every check that an early run makes, ``SIGNOFF PARTIAL``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - first outline
      - T1
    * - die (um)
-     - 170.1 x 459.5 (older lane outline, partitions did not fit)
-     - 147.42 x 516.78
+     - 147.42 x 516.78 (170.1 x 459.5 before, from an older lane outline)
    * - core (um)
-     - 
      - 145.26 x 514.62
    * - placed cells (taps aside)
-     - 
-     - 30,925 (4,524 um2)
+     - 31,048 (4,568 um2)
    * - utilization, cells, taps and macros over the core less partitions
-     - 
-     - 39.0%
+     - 39.1%
    * - utilization, partitions counted as macros
-     - 
      - 64.0%
    * - setup at SS (func)
-     - 
-     - +89.5 ps
+     - +89.8 ps
 
 The SRAM views are typical only, so paths through them are estimates.
 Nothing here was routed.

@@ -39,14 +39,15 @@ Three causes, three fixes:
   leaves outside its own scan outputs (``constraints/top/func.sdc``,
   ``signoff/top.toml``).
 
-After the fixes (lane views from its routed database, same estimate)::
+After the fixes (lane views from its routed database, same estimate), in
+the run that was taken on to GDS (T3)::
 
-    core_clk flops 5050 min 330.7 max 400.4 mean 354.2
-    pin u_lane0/core_clk 261.2   pin u_lane1/core_clk 261.0
-    pin u_lane2/core_clk 261.2   pin u_lane3/core_clk 261.3
-    sram u_trace_write.u_pair0.u_bank_east.u_macro/clk 405.2
-    worst slack max 79.1
-    worst slack min 10.8
+    core_clk flops 5050 min 329.1 max 394.2 mean 353.0
+    pin u_lane0/core_clk 286.3   pin u_lane1/core_clk 286.1
+    pin u_lane2/core_clk 286.3   pin u_lane3/core_clk 286.4
+    sram u_trace_write.u_pair0.u_bank_east.u_macro/clk 404.1
+    worst slack max 82.4
+    worst slack min 14.9
 
 .. list-table::
    :header-rows: 1
@@ -56,29 +57,31 @@ After the fixes (lane views from its routed database, same estimate)::
      - T2
    * - core_clk at top registers, min / mean / max
      - 332 / 355 / 468 ps
-     - 331 / 354 / 400 ps
+     - 329 / 353 / 394 ps
    * - core_clk at SRAM clock pins, max
      - 491 ps
-     - 405 ps
+     - 404 ps
    * - core_clk at partition pins
      - 221 to 275 ps
-     - 261.0 to 261.3 ps
+     - 286.1 to 286.4 ps
    * - core_clk at partition registers (pin plus view, rising edge)
      - 309 to 376 ps
-     - 344 to 356 ps
+     - 369 to 382 ps
    * - spread over top and partition registers
      - 159 ps
-     - 69 ps
+     - 65 ps (75 with the SRAMs)
    * - setup WNS, func
      - -52 ps (rx scan output budget)
-     - +79 ps
+     - +82 ps
    * - hold WNS after repair
      - 
-     - +10.8 ps
+     - +14.9 ps
    * - hold buffers
      - 5,326
-     - 3,700
+     - 3,507
 
-The figures rest on placement estimates and on the lane's abstract, so they
-are to be read again on the routed database. The partition registers' time
+In an earlier run of the same scripts the partition pins came to 261 ps.
+The tree builder's macro tree moves with the placement, and both results lie
+inside the skew budget. The figures rest on placement estimates and on the
+lane's abstract; T3 gives the routed ones. The partition registers' time
 is the pin arrival plus the view's insertion delay; flat timing was not run.

@@ -26,15 +26,26 @@ set core_side [at_mean_arrival core_clk]
 set ring_side [at_mean_arrival ring_clk]
 
 # PHY INTERFACE
-# The PHY's window is given at the rx_clk pin, so rxd is timed against the pin. The lane's
-# own scan chains take the same budget.
+# The PHY's window is given at the rx_clk pin, so rxd is timed against the pin.
 foreach lane {0 1 2 3} {
-  set rx_inputs [get_ports [list rxd$lane* "scan_in\[[expr {4 * $lane}]\]" "scan_in\[[expr {4 * $lane + 1}]\]"]]
+  set_input_delay -clock rx_clk$lane -max 450 [get_ports rxd$lane*]
+  set_input_delay -clock rx_clk$lane -min 60 [get_ports rxd$lane*]
+}
+
+# LANE RX SCAN CHAINS
+# The top has no register of its own on rx_clk, so these ports count from the clock's edge
+# at its pin. The inputs take the PHY's latest arrival and the shift mode's earliest, 0 ps,
+# so that the flow, which reads only these constraints, repairs hold for shift as well. The
+# outputs leave a partition register behind the partition's own tree of about 200 ps, so they
+# take the 300 ps that the partition itself leaves outside its scan outputs.
+foreach lane {0 1 2 3} {
+  set rx_side [at_mean_arrival rx_clk$lane]
+  set rx_inputs [get_ports [list "scan_in\[[expr {4 * $lane}]\]" "scan_in\[[expr {4 * $lane + 1}]\]"]]
   set rx_outputs [get_ports [list "scan_out\[[expr {4 * $lane}]\]" "scan_out\[[expr {4 * $lane + 1}]\]"]]
-  set_input_delay -clock rx_clk$lane -max 450 $rx_inputs
-  set_input_delay -clock rx_clk$lane -min 60 $rx_inputs
-  set_output_delay -clock rx_clk$lane -max 450 $rx_outputs
-  set_output_delay -clock rx_clk$lane -min 0 $rx_outputs
+  set_input_delay {*}$rx_side -max 450 $rx_inputs
+  set_input_delay {*}$rx_side -min 0 $rx_inputs
+  set_output_delay {*}$rx_side -max 300 $rx_outputs
+  set_output_delay {*}$rx_side -min 0 $rx_outputs
 }
 
 # TIMEBASE INTERFACE

@@ -10,6 +10,8 @@ export ADDITIONAL_LEFS = $(LANE_VIEWS)/mpa_lane.lef
 export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/mpa_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/mpa_lane_fast.lib
 export ADDITIONAL_TYPICAL_LIBS = $(LANE_VIEWS)/mpa_lane_typical.lib
+LANE_GDS ?= build/lane/results/asap7/lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
 
 include flow/lib/platform.mk
 
@@ -18,12 +20,14 @@ export VERILOG_FILES ?= $(shell python3 scripts/design_files.py designs/top.json
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = mpa_lane
 export ABC_CLOCK_PERIOD_IN_PS = 1000
-export SDC_FILE = constraints/top/func.sdc
-export MPA_SDC = constraints/top/func.sdc
+
+# The flow reads the func constraints with scan_en left free, so that repair buffers the
+# scan enable and fixes hold on the shift paths too. Sign-off holds it in each mode.
+export SDC_FILE = $(WORK_HOME)/flow_func.sdc
+export MPA_SDC = $(SDC_FILE)
 
 # FLOORPLAN
-export DIE_AREA = 0 0 170.1 459.54
-export CORE_AREA = 1.08 1.08 169.02 458.46
+include flow/top/outline.mk
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = flow/top/floorplan.tcl
@@ -32,7 +36,20 @@ export LAYER_PARASITICS_FILE = flow/top/setup.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = flow/top/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/top/scan.tcl
+export PRE_RESIZE_TCL = flow/top/resize.tcl
+export POST_DETAIL_PLACE_TCL = flow/top/place.tcl
+
+# REPAIR MARGINS
+# The routed top read worse at sign-off than the flow's estimates: 12 pins up to 84 ps over
+# the slew limit, the trace read-out 14 ps short of setup, and scan input hold up to 68 ps
+# short in shift (run T3). The flow repairs with these margins. A hold margin of 30 ps ran
+# the repair out of buffers (RSZ-0060 after 8,899).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 20
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

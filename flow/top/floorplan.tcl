@@ -1,20 +1,6 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set core_left [ord::dbu_to_microns [$core xMin]]
-set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
-set core_top [ord::dbu_to_microns [$core yMax]]
-
-# Macros go on a 1.728 um by 2.16 um grid, where the rows and the M1 to M7 tracks all repeat,
-# so that their pins stay on the top's tracks.
-proc snap {value pitch} {
-  return [expr {round($value / $pitch) * $pitch}]
-}
-
-proc size_of {inst} {
-  set master [$inst getMaster]
-  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
-}
+set die [$block getDieArea]
 
 proc place {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -28,66 +14,85 @@ proc index_of {inst pattern} {
   return $index
 }
 
+proc centre_y {inst} {
+  set box [$inst getBBox]
+  return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Rows and M4 tracks repeat every 2.16 um, so a macro's y is kept on that grid.
+proc on_rows {y} {
+  return [expr {round($y / 2.16) * 2.16}]
+}
+
 # PARTITIONS
+# Stacked in lane order down the west edge, lane 0 at the north, unrotated.
 set partitions [lsort -command {apply {{a b} {expr {[index_of $a {u_lane(\d)}] - [index_of $b {u_lane(\d)}]}}}} \
   [mpa::find_macro mpa_lane]]
 if {[llength $partitions] != 4} {
   error "floorplan: [llength $partitions] partitions found"
 }
-lassign [size_of [lindex $partitions 0]] partition_width partition_height
-
-set channel 6.48
-set stack_height [expr {4 * $partition_height + 3 * $channel}]
-set partition_left [snap [expr {$core_left + 3.0}] 1.728]
-set stack_top [snap [expr {($core_top + $core_bottom + $stack_height) / 2}] 2.16]
-
+set partition_height [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getHeight]]
+set partition_pitch [expr {$partition_height + $::env(MPA_CHANNEL)}]
 foreach partition $partitions {
   set lane [index_of $partition {u_lane(\d)}]
-  set y [expr {$stack_top - ($lane + 1) * $partition_height - $lane * $channel}]
-  place $partition $partition_left $y R0
+  set y [expr {$::env(MPA_STACK_BOTTOM) + (3 - $lane) * $partition_pitch}]
+  place $partition $::env(MPA_PARTITION_LEFT) $y R0
 }
 
-# Channels between partitions carry routing only.
+# Channels between partitions carry routing only. Their rows are cut back to the partitions'
+# east edge, since a blockage there would still get taps and end caps that are in no row.
 foreach upper [lrange $partitions 0 end-1] lower [lrange $partitions 1 end] {
-  set top_box [$upper getBBox]
-  set bottom_box [$lower getBBox]
-  odb::dbBlockage_create $block [$core xMin] [$bottom_box yMax] [$bottom_box xMax] [$top_box yMin]
+  set channel_top [[$upper getBBox] yMin]
+  set channel_bottom [[$lower getBBox] yMax]
+  set east_edge [[$lower getBBox] xMax]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $channel_bottom || [$box yMax] > $channel_top || [$box xMin] >= $east_edge} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] x y
+    set skipped [expr {($east_edge - $x + $step - 1) / $step}]
+    set remaining [expr {[$row getSiteCount] - $skipped}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$remaining > 0} {
+      odb::dbRow_create $block $name $site [expr {$x + $skipped * $step}] $y $orient HORIZONTAL $remaining $step
+    }
+  }
 }
 
 # HISTOGRAM SRAMS
-# Each sits in its lane's strip with its pins facing west, so that the read, forward and
-# increment loop is placed against the pins.
-set partition_right [expr {$partition_left + $partition_width}]
-foreach sram [mpa::find_macro fakeregfile_128x64] {
-  set lane [index_of $sram {hist\D*(\d)}]
-  lassign [size_of $sram] sram_width sram_height
-  set box [[lindex $partitions $lane] getBBox]
-  set centre [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2}]
-  place $sram [snap [expr {$partition_right + 15.0}] 1.728] \
-    [snap [expr {$centre - $sram_height / 2}] 2.16] R0
+# Each sits in its lane's strip, level with its partition and with its pins facing west, so
+# that the read, forward and increment loop is placed against the pins.
+set histograms [mpa::find_macro fakeregfile_128x64]
+if {[llength $histograms] != 4} {
+  error "floorplan: [llength $histograms] histogram SRAMs found"
+}
+foreach sram $histograms {
+  set lane [index_of $sram {u_hist(\d)}]
+  set height [ord::dbu_to_microns [[$sram getMaster] getHeight]]
+  set y [on_rows [expr {[centre_y [lindex $partitions $lane]] - $height / 2}]]
+  place $sram $::env(MPA_HISTOGRAM_LEFT) $y R0
 }
 
 # TRACE BANKS
-# Pair p holds banks 2p and 2p+1, pair 0 at the north. The west bank is mirrored so that the
-# pins of both face the pair's own channel, where its stage-two write register is placed.
+# Pair p holds the banks that entry address bits 10:9 select, pair 0 at the north, each pair
+# level with one partition. The west bank is mirrored so that the pins of both face the
+# pair's own channel, where its stage-two write register is placed.
 set banks [mpa::find_macro fakeram_256x128]
 if {[llength $banks] != 8} {
   error "floorplan: [llength $banks] trace banks found"
 }
-lassign [size_of [lindex $banks 0]] bank_width bank_height
-set pair_channel 14.0
-set east_bank_left [snap [expr {$core_right - 3.0 - $bank_width}] 1.728]
-set west_bank_left [snap [expr {$east_bank_left - $pair_channel - $bank_width}] 1.728]
-set pair_pitch [expr {($core_top - $core_bottom) / 4}]
-
 foreach bank $banks {
-  set index [index_of $bank {bank\D*(\d)}]
-  set pair [expr {$index / 2}]
-  set y [snap [expr {$core_top - ($pair + 0.5) * $pair_pitch - $bank_height / 2}] 2.16]
-  if {$index % 2 == 0} {
-    place $bank $west_bank_left $y MY
+  set pair [index_of $bank {u_pair(\d)}]
+  set side [index_of $bank {u_bank_(west|east)}]
+  set height [ord::dbu_to_microns [[$bank getMaster] getHeight]]
+  set y [on_rows [expr {[centre_y [lindex $partitions $pair]] - $height / 2}]]
+  if {$side eq "west"} {
+    place $bank $::env(MPA_WEST_BANK_LEFT) $y MY
   } else {
-    place $bank $east_bank_left $y R0
+    place $bank $::env(MPA_EAST_BANK_LEFT) $y R0
   }
 }
 
@@ -101,32 +106,48 @@ foreach partition $partitions {
     if {![regexp {^(rxd|rx_clk|rx_rst_n)(\[\d+\])?$} $name -> base bit]} continue
     lassign [$iterm getAvgXY] found x y
     place_pin -pin_name $base$lane$bit -layer M4 -pin_size {0.24 0.024} \
-      -location [list [ord::dbu_to_microns [[$block getDieArea] xMin]] [ord::dbu_to_microns $y]] \
+      -location [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns $y]] \
       -force_to_die_boundary
   }
 }
 
 # EAST PINS
-# Scan ports of a lane's chains sit level with that lane, the top's own near mid-height,
-# with core_clk at mid-height between the timebase group above and the ring group below.
-set middle [expr {($core_top + $core_bottom) / 2}]
-set pitch 0.96
+# The east banks cover most of the east edge, so the pins sit in the gaps between the pairs.
+# Lanes 0 and 1 take the gaps above their pairs and lanes 2 and 3 those below, which leaves
+# the middle gap to the top's own ports, with core_clk at mid-height.
+set pitch 0.768
+set east_banks {}
+foreach bank $banks {
+  if {[index_of $bank {u_bank_(west|east)}] eq "east"} {
+    lappend east_banks $bank
+  }
+}
+set east_banks [lsort -command {apply {{a b} {expr {[index_of $a {u_pair(\d)}] - [index_of $b {u_pair(\d)}]}}}} $east_banks]
+set gap_tops [list [ord::dbu_to_microns [$core yMax]]]
+set gap_bottoms {}
+foreach bank $east_banks {
+  set box [$bank getBBox]
+  lappend gap_bottoms [ord::dbu_to_microns [$box yMax]]
+  lappend gap_tops [ord::dbu_to_microns [$box yMin]]
+}
+lappend gap_bottoms [ord::dbu_to_microns [$core yMin]]
 
 foreach partition $partitions {
   set lane [index_of $partition {u_lane(\d)}]
-  set box [$partition getBBox]
-  set centre [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2}]
+  set gap [expr {$lane < 2 ? $lane : $lane + 1}]
   set ports {}
   for {set chain [expr {4 * $lane}]} {$chain < 4 * $lane + 4} {incr chain} {
     lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
-  mpa::place_pins east $ports -centre [lindex $ports 0] -at $centre -pitch $pitch
+  set middle [expr {([lindex $gap_tops $gap] + [lindex $gap_bottoms $gap]) / 2}]
+  mpa::place_pins east $ports -centre [lindex $ports 0] -at [expr {$middle + 3 * $pitch}] -pitch $pitch
 }
 
-set ports {scan_en}
+set ports {trig_in trig_out scan_en}
 for {set chain 16} {$chain < 20} {incr chain} {
   lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-lappend ports trig_in trig_out core_rst_n core_clk ring_clk ring_rst_n ring_in_valid
+lappend ports core_rst_n core_clk ring_clk ring_rst_n ring_in_valid
 lappend ports {*}[mpa::bus_bits ring_in_data 8] ring_out_valid {*}[mpa::bus_bits ring_out_data 8]
+set middle [expr {([lindex $gap_tops 2] + [lindex $gap_bottoms 2]) / 2}]
 mpa::place_pins east $ports -centre core_clk -at $middle -pitch $pitch

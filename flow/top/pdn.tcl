@@ -19,23 +19,18 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # PARTITIONS
-# The partition owns M1 to M6, so only M7 straps cross it, dropping onto its M6 supply pins.
-# Its straps are offset to continue the core grid's across the partition edge.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "mpa_lane"} {
-    set partition_left [lindex [$inst getOrigin] 0]
-  }
-}
-set core_left [[$block getCoreArea] xMin]
-set partition_offset [expr {fmod([ord::dbu_to_microns [expr {$core_left - $partition_left}]] + 1.0 + 108.0, 10.8)}]
-
+# The partition owns M1 to M6, so the core grid's M7 straps run on across it, and this grid
+# only drops them onto its M6 supply pins. M7 straps of its own would end short of its edges
+# and stand apart from the core grid.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells mpa_lane
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset $partition_offset
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMS
-# The core grid's M5 to M7 straps run over the SRAMs, and M5 lands on their M4 supply pins.
+# The core grid's M5 to M7 straps run over the SRAMs. M5 straps at a quarter of the core pitch
+# land on their M4 supply bars and take them up to M6, since at the core pitch alone a
+# histogram SRAM read 1.8% of static drop against the top's 1.5% (run T3).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

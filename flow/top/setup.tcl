@@ -7,3 +7,4 @@ set_wire_rc -clock -layer M5
 foreach library [lsort [glob flow/lib/*.tcl]] {
   source $library
 }
+source scripts/scan_insert.tcl
