@@ -78,8 +78,10 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
      - core_clk budgets of 390 ps to the pin and 140 ps inside (556 ps
        derated). rx_clk budgets of 30 ps in the top and 300 ps in the
        partition.
-     - The project's insertion and skew report on the routed databases and
-       on flat timing (not yet run)
+     - The project's clock report on the routed lane and on flat timing with
+       the routed top (run T3): core_clk insertion 367 ps and skew across
+       the hierarchy 63 ps, rx_clk insertion 205 ps in each copy, all at SS
+       with derates
    * - R8
      - A histogram read-out granted in the cycle after an update returns the
        word that is being written at the same edge.
@@ -109,8 +111,8 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
      - minor
      - rxd is exempt from the rule, and its window is derived in the
        specification.
-     - Top rxd port timing and port skew in sign-off at SS and FF (not yet
-       run)
+     - Top rxd port timing and port skew in sign-off at SS and FF (run T3:
+       both pass)
    * - R12
      - Lane 0 is sending payload when ``rx_rst_n0`` falls just before a
        core_clk edge. A core-side reset synchronizer with asynchronous
@@ -157,4 +159,5 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
        registers, so the tree's latency cancels and only the trig_out
        register's offset from the mean counts. R10 already places that
        register at its pin.
-     - Top trig_out port timing and port skew in sign-off (not yet run)
+     - Top trig_out port timing and port skew in sign-off (run T3: both
+       pass)
