@@ -123,6 +123,9 @@ def count_script(database, sdc, exceptions):
     if database.suffix == ".odb":
         lines.append("read_db %s" % database)
     else:
+        # OpenROAD links a netlist only once a technology is read.
+        lines.append("read_lef $::env(TECH_LEF)")
+        lines.append("foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }")
         lines.append("read_verilog %s" % database)
         lines.append("link_design $::env(DESIGN_NAME)")
     lines.append("read_sdc %s" % sdc)
