@@ -62,12 +62,12 @@ Runs
    * - T1
      - top
      - placement
-     - +90
+     - +54
      - 0
-     - -11 (before repair)
+     - -10 (before repair)
      - not routed
      - not run
-     - die 147.4 x 516.8 um, 31,048 cells, 64.0%
+     - die 147.4 x 516.8 um, 31,076 cells, 64.0%
    * - T2
      - top
      - clock tree
@@ -86,6 +86,15 @@ Runs
      - 0
      - 0
      - die 147.4 x 516.8 um, 35,789 cells, 64.7%
+   * - T4
+     - top
+     - GDS, whole sign-off run
+     - +17
+     - 0
+     - -13 (shift, FF)
+     - 0
+     - 0
+     - die 147.4 x 516.8 um, 39,005 cells, 65.0%
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in

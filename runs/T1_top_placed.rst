@@ -46,18 +46,20 @@ released in the resize step (``flow/top/resize.tcl``), which gives it its
 port buffer and its buffer tree (112 buffers in 5 nets).
 
 Placement timing with estimated parasitics and ideal clocks
-(``make top-timing STAGE=3_place``), on the lane's routed views::
+(``make top-timing STAGE=3_place``), on the lane's routed views, in the run
+that was taken on to GDS (T4)::
 
-    worst slack max 89.8
+    worst slack max 54.2
     tns max 0.0
-    core_clk                               89.82
-    worst slack min -11.2
-    cells LVT 21499 (49.5%)  RVT 18564 (42.7%)  SLVT 3389 (7.8%)
+    u_top_regs.hist_held[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  935.39  881.23   54.17 (MET)
+    worst slack min -9.5
+    cells LVT 21528 (49.5%) RVT 18578 (42.7%) SLVT 3392 (7.8%)
 
-The worst path (+89.5 ps in the run before the scan enable change) runs from
-the histogram lane select through the 4-to-1 read-out mux, whose inputs come
-from all four lane strips. The hold misses at this stage are trace bank
-enables at the fast corner, which the clock tree stage repairs.
+The worst path runs from the histogram lane select through the 4-to-1
+read-out mux, whose inputs come from the four lane strips, 390 um apart at
+the ends, to ``hist_held``. Earlier placements of the same netlist gave it
++89.5 and +89.8 ps. The hold misses at this stage are SRAM enables and scan
+inputs at the fast corner, which the clock tree stage repairs.
 ``make top-early`` passed on the synthesized netlist and on this database
 (every check that an early run makes, ``SIGNOFF PARTIAL``).
 
@@ -71,13 +73,13 @@ enables at the fast corner, which the clock tree stage repairs.
    * - core (um)
      - 145.26 x 514.62
    * - placed cells (taps aside)
-     - 31,048 (4,568 um2)
+     - 31,076 (4,571 um2)
    * - utilization, cells, taps and macros over the core less partitions
      - 39.1%
    * - utilization, partitions counted as macros
      - 64.0%
    * - setup at SS (func)
-     - +89.8 ps
+     - +54.2 ps
 
 The SRAM views are typical only, so paths through them are estimates.
 Nothing here was routed.
