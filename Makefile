@@ -140,6 +140,12 @@ $(TOP_WORK)/flow_func.sdc: constraints/top/func.sdc
 	grep -q '$(SCAN_EN_CASE)' $<
 	sed '/$(SCAN_EN_CASE)/d' $< > $@
 
+# The outline follows the synthesized area and the partition's LEF; rerun after either changes.
+.PHONY: top-outline
+top-outline:
+	$(PYTHON) scripts/top_outline.py $(TOP_WORK)/reports/asap7/top/base/synth_stat.txt \
+	  --lane-lef $(LANE_ABSTRACT)/mpa_lane.lef --out flow/top/outline.mk
+
 $(TOP_RESULTS)/1_synth.scan: $(TOP_RESULTS)/1_synth.odb
 	MPA_DB=$< $(OPENROAD) scripts/scan_swap.tcl
 	touch $@
