@@ -39,3 +39,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_pair_cycles"
 max = 198
+
+# Outline at RTL freeze: 56% utilization of the frozen RTL's synthesized area with scan, plus the SRAM
+[[goal]]
+figure = "die_area_um2"
+max = 7646

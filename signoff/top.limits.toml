@@ -80,3 +80,8 @@ max = 198
 [[goal]]
 figure = "bench_max_trigger_cycles"
 max = 9
+
+# Outline at RTL freeze: four partitions stacked with their channels, the SRAM columns beside them
+[[goal]]
+figure = "die_area_um2"
+max = 76184
