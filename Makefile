@@ -22,12 +22,16 @@ lane-synth: $(LANE_WORK)/flow_func.sdc
 	$(LANE_FLOW) synth
 	$(MAKE) $(LANE_RESULTS)/1_synth.scan
 
-# The flow's constraints are the func mode's with scan_en free.
+# The flow's constraints are the func mode's with scan_en free. Shift gives rxd an earliest
+# arrival of 0 ps where func gives 60, and the lane's one timing view serves both modes at
+# the top, so the flow repairs rxd hold against 0 ps.
 SCAN_EN_CASE = ^set_case_analysis 0 \[get_ports scan_en\]
+RXD_MIN = ^set_input_delay -clock rx_clk -min 60 \[get_ports rxd\*\]
 $(LANE_WORK)/flow_func.sdc: constraints/lane/func.sdc
 	mkdir -p $(@D)
 	grep -q '$(SCAN_EN_CASE)' $<
-	sed '/$(SCAN_EN_CASE)/d' $< > $@
+	grep -q '$(RXD_MIN)' $<
+	sed -e '/$(SCAN_EN_CASE)/d' -e 's/$(RXD_MIN)/set_input_delay -clock rx_clk -min 0 [get_ports rxd*]/' $< > $@
 
 # Scan flops are swapped in on the synthesized database, before any stage reads the SDC.
 $(LANE_RESULTS)/1_synth.scan: $(LANE_RESULTS)/1_synth.odb
