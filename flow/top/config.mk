@@ -19,6 +19,7 @@ include flow/lib/platform.mk
 export VERILOG_FILES ?= $(shell python3 scripts/design_files.py designs/top.json)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = mpa_lane
+export SYNTH_CANONICALIZE_TCL = flow/top/synth_arrays.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # The flow reads the func constraints with scan_en left free, so that repair buffers the
