@@ -6,14 +6,27 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {rx_rst_n* core_rst_n 
 # The raw resets have no hold relation to any clock.
 set_false_path -hold -from [get_ports {rx_rst_n* core_rst_n ring_rst_n}]
 
-# RING AND CORE REGISTERS
-# Between ring_clk and core_clk the top has only handshake toggles into two-flop
-# synchronizers and argument or result registers that stay still until the toggle has
-# passed them. One core period bounds every such path in both directions.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# The same bound from the core back to the ring.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# The handshake crossings have no hold relation between the asynchronous clocks.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Likewise from the core back to the ring.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# HANDSHAKE TOGGLES
+# Request toggles into core_clk and acknowledge toggles back into ring_clk. Each changes
+# alone and reaches its two-flop synchronizer within one core period. Only the D pins are
+# named, so that the scan connection into each first stage keeps its own timing.
+set_max_delay -ignore_clock_latency 1000 -to [get_pins {u_top_regs.u_*_sink.u_sync_request.stage1*/D u_top_regs.u_*_source.u_sync_acknowledge.stage1*/D}]
+# The toggles cross between asynchronous clocks and have no hold relation.
+set_false_path -hold -to [get_pins {u_top_regs.u_*_sink.u_sync_request.stage1*/D u_top_regs.u_*_source.u_sync_acknowledge.stage1*/D}]
+
+# HELD ARGUMENTS
+# The ring copy of the configuration and the command, allocation and read arguments stay
+# still from their request toggle until the acknowledgement returns, and the core takes
+# them only after the toggle has passed two synchronizer stages. They are given the same
+# one core period as the toggle, so they settle no later than it does.
+set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_top_regs.ring_trigger_enable* u_top_regs.ring_trigger_kind* u_top_regs.ring_trigger_vc* u_top_regs.ring_pattern_word* u_top_regs.ring_mask_word* u_top_regs.ring_post_trigger_count* u_top_regs.ring_trig_in_enable* u_top_regs.ring_trig_out_forward* u_top_regs.command_args* u_top_regs.alloc_slot_args* u_top_regs.alloc_vc_args* u_top_regs.trace_args* u_top_regs.hist_word_args* u_top_regs.hist_lane_args*}] -to [get_clocks core_clk]
+# The held arguments have no hold relation to core_clk.
+set_false_path -hold -from [get_cells {u_top_regs.ring_trigger_enable* u_top_regs.ring_trigger_kind* u_top_regs.ring_trigger_vc* u_top_regs.ring_pattern_word* u_top_regs.ring_mask_word* u_top_regs.ring_post_trigger_count* u_top_regs.ring_trig_in_enable* u_top_regs.ring_trig_out_forward* u_top_regs.command_args* u_top_regs.alloc_slot_args* u_top_regs.alloc_vc_args* u_top_regs.trace_args* u_top_regs.hist_word_args* u_top_regs.hist_lane_args*}] -to [get_clocks core_clk]
+
+# HELD RESULTS
+# The trace word, the refusal, the histogram word and the status snapshot are loaded on
+# core_clk no later than the acknowledge toggle and held until the next request. The ring
+# takes them only after the toggle has passed two ring_clk stages.
+set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_top_regs.trace_refused_held* u_top_regs.hist_held* u_top_regs.status_held* u_trace_write.read_data*}] -to [get_clocks ring_clk]
+# The held results have no hold relation to ring_clk.
+set_false_path -hold -from [get_cells {u_top_regs.trace_refused_held* u_top_regs.hist_held* u_top_regs.status_held* u_trace_write.read_data*}] -to [get_clocks ring_clk]
