@@ -55,19 +55,38 @@ lane-route:
 lane-final:
 	$(LANE_FLOW) finish
 
+# ECO
+# The last repairs run on the routed database with its extracted parasitics, and the result
+# is finished as a flow variant of its own: report, netlist, parasitics and GDS.
+LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/lane/eco
+LANE_ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=eco
+.PHONY: lane-eco
+lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
+
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.odb flow/lane/eco.tcl flow/lib/eco.tcl
+	mkdir -p $(@D)
+	$(LANE_FLOW) run RUN_SCRIPT=flow/lane/eco.tcl MPA_ECO_OUT=$(abspath $(@D)) RUN_LOG_NAME_STEM=eco
+
+$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
+	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
+	$(LANE_ECO_FLOW) do-6_report do-gds
+
 .PHONY: lane-timing
 lane-timing:
 	$(LANE_FLOW) run RUN_SCRIPT=scripts/report_timing.tcl MPA_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=timing_$(or $(STAGE),3_place)
 
-# The abstract is written from the latest stage built, one corner to a session, since with
-# several corners loaded every view gets the slow corner's clock-to-output.
-ABSTRACT_STAGE = $(lastword $(basename $(notdir $(wildcard $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/6_final.odb))))
+# The abstract is written from the ECO's result, or else from the latest stage built, one
+# corner to a session, since with several corners loaded every view gets the slow corner's
+# clock-to-output.
+ABSTRACT_ECO = $(wildcard $(LANE_ECO_RESULTS)/6_final.odb)
+ABSTRACT_FLOW = $(if $(ABSTRACT_ECO),$(LANE_ECO_FLOW),$(LANE_FLOW))
+ABSTRACT_STAGE = $(if $(ABSTRACT_ECO),6_final,$(lastword $(basename $(notdir $(wildcard $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/6_final.odb)))))
 .PHONY: lane-abstract
 lane-abstract:
 	mkdir -p $(LANE_ABSTRACT)
 	sed '/set_driving_cell/d' constraints/lane/func.sdc > $(LANE_ABSTRACT)/func.sdc
 	for corner in slow typical fast; do \
-	  $(LANE_FLOW) run RUN_SCRIPT=flow/lane/abstract.tcl CORNERS=$$corner MPA_STAGE=$(ABSTRACT_STAGE) \
+	  $(ABSTRACT_FLOW) run RUN_SCRIPT=flow/lane/abstract.tcl CORNERS=$$corner MPA_STAGE=$(ABSTRACT_STAGE) \
 	    MPA_ABSTRACT=$(LANE_ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
@@ -75,12 +94,12 @@ lane-abstract:
 # netlist, its parasitics and the constraints the views were written from.
 LANE_VIEWS_OUT = build/lane/views
 .PHONY: lane-views
-lane-views: lane-final
+lane-views: lane-eco
 	$(MAKE) lane-abstract
 	mkdir -p $(LANE_VIEWS_OUT)
 	cp $(LANE_ABSTRACT)/mpa_lane.lef $(LANE_ABSTRACT)/mpa_lane_*.lib $(LANE_ABSTRACT)/func.sdc $(LANE_VIEWS_OUT)/
-	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS_OUT)/mpa_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS_OUT)/mpa_lane.spef
+	cp $(LANE_ECO_RESULTS)/6_final.v $(LANE_VIEWS_OUT)/mpa_lane.v
+	cp $(LANE_ECO_RESULTS)/6_final.spef $(LANE_VIEWS_OUT)/mpa_lane.spef
 
 .PHONY: lane-def lane-check-floorplan
 lane-def: $(LANE_RESULTS)/3_place.def
@@ -101,7 +120,7 @@ lane-early:
 lane-placed-layout:
 	$(SIGNOFF) signoff/lane.toml --only macros,grid -D odb=$(LANE_RESULTS)/3_place.odb --out build/signoff/lane-placed
 
-lane-signoff: lane-final
+lane-signoff: lane-eco
 	$(SIGNOFF) signoff/lane.toml
 
 lane-clean:
@@ -138,11 +157,13 @@ top-synth: $(LANE_ABSTRACT)/mpa_lane.lef $(TOP_WORK)/flow_func.sdc
 	$(TOP_FLOW) synth
 	$(MAKE) $(TOP_RESULTS)/1_synth.scan
 
-# As in the lane, the flow reads the func constraints with scan_en free.
-$(TOP_WORK)/flow_func.sdc: constraints/top/func.sdc
+# As in the lane, the flow reads the func constraints with scan_en free, and adds the flow's
+# own hold uncertainty at the partitions.
+$(TOP_WORK)/flow_func.sdc: constraints/top/func.sdc flow/top/hold.sdc
 	mkdir -p $(@D)
 	grep -q '$(SCAN_EN_CASE)' $<
 	sed '/$(SCAN_EN_CASE)/d' $< > $@
+	cat flow/top/hold.sdc >> $@
 
 # The outline follows the synthesized area and the partition's LEF; rerun after either changes.
 .PHONY: top-outline
@@ -171,6 +192,20 @@ top-route:
 top-final:
 	$(TOP_FLOW) finish
 
+# ECO
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/top/eco
+TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ABSTRACT)
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/lib/eco.tcl
+	mkdir -p $(@D)
+	$(TOP_FLOW) run RUN_SCRIPT=flow/top/eco.tcl MPA_ECO_OUT=$(abspath $(@D)) RUN_LOG_NAME_STEM=eco
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_FLOW) do-6_report do-gds
+
 .PHONY: top-timing
 top-timing:
 	$(TOP_FLOW) run RUN_SCRIPT=scripts/report_timing.tcl MPA_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=timing_$(or $(STAGE),3_place)
@@ -184,7 +219,7 @@ TOP_EARLY = $(TOP_RESULTS)/1_2_yosys.v
 top-early:
 	$(SIGNOFF) signoff/top.toml --early $(TOP_EARLY)
 
-top-signoff: top-final
+top-signoff: top-eco
 	$(SIGNOFF) signoff/top.toml
 
 top-clean:

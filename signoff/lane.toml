@@ -2,12 +2,12 @@ include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
 [vars]
-odb = "build/lane/results/asap7/lane/base/6_final.odb"
+odb = "build/lane/results/asap7/lane/eco/6_final.odb"
 
 [files]
 synth = "build/lane/results/asap7/lane/base/1_2_yosys.v"
 odb = "$odb"
-gds = "build/lane/results/asap7/lane/base/6_final.gds"
+gds = "build/lane/results/asap7/lane/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

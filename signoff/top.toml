@@ -2,14 +2,14 @@ include = "signoff/top.limits.toml"
 design = "designs/top.json"
 
 [vars]
-odb = "build/top/results/asap7/top/base/6_final.odb"
+odb = "build/top/results/asap7/top/eco/6_final.odb"
 lane_views = "build/lane/abstract"
-lane_results = "build/lane/results/asap7/lane/base"
+lane_results = "build/lane/results/asap7/lane/eco"
 
 [files]
 synth = "build/top/results/asap7/top/base/1_2_yosys.v"
 odb = "$odb"
-gds = "build/top/results/asap7/top/base/6_final.gds"
+gds = "build/top/results/asap7/top/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -10,7 +10,7 @@ export ADDITIONAL_LEFS = $(LANE_VIEWS)/mpa_lane.lef
 export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/mpa_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/mpa_lane_fast.lib
 export ADDITIONAL_TYPICAL_LIBS = $(LANE_VIEWS)/mpa_lane_typical.lib
-LANE_GDS ?= build/lane/results/asap7/lane/base/6_final.gds
+LANE_GDS ?= build/lane/results/asap7/lane/eco/6_final.gds
 export ADDITIONAL_GDS = $(LANE_GDS)
 
 include flow/lib/platform.mk

@@ -1,0 +1,39 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+mpa::reload_constraints
+set out $::env(MPA_ECO_OUT)
+set ::mpa::eco_rows {}
+
+# ROUTED STATE
+# The flow's extracted parasitics of the routed database, for both corners.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+mpa::eco_figures routed
+mpa::record_instances
+
+# REPAIR
+# With the extracted parasitics the flow's slack falls within a few picoseconds of sign-off's,
+# so the margins are small. Hold is repaired last, since setup repair can shorten paths.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+mpa::eco_figures repaired
+
+# LEGALIZATION AND ROUTING
+mpa::legalize_changed
+mpa::release_changed_nets
+global_route -end_incremental
+mpa::route_changed $::env(REPORTS_DIR)/eco_route_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ROUTED AGAIN
+mpa::extract $out/eco.spef
+mpa::eco_figures rerouted
+mpa::write_eco_figures $::env(REPORTS_DIR)/eco_figures.tsv
+
+orfs_write_db $out/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc

@@ -1,0 +1,118 @@
+# Procedures of the ECO stage, shared by both levels. Each level's eco.tcl is the sequence.
+
+namespace eval mpa {}
+
+# FIGURES
+# One row of the before-and-after table: setup and hold at the corners that bind them, and
+# the electrical violations that sign-off counts.
+proc mpa::eco_figures {label} {
+  set setup [sta::worst_slack -max -scene slow]
+  set hold [sta::worst_slack -min -scene fast]
+  set hold_slow [sta::worst_slack -min -scene slow]
+  set setup_fast [sta::worst_slack -max -scene fast]
+  set row [list $label \
+    [format %.1f $setup] [format %.1f $setup_fast] \
+    [format %.1f $hold] [format %.1f $hold_slow] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [llength [[ord::get_db_block] getInsts]]]
+  puts "ECO figures: [join $row { }]"
+  lappend ::mpa::eco_rows $row
+}
+
+proc mpa::write_eco_figures {path} {
+  set out [open $path w]
+  puts $out [join {stage setup_slow_ps setup_fast_ps hold_fast_ps hold_slow_ps setup_endpoints hold_endpoints slew_pins cap_pins instances} \t]
+  foreach row $::mpa::eco_rows {
+    puts $out [join $row \t]
+  }
+  close $out
+}
+
+# START STATE
+# Master and location of every instance before the repair, so that only new, resized and
+# moved cells are legalized and rerouted.
+proc mpa::record_instances {} {
+  set ::mpa::eco_start [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::mpa::eco_start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+
+proc mpa::unchanged {inst} {
+  set name [$inst getName]
+  if {![dict exists $::mpa::eco_start $name]} {
+    return 0
+  }
+  return [expr {[dict get $::mpa::eco_start $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+
+# LEGALIZATION
+# Unchanged cells are locked, so that the legalizer moves only new and resized ones.
+proc mpa::legalize_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [mpa::unchanged $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# REROUTING
+# Every signal net on a new, resized or moved cell loses its wires and is routed again.
+proc mpa::release_changed_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[mpa::unchanged $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $nets] nets released for routing"
+  return [dict size $nets]
+}
+
+proc mpa::route_changed {drc_report} {
+  set arguments [list -output_drc $drc_report -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$arguments
+
+  # Rerouted nets can break the antenna rules again.
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route {*}$arguments
+  }
+  if {[check_antennas] > 0} {
+    error "ECO: antenna violations remain after three repairs"
+  }
+}
+
+# PARASITICS
+# The extraction rules of the flow's final report, for both corners.
+proc mpa::extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
