@@ -61,7 +61,10 @@ lane-final:
 LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/lane/eco
 LANE_ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=eco
 .PHONY: lane-eco
-lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
+lane-eco: lane-final $(LANE_ECO_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/6_final.odb:
+	$(MAKE) lane-final
 
 $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.odb flow/lane/eco.tcl flow/lib/eco.tcl
 	mkdir -p $(@D)
@@ -196,7 +199,10 @@ top-final:
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/top/eco
 TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ABSTRACT)
 .PHONY: top-eco
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+top-eco: top-final $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) top-final
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/lib/eco.tcl
 	mkdir -p $(@D)
