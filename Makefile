@@ -71,17 +71,6 @@ lane-abstract:
 	    MPA_ABSTRACT=$(LANE_ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
-# Hand-off views for the top and for flat timing: the abstract of the routed lane, its
-# netlist, its parasitics and the constraints the views were written from.
-LANE_VIEWS_OUT = build/lane/views
-.PHONY: lane-views
-lane-views: lane-final
-	$(MAKE) lane-abstract
-	mkdir -p $(LANE_VIEWS_OUT)
-	cp $(LANE_ABSTRACT)/mpa_lane.lef $(LANE_ABSTRACT)/mpa_lane_*.lib $(LANE_ABSTRACT)/func.sdc $(LANE_VIEWS_OUT)/
-	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS_OUT)/mpa_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS_OUT)/mpa_lane.spef
-
 .PHONY: lane-def lane-check-floorplan
 lane-def: $(LANE_RESULTS)/3_place.def
 
@@ -119,8 +108,7 @@ exceptions:
 ci:
 	.ci/run
 
-# The lane's views are rebuilt from its final database before the top is taken further.
-signoff: lane-signoff lane-views
+signoff: lane-signoff
 
 clean: lane-clean
 
