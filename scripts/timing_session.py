@@ -9,7 +9,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LANE_RESULTS = "build/lane/results/asap7/lane/base"
 TOP_RESULTS = "build/top/results/asap7/top/base"
-CORNERS = {"slow": "SS", "fast": "FF"}
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 FLAVOURS = ("L", "R", "SL")
 # Kit Liberty sets, as the platform names them for one corner
 LIBRARY_SETS = (
