@@ -47,8 +47,8 @@ The constraints are written by ``write_sdc`` from the final timing session
 (database, its parasitics and propagated clocks) after the project's own
 constraints are read with every corner loaded. Each port budget that counts
 from the mean clock arrival names the register clock pin that the project's
-constraints picked for it (``-reference_pin``), so the file needs none of the
-project's helpers. Patterns are expanded into object names, and the comments
+constraints picked for it (``-reference_pin``), so the file sources nothing
+outside the delivery. Patterns are expanded into object names, and the comments
 that carry each exception's reason are lost. The reasons stand in the timing
 exception register.
 
