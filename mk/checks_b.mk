@@ -33,22 +33,46 @@ checks-estimate-top:
 	  MPA_NETLIST=$(ESTIMATE_OUT)/mpa_top.v MPA_SPEF=$(ESTIMATE_OUT)/mpa_top.spef \
 	  $(CHECK_OPENROAD) scripts/write_estimate.tcl > $(ESTIMATE_OUT)/top.log 2>&1 || { tail -5 $(ESTIMATE_OUT)/top.log; exit 1; }
 
+# ROUTED INPUTS
+# Each can be given on the command line to time databases kept elsewhere.
+LANE_NETLIST = $(LANE_RESULTS)/6_final.v
+LANE_SPEF = $(LANE_RESULTS)/6_final.spef
+TOP_NETLIST = $(TOP_RESULTS)/6_final.v
+TOP_SPEF = $(TOP_RESULTS)/6_final.spef
+
 ifdef ESTIMATE
-LANE_ROUTED := $(wildcard $(LANE_RESULTS)/6_final.spef)
-TOP_ROUTED := $(wildcard $(TOP_RESULTS)/6_final.spef)
+LANE_ROUTED := $(wildcard $(LANE_SPEF))
+TOP_ROUTED := $(wildcard $(TOP_SPEF))
 ifeq ($(LANE_ROUTED),)
 CHECK_INPUTS += checks-estimate-lane
-CHECK_ARGS += --lane-netlist $(ESTIMATE_OUT)/mpa_lane.v --lane-spef $(ESTIMATE_OUT)/mpa_lane.spef
+LANE_NETLIST = $(ESTIMATE_OUT)/mpa_lane.v
+LANE_SPEF = $(ESTIMATE_OUT)/mpa_lane.spef
+$(LANE_NETLIST) $(LANE_SPEF): checks-estimate-lane
 ESTIMATE_NOTES += lane from $(notdir $(LANE_ESTIMATE_DB)) with placement-estimated parasitics;
 endif
 ifeq ($(TOP_ROUTED),)
 CHECK_INPUTS += checks-estimate-top
-CHECK_ARGS += --top-netlist $(ESTIMATE_OUT)/mpa_top.v --top-clocks $(TOP_ESTIMATE_TREE) \
-  --top-spef $(if $(filter tree,$(TOP_ESTIMATE_TREE)),$(ESTIMATE_OUT)/mpa_top.spef,none)
+TOP_NETLIST = $(ESTIMATE_OUT)/mpa_top.v
+TOP_SPEF = $(if $(filter tree,$(TOP_ESTIMATE_TREE)),$(ESTIMATE_OUT)/mpa_top.spef,none)
+$(TOP_NETLIST) $(ESTIMATE_OUT)/mpa_top.spef: checks-estimate-top
+CHECK_ARGS += --top-clocks $(TOP_ESTIMATE_TREE)
 ESTIMATE_NOTES += top from $(notdir $(TOP_ESTIMATE_DB)) $(if $(filter tree,$(TOP_ESTIMATE_TREE)),with placement-estimated parasitics,without parasitics and with ideal clocks up to the partition pins);
 endif
 CHECK_ARGS += --estimate "$(strip $(ESTIMATE_NOTES)) typical-only SRAM views"
 endif
+CHECK_ARGS += --lane-netlist $(LANE_NETLIST) --lane-spef $(LANE_SPEF) --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF)
+
+# FLAT PARASITICS
+# The timer would see each boundary net in two halves, one from each level's SPEF, so the
+# flat sessions read both joined at the partition pins.
+FLAT_SPEF = $(TIMING_CHECKS_OUT)/flat/mpa_top.spef
+ifneq ($(TOP_SPEF),none)
+CHECK_INPUTS += $(FLAT_SPEF)
+CHECK_ARGS += --flat-spef $(FLAT_SPEF)
+endif
+
+$(FLAT_SPEF): $(TOP_SPEF) $(LANE_SPEF) scripts/flat_spef.py
+	$(PYTHON) scripts/flat_spef.py --top $(TOP_SPEF) --lane $(LANE_SPEF) --out $@
 
 # CHECKS
 .PHONY: flat-timing check-spread check-clocks checks-b

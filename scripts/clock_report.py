@@ -2,7 +2,8 @@
 import argparse
 
 from timing_session import (ROOT, CheckError, Verdicts, add_design_options, design_inputs,
-                            liberty_files, number, run_sessions, sdc_path)
+                            judge_annotation, liberty_files, number, run_sessions, sdc_path,
+                            split_annotation)
 
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 INSERTION_LIMITS = {"rx_clk": 350.0, "core_clk": 595.0}
@@ -109,6 +110,8 @@ def main():
         if isinstance(records, CheckError) or records is None:
             verdicts.error("%s slow: %s" % (level, records or "no session"))
             continue
+        records, annotation = split_annotation(records)
+        judge_annotation(verdicts, level + " slow", annotation, options.estimate)
         try:
             clocks, unclocked, examples = session_clocks(records, ["lane"] if level == "lane" else ["top"] + LANES)
         except CheckError as error:

@@ -73,6 +73,27 @@ foreach instance $lanes {
 }
 measure boundary [list -through $boundary_pins]
 
+# RXD CAPTURE
+# The capture flops of each copy, on their own, since the top's sign-off sees them only
+# through the partition's timing view.
+foreach instance $lanes {
+  set captures [get_pins -quiet $instance/$::env(CHECK_RXD_PINS)]
+  record rxd_pins $instance [llength $captures]
+  if {![llength $captures]} {
+    continue
+  }
+  measure rxd_$instance [list -to $captures]
+  foreach side {max min} {
+    set path_end [lindex [find_timing_paths -to $captures -path_delay $side] 0]
+    if {$path_end eq ""} {
+      continue
+    }
+    set start [lindex [get_property $path_end points] 0]
+    record rxd_path $instance $side [get_full_name [get_property $start pin]] [ps [$start arrival]] \
+      [get_full_name [$path_end pin]] [ps [$path_end data_arrival_time]] [ps [$path_end data_required_time]]
+  }
+}
+
 # WHOLE DESIGN
 record total setup [ps [sta::worst_slack_cmd max]] [ps [sta::total_negative_slack_cmd max]]
 record total hold [ps [sta::worst_slack_cmd min]] [ps [sta::total_negative_slack_cmd min]]

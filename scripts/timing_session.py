@@ -53,6 +53,8 @@ def add_design_options(parser, flat=True):
         parser.add_argument("--top-clocks", choices=("tree", "ideal"), default="tree",
                             help="'ideal' for a top without a clock tree, and needs --estimate")
         parser.add_argument("--lane-crossings", default="constraints/lane/crossings.sdc")
+        parser.add_argument("--flat-spef", default="none",
+                            help="both levels' SPEF joined by scripts/flat_spef.py, read in place of the two")
     parser.add_argument("--estimate", metavar="REASON",
                         help="what the inputs lack against routed, extracted databases")
     parser.add_argument("--corners", nargs="+", choices=sorted(CORNERS), default=["slow", "fast"])
@@ -66,9 +68,11 @@ def design_inputs(options, flat=True):
     if flat:
         files.update({"CHECK_TOP_NETLIST": options.top_netlist, "CHECK_TOP_SPEF": options.top_spef,
                       "CHECK_LANE_CROSSINGS": options.lane_crossings})
-    variables = {"CHECK_TOP_CLOCKS": getattr(options, "top_clocks", "tree")}
+    variables = {"CHECK_TOP_CLOCKS": getattr(options, "top_clocks", "tree"), "CHECK_FLAT_SPEF": ""}
+    if flat and options.flat_spef != "none":
+        files["CHECK_FLAT_SPEF"] = options.flat_spef
     for name, value in files.items():
-        if name.endswith("_SPEF") and value == "none":
+        if name in ("CHECK_LANE_SPEF", "CHECK_TOP_SPEF") and value == "none":
             if not options.estimate:
                 raise CheckError("%s is 'none': timing without parasitics needs --estimate" % name)
             variables[name] = ""
@@ -132,6 +136,41 @@ def run_sessions(tool, jobs, sessions):
             except CheckError as error:
                 results[name] = error
     return results
+
+
+def split_annotation(records):
+    """The session's records without its annotation records, and those as {kind: [fields]}."""
+    kept = []
+    annotation = {"examples": []}
+    for kind, fields in records:
+        if kind == "annotation" and len(fields) == 4:
+            annotation["counts"] = [int(number(field, [kind] + fields)) for field in fields]
+        elif kind == "annotation_skipped" and not fields:
+            annotation["skipped"] = True
+        elif kind == "annotation_example" and len(fields) in (2, 3):
+            annotation["examples"].append(fields)
+        else:
+            kept.append((kind, fields))
+    return kept, annotation
+
+
+def judge_annotation(verdicts, label, annotation, estimate):
+    """Every driver with a load must have its whole net annotated."""
+    if annotation.get("skipped"):
+        if not estimate:
+            verdicts.error("%s: parasitics were not read" % label)
+        else:
+            verdicts.note("%s: parasitic annotation not checked, a level is timed without parasitics" % label)
+        return
+    if "counts" not in annotation:
+        verdicts.error("%s: no parasitic annotation figure" % label)
+        return
+    unannotated, partial, unloaded, missing = annotation["counts"]
+    text = "%s parasitics: %d drivers unannotated, %d partially annotated (%d loads outside their net's parasitics), %d drivers without a load" % (
+        label, unannotated, partial, missing, unloaded)
+    verdicts.judge(unannotated == 0 and partial == 0, text)
+    for example in annotation["examples"]:
+        verdicts.note("%s %s" % ("unannotated" if example[0] == "unannotated" else "outside the parasitics:", " to ".join(example[1:])))
 
 
 def number(text, line):

@@ -29,7 +29,12 @@ proc lane_instances {} {
 }
 
 # PARASITICS
+# A flat SPEF has the boundary nets joined at the partition pins, so it replaces both files.
 proc read_parasitics {} {
+  if {$::env(CHECK_DESIGN) eq "flat" && $::env(CHECK_FLAT_SPEF) ne ""} {
+    read_spef $::env(CHECK_FLAT_SPEF)
+    return
+  }
   if {$::env(CHECK_LANE_SPEF) ne ""} {
     if {$::env(CHECK_DESIGN) eq "flat"} {
       foreach instance [lane_instances] {
@@ -181,6 +186,7 @@ set_propagated_clock [all_clocks]
 # A load set by the SDC after the parasitics is timed wrongly until they are read again.
 read_parasitics
 
+
 # COMMON MEASURES
 proc ps {seconds} {
   format %.2f [expr {$seconds * 1e12}]
@@ -239,3 +245,79 @@ proc record {args} {
 }
 
 sta::worst_slack_cmd max
+
+# PARASITIC ANNOTATION
+# Drivers without a load (dummy clock loads, unused SRAM outputs) have no wire to annotate,
+# so they are counted apart.
+proc leaf_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || $net eq "NULL"} {
+    return 0
+  }
+  set count 0
+  foreach load [get_pins -of_objects $net] {
+    if {[$load is_leaf] && [get_property $load direction] eq "input"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Without parasitics for a level (an estimate) there is nothing to check.
+proc parasitics_read {} {
+  if {$::env(CHECK_DESIGN) eq "flat" && $::env(CHECK_FLAT_SPEF) ne ""} {
+    return 1
+  }
+  if {$::env(CHECK_DESIGN) eq "flat" && $::env(CHECK_TOP_SPEF) eq ""} {
+    return 0
+  }
+  return [expr {$::env(CHECK_LANE_SPEF) ne ""}]
+}
+
+proc check_annotation {} {
+  if {![parasitics_read]} {
+    record annotation_skipped
+    return
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation_report [sta::redirect_string_end]
+  set section ""
+  set counts [dict create unannotated 0 partial 0 unloaded 0 missing_loads 0]
+  set stated {}
+  foreach line [split $annotation_report "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> number kind]} {
+      set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+      dict set stated $section $number
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "unannotated"} {
+      if {[leaf_loads $name]} {
+        dict incr counts unannotated
+        if {[dict get $counts unannotated] <= 5} {
+          record annotation_example unannotated $name
+        }
+      } else {
+        dict incr counts unloaded
+      }
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "partial"} {
+      dict incr counts partial
+      set driver $name
+    } elseif {[regexp {^  (\S+)$} $line -> name] && $section eq "partial"} {
+      dict incr counts missing_loads
+      if {[dict get $counts missing_loads] <= 5} {
+        record annotation_example partial $driver $name
+      }
+    } elseif {[string trim $line] ne ""} {
+      error "unparsed annotation report line: $line"
+    }
+  }
+  if {[dict size $stated] != 2 || [dict get $stated unannotated] != [dict get $counts unannotated] + [dict get $counts unloaded]
+      || [dict get $stated partial] != [dict get $counts partial]} {
+    error "annotation report counts $stated do not match its lists $counts"
+  }
+  record annotation {*}[dict values $counts]
+}
+check_annotation

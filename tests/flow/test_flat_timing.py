@@ -5,7 +5,7 @@ import tempfile
 import unittest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from timing_design import run_check, write_design  # noqa: E402
+from timing_design import join_parasitics, run_check, write_design  # noqa: E402
 
 # Stands in for sta and prints one session's records as given.
 FAKE_TOOL = """#!/bin/sh
@@ -46,8 +46,61 @@ class FlatTiming(unittest.TestCase):
 
     def test_short_path_passes(self):
         self.design()
-        result = self.check("--modes", "func", "--corners", "slow")
+        result = self.check()
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PASS  shift fast u_lane3 rxd capture worst hold", result.stdout)
+        self.assertRegex(result.stdout, r"shift +FF +[\d.]+ +0\.0 +[\d.]+ +0\.0")
+
+    def test_mode_or_corner_left_out_fails(self):
+        self.design()
+        result = self.check("--modes", "func", "--corners", "slow")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  func FF: not timed", result.stdout)
+        self.assertIn("FAIL  shift SS: not timed", result.stdout)
+
+    def test_rxd_hold_miss_fails(self):
+        self.design(rxd_clock_depth=12)
+        result = self.check()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertRegex(result.stdout, r"FAIL  shift fast u_lane2 rxd capture worst hold -\d+")
+        self.assertIn("PASS  shift fast u_lane2 rxd capture WNS", result.stdout)
+
+    def test_missing_rxd_capture_flop_fails(self):
+        self.design(rxd_bits=19)
+        result = self.check()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  func slow u_lane0: 19 rxd capture pins found, expected 20", result.stdout)
+
+    def test_split_parasitics_fail_and_joined_pass(self):
+        self.arguments = write_design(self.folder.name, parasitics=True)
+        self.arguments += ["--top-sdc", "func=%s/top.sdc" % self.folder.name, "shift=%s/top.sdc" % self.folder.name,
+                           "--out", self.folder.name + "/out"]
+        result = self.check()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertRegex(result.stdout, r"FAIL  func slow parasitics: 0 drivers unannotated, [1-9]\d* partially annotated")
+        self.assertIn("outside the parasitics: core_clk to u_lane0/", result.stdout)
+
+        result = self.check("--flat-spef", join_parasitics(self.folder.name))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PASS  shift fast parasitics: 0 drivers unannotated, 0 partially annotated", result.stdout)
+
+    def test_unannotated_driver_fails(self):
+        self.arguments = write_design(self.folder.name, parasitics=True)
+        self.arguments += ["--out", self.folder.name + "/out"]
+        tool = self.fake_tool(["RECORD annotation_example unannotated u_lane1/_123_/Y", "RECORD annotation 1 0 7 0",
+                               "RECORD instances u_lane0 u_lane1 u_lane2 u_lane3", "RECORD end"])
+        result = self.check("--modes", "func", "--corners", "slow", "--tool", tool)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  func slow parasitics: 1 drivers unannotated, 0 partially annotated (0 loads outside "
+                      "their net's parasitics), 7 drivers without a load", result.stdout)
+
+    def test_missing_annotation_figure_fails(self):
+        self.arguments = write_design(self.folder.name, parasitics=True)
+        self.arguments += ["--out", self.folder.name + "/out"]
+        tool = self.fake_tool(["RECORD instances u_lane0 u_lane1 u_lane2 u_lane3", "RECORD end"])
+        result = self.check("--modes", "func", "--corners", "slow", "--tool", tool)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  func slow: no parasitic annotation figure", result.stdout)
 
     def test_missing_top_netlist_fails(self):
         self.design()
