@@ -81,6 +81,18 @@ record placements {*}$placements
 
 foreach placement $placements {
   set prefix [expr {$placement eq "lane" ? "" : "$placement/"}]
+
+  # Every Gray synchronizer in the copy, so that one missing from the list shows
+  set found {}
+  foreach cell [get_cells -quiet $prefix*.u_sync_*gray*.stage1*] {
+    set name [string range [get_full_name $cell] [string length $prefix] end]
+    if {![regexp {^(.*)\.stage1\[} $name -> bus]} {
+      error "no bus name in [get_full_name $cell]"
+    }
+    lappend found $bus
+  }
+  record gray_buses $placement {*}[lsort -unique $found]
+
   foreach bus $::env(CHECK_BUSES) {
     set captures [get_pins -quiet $prefix$bus.stage1*/D]
     record bus $placement $bus [llength $captures]

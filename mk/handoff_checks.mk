@@ -1,0 +1,11 @@
+# HAND-OFF REPORTS
+# The spread report names the run that built the databases, which make can't know, so it
+# is given on the command line (make spread-report HANDOFF_RUN="T5 top with L4 lane").
+HANDOFF_RUN =
+SPREAD_DOCUMENT = runs/spread_report.rst
+.PHONY: spread-report
+spread-report: $(CHECK_INPUTS)
+	$(PYTHON) scripts/spread_report.py $(CHECK_ARGS) --levels flat --run "$(HANDOFF_RUN)" \
+	  --document $(SPREAD_DOCUMENT) --out $(TIMING_CHECKS_OUT)/spread_handoff
+
+signoff: spread-report
