@@ -100,6 +100,7 @@ class SpreadReport(unittest.TestCase):
         result = self.check("--levels", "flat", "--document", self.folder.name + "/report.rst")
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("FAIL  spread report can't run: the document must name the run", result.stdout)
+        self.assertIn("Result: **FAIL**. The report could not run", (pathlib.Path(self.folder.name) / "report.rst").read_text())
 
     def test_missing_parasitics_fail(self):
         self.design()
