@@ -500,6 +500,25 @@ Throughput
   credits. The link delivers 117 link symbols per 198 core cycles, of
   which 116 are stored in the trace.
 
+Use cases and acceptance
+------------------------
+
+The design is accepted on three use cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use case
+     - acceptance
+   * - 1. A link offset by plus or minus 300 ppm from core_clk, with 16
+       words of lane skew, crosses into the core without loss.
+     - The trace matches the reference model, and the spread report on the
+       routed database passes for every Gray bus in all four placements.
+   * - 2. Burst errors hit one histogram word on consecutive cycles.
+     - The counts match the model.
+   * - 3. A trigger lands at a fixed trace position.
+     - The testbench checks the nine-cycle bound.
+
 Sizing
 ------
 
