@@ -98,7 +98,9 @@ Runs
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
-``L2_lane_routed.rst`` and ``L3_lane_signed_off.rst``.
+``L2_lane_routed.rst`` and ``L3_lane_signed_off.rst``. The flat timing,
+clock and spread checks on T4 with L3 are recorded in
+``T4_flat_checks.rst``.
 
 B1 is ``signoff run signoff/lane.toml --only lock,design,bench``: every one
 of the bench's runs passed on the RTL (16 of 16 items, the lane tested in
