@@ -3,7 +3,9 @@ import argparse
 import pathlib
 import sys
 
-UNITS = ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT", "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER")
+NAMING = ("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER")
+SCALES = {"C_UNIT": {"FF": 1e-15, "PF": 1e-12, "NF": 1e-9, "UF": 1e-6},
+          "R_UNIT": {"OHM": 1.0, "KOHM": 1e3}}
 
 
 class SpefError(Exception):
@@ -64,6 +66,13 @@ class Spef:
                 return " ".join(line.split()[1:])
         return None
 
+    def unit(self, key):
+        """The size of one unit of capacitance or resistance, in farad or ohm."""
+        fields = (self.setting("*" + key) or "").split()
+        if len(fields) != 2 or fields[1].upper() not in SCALES[key]:
+            raise SpefError("%s: unparsed *%s %s" % (self.path, key, " ".join(fields)))
+        return float(fields[0]) * SCALES[key][fields[1].upper()]
+
 
 def sections(net):
     """Splits a net's lines into {section: lines} after its *D_NET line."""
@@ -103,14 +112,15 @@ class Placement:
         return "%s:%s" % (self.mapped(prefix), suffix)
 
 
-def rename_elements(lines, placement, node_count):
-    """CAP or RES lines of a partition net with their nodes renamed, numbered on from the count."""
+def rename_elements(lines, placement, node_count, scale):
+    """CAP or RES lines of a partition net with their nodes renamed, numbered on from the count
+    and their values scaled to the top's unit."""
     renamed = []
     for fields in lines:
         if len(fields) not in (3, 4):
             raise SpefError("unparsed element: %s" % " ".join(fields))
         nodes = [placement.node(token) for token in fields[1:-1]]
-        renamed.append([str(node_count + len(renamed) + 1)] + nodes + [fields[-1]])
+        renamed.append([str(node_count + len(renamed) + 1)] + nodes + ["%.6g" % (float(fields[-1]) * scale)])
     return renamed
 
 
@@ -135,9 +145,11 @@ def merge(top_path, lane_path, out_path, cell):
     joined at the pin, and every other partition net is renamed into its placement."""
     top = Spef(top_path)
     lane = Spef(lane_path)
-    for key in UNITS:
+    for key in NAMING:
         if top.setting(key) != lane.setting(key):
             raise SpefError("%s differs: %s in the top, %s in the partition" % (key, top.setting(key), lane.setting(key)))
+    # The partition's values are written in the top's units, which may differ (an estimate's do).
+    scale = {"*CAP": lane.unit("C_UNIT") / top.unit("C_UNIT"), "*RES": lane.unit("R_UNIT") / top.unit("R_UNIT")}
 
     # Placements are the top's instances of the partition cell, named in its connections.
     placements = {}
@@ -195,12 +207,12 @@ def merge(top_path, lane_path, out_path, cell):
                 joined[index].add(port)
                 inner = lane.nets[port_nets[port]]
                 inner_parts = sections(inner)
-                total += float(inner[0].split()[2])
+                total += float(inner[0].split()[2]) * scale["*CAP"]
                 for inner_fields in inner_parts["*CONN"]:
                     if inner_fields[0] == "*I":
                         conn.append(["*I", placement.node(inner_fields[1])] + inner_fields[2:])
                 for section in ("*CAP", "*RES"):
-                    parts[section] += rename_elements(inner_parts[section], placement, len(parts[section]))
+                    parts[section] += rename_elements(inner_parts[section], placement, len(parts[section]), scale[section])
             parts["*CONN"] = conn
             write_net(output, header[1], "%.6g" % total, parts)
 
@@ -217,8 +229,8 @@ def merge(top_path, lane_path, out_path, cell):
                     if fields[0] == "*I":
                         renamed["*CONN"].append(["*I", placement.node(fields[1])] + fields[2:])
                 for section in ("*CAP", "*RES"):
-                    renamed[section] = rename_elements(parts[section], placement, 0)
-                write_net(output, placement.mapped(header[1]), header[2], renamed)
+                    renamed[section] = rename_elements(parts[section], placement, 0, scale[section])
+                write_net(output, placement.mapped(header[1]), "%.6g" % (float(header[2]) * scale["*CAP"]), renamed)
 
     return {placement.name: len(joined[index]) for index, placement in placements.items()}
 

@@ -1,4 +1,5 @@
 import pathlib
+import re
 import subprocess
 import sys
 import tempfile
@@ -34,13 +35,31 @@ class FlatSpef(unittest.TestCase):
         self.assertIn("*I %s:D I *D DFFHQNx1_ASAP7_75t_L" % capture, net)
         self.assertIn("%s:rxd[7]" % index["u_lane2"], net.split("*RES")[1])
 
-    def test_unit_mismatch_fails(self):
+    def test_partition_units_are_converted(self):
+        self.assertEqual(self.join().returncode, 0)
+        expected = (self.folder / "flat.spef").read_text()
         lane = self.folder / "lane.spef"
-        lane.write_text(lane.read_text().replace("*C_UNIT 1 PF", "*C_UNIT 1 FF"))
+        text = lane.read_text().replace("*C_UNIT 1 PF", "*C_UNIT 1 FF").replace("*R_UNIT 1 OHM", "*R_UNIT 1 KOHM")
+        text = re.sub(r"^(\*D_NET \S+) (\S+)$", lambda match: "%s %g" % (match.group(1), float(match.group(2)) * 1000), text, flags=re.M)
+        lane.write_text(text.replace(" 0.0005\n", " 0.5\n").replace(" 10\n", " 0.01\n"))
+        result = self.join()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual((self.folder / "flat.spef").read_text(), expected)
+
+    def test_unknown_unit_fails(self):
+        lane = self.folder / "lane.spef"
+        lane.write_text(lane.read_text().replace("*R_UNIT 1 OHM", "*R_UNIT 1 MOHM"))
         result = self.join()
         self.assertNotEqual(result.returncode, 0)
-        self.assertIn("flat_spef: FAIL *C_UNIT differs: 1 PF in the top, 1 FF in the partition", result.stdout)
+        self.assertIn("unparsed *R_UNIT 1 MOHM", result.stdout)
         self.assertFalse((self.folder / "flat.spef").exists())
+
+    def test_naming_mismatch_fails(self):
+        lane = self.folder / "lane.spef"
+        lane.write_text(lane.read_text().replace("*DIVIDER /", "*DIVIDER ."))
+        result = self.join()
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("flat_spef: FAIL *DIVIDER differs: / in the top, . in the partition", result.stdout)
 
     def test_truncated_file_fails(self):
         lane = self.folder / "lane.spef"
