@@ -3,10 +3,10 @@ T4 with L3: flat timing, clocks and Gray spread
 
 We ran the project's flat checks on the last routed build, the T4 top with
 the L3 lane, with ``LANE_RESULTS`` and ``TOP_RESULTS`` pointing at its
-results: ``make flat-timing check-clocks`` at commit ``bfa56d5`` and ``make
-spread-report HANDOFF_RUN="T4 top with L3 lane"`` at ``d73f35d``. The
-commits between them touched only the report's document and the
-specification.
+results: ``make check-clocks`` at commit ``bfa56d5``, ``make spread-report
+HANDOFF_RUN="T4 top with L3 lane"`` at ``d73f35d`` and ``make flat-timing
+check-spread`` at ``e66778f``. The commits between them touched only the
+spread report's document, the specification and the README.
 
 The first flat session read the two SPEF files one after the other, the
 lane's once for each copy. OpenSTA's annotation report showed that every
@@ -96,10 +96,18 @@ The clock report gives core_clk 372.8 ps insertion and 77.5 ps skew across
 the hierarchy at SS, and rx_clk 219.3 ps in every copy. The spread report
 (``runs/spread_report.rst``) passes all 16 buses at SS and FF, with a worst
 bit of 118.4 ps and a widest spread of 110.8 ps, both in u_lane0's elastic
-write pointer at SS.
+write pointer at SS. Timed alone with its own constraints, the lane gives the
+same worst bit and a widest spread of 80.7 ps. In place, the top's share of
+both clock trees is counted as well.
 
-Not run here: the lane-alone level of ``make check-spread``, the TT corner,
-and the rxd hold in shift with the input delay taken at the pin, whose
-figure in the README is arithmetic. The SRAM views are typical only, so the
+The estimate mode (``ESTIMATE=1``) was run once with the placed L3 lane
+(``3_place.odb``) against the routed T4 top. Its estimated SPEF is written
+in fF and kohm where the top's is in pF and ohm, so the join now converts
+the partition's values to the top's units. The run then annotates every
+driver with a load, and its spreads of up to 724 ps at FF show only that a
+lane without its clock tree can't be judged this way.
+
+Not run here: the TT corner, and the rxd hold in shift with the input delay
+taken at the pin, whose figure in the README is arithmetic. The SRAM views are typical only, so the
 hold figures whose worst path passes an SRAM (7.1 ps inside the top and
 11.3 ps inside each copy, at FF) are estimates.
