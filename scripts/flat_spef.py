@@ -120,7 +120,8 @@ def rename_elements(lines, placement, node_count, scale):
         if len(fields) not in (3, 4):
             raise SpefError("unparsed element: %s" % " ".join(fields))
         nodes = [placement.node(token) for token in fields[1:-1]]
-        renamed.append([str(node_count + len(renamed) + 1)] + nodes + ["%.6g" % (float(fields[-1]) * scale)])
+        value = fields[-1] if scale == 1.0 else "%.6g" % (float(fields[-1]) * scale)
+        renamed.append([str(node_count + len(renamed) + 1)] + nodes + [value])
     return renamed
 
 
@@ -230,7 +231,8 @@ def merge(top_path, lane_path, out_path, cell):
                         renamed["*CONN"].append(["*I", placement.node(fields[1])] + fields[2:])
                 for section in ("*CAP", "*RES"):
                     renamed[section] = rename_elements(parts[section], placement, 0, scale[section])
-                write_net(output, placement.mapped(header[1]), "%.6g" % (float(header[2]) * scale["*CAP"]), renamed)
+                total = header[2] if scale["*CAP"] == 1.0 else "%.6g" % (float(header[2]) * scale["*CAP"])
+                write_net(output, placement.mapped(header[1]), total, renamed)
 
     return {placement.name: len(joined[index]) for index, placement in placements.items()}
 
