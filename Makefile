@@ -60,6 +60,7 @@ lane-final:
 # is finished as a flow variant of its own: report, netlist, parasitics and GDS.
 LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/lane/eco
 LANE_ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=eco
+LANE_FINAL ?= $(LANE_ECO_RESULTS)
 .PHONY: lane-eco
 lane-eco: lane-final $(LANE_ECO_RESULTS)/6_final.gds
 
@@ -186,6 +187,7 @@ top-final:
 # ECO
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/top/eco
 TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ABSTRACT)
+TOP_FINAL ?= $(TOP_ECO_RESULTS)
 .PHONY: top-eco
 top-eco: top-final $(TOP_ECO_RESULTS)/6_final.gds
 

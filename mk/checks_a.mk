@@ -13,24 +13,24 @@ check-four-state:
 # Both take the latest stage in the results folder, the final netlist once it exists. The
 # stitching lines in the global placement log give the lengths that the chains must have.
 check-scan-shift-lane:
-	$(PYTHON) scripts/scan_shift.py --results $(LANE_RESULTS) --stitch-log $(LANE_LOGS)/3_3_place_gp.log \
+	$(PYTHON) scripts/scan_shift.py --results $(LANE_FINAL) --stitch-log $(LANE_LOGS)/3_3_place_gp.log \
 	  --out $(CHECKS_OUT)/scan_shift/lane
 
 check-scan-shift-top:
-	$(PYTHON) scripts/scan_shift.py --results $(TOP_RESULTS) --lane $(LANE_RESULTS) --stitch-log $(TOP_LOGS)/3_3_place_gp.log \
+	$(PYTHON) scripts/scan_shift.py --results $(TOP_FINAL) --lane $(LANE_FINAL) --stitch-log $(TOP_LOGS)/3_3_place_gp.log \
 	  --out $(CHECKS_OUT)/scan_shift/top
 
 check-slvt:
 	mkdir -p $(CHECKS_OUT)
-	$(PYTHON) scripts/slvt_share.py --lane $(LANE_RESULTS) --top $(TOP_RESULTS) > $(CHECKS_OUT)/slvt_share.log 2>&1; \
+	$(PYTHON) scripts/slvt_share.py --lane $(LANE_FINAL) --top $(TOP_FINAL) > $(CHECKS_OUT)/slvt_share.log 2>&1; \
 	  status=$$?; grep '^slvt_share:' $(CHECKS_OUT)/slvt_share.log; exit $$status
 
 check-utilization:
 	mkdir -p $(CHECKS_OUT)
-	$(PYTHON) scripts/utilization.py $(LANE_RESULTS) > $(CHECKS_OUT)/utilization.log 2>&1; \
+	$(PYTHON) scripts/utilization.py $(LANE_FINAL) > $(CHECKS_OUT)/utilization.log 2>&1; \
 	  status=$$?; grep '^utilization:' $(CHECKS_OUT)/utilization.log; exit $$status
 
 check-channels:
 	mkdir -p $(CHECKS_OUT)
-	$(PYTHON) scripts/channels.py $(TOP_RESULTS) > $(CHECKS_OUT)/channels.log 2>&1; \
+	$(PYTHON) scripts/channels.py $(TOP_FINAL) > $(CHECKS_OUT)/channels.log 2>&1; \
 	  status=$$?; grep '^channels:' $(CHECKS_OUT)/channels.log; exit $$status

@@ -35,10 +35,10 @@ checks-estimate-top:
 
 # ROUTED INPUTS
 # Each can be given on the command line to time databases kept elsewhere.
-LANE_NETLIST = $(LANE_RESULTS)/6_final.v
-LANE_SPEF = $(LANE_RESULTS)/6_final.spef
-TOP_NETLIST = $(TOP_RESULTS)/6_final.v
-TOP_SPEF = $(TOP_RESULTS)/6_final.spef
+LANE_NETLIST = $(LANE_FINAL)/6_final.v
+LANE_SPEF = $(LANE_FINAL)/6_final.spef
+TOP_NETLIST = $(TOP_FINAL)/6_final.v
+TOP_SPEF = $(TOP_FINAL)/6_final.spef
 
 ifdef ESTIMATE
 LANE_ROUTED := $(wildcard $(LANE_SPEF))

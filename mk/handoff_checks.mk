@@ -11,8 +11,8 @@ spread-report: $(CHECK_INPUTS)
 signoff: spread-report
 
 # README PICTURE
-TOP_PICTURE_DB = $(TOP_RESULTS)/6_final.odb
-LANE_PICTURE_DB = $(LANE_RESULTS)/6_final.odb
+TOP_PICTURE_DB = $(TOP_FINAL)/6_final.odb
+LANE_PICTURE_DB = $(LANE_FINAL)/6_final.odb
 README_PICTURE = runs/top_floorplan.png
 readme-picture:
 	$(PYTHON) scripts/layout_picture.py $(TOP_PICTURE_DB) $(README_PICTURE) --lane $(LANE_PICTURE_DB)
