@@ -30,10 +30,11 @@ mpa::route_changed $::env(REPORTS_DIR)/eco_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# Extraction drops the routes' patches, so the database is written first.
+orfs_write_db $out/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
+
 # ROUTED AGAIN
 mpa::extract $out/eco.spef
 mpa::eco_figures rerouted
 mpa::write_eco_figures $::env(REPORTS_DIR)/eco_figures.tsv
-
-orfs_write_db $out/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
