@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import pathlib
 import re
 import shutil
@@ -19,6 +20,14 @@ CONTROL_OUTPUTS = TOP_OUTPUTS + ["u_lane%d.%s" % (lane, port) for lane in range(
 
 RESULT = re.compile(r"^FOURSTATE output (\S+) unknown (\d+) first (\S+) changes (\d+)$")
 PLAYED = re.compile(r"^FOURSTATE lane(\d) played (\d+) words$")
+
+# CELL MODELS
+# The platform ships Verilog models for RVT only. LVT and SLVT cells have the same functions,
+# so the RVT models are copied under each flavour's name at run time.
+CELL_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
+FLAVOURS = ["R", "L", "SL"]
+SEQUENTIAL_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
+CLOCK_TO_Q = "0.01"
 
 
 def fail(message):
@@ -54,6 +63,29 @@ def watch_module(outputs):
     return "\n".join(lines)
 
 
+def cell_models(out):
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set, so the ASAP7 cell models can't be found")
+    folder = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "verilog" / "stdcell"
+    texts = []
+    for group in CELL_GROUPS:
+        found = sorted(folder.glob("asap7sc7p5t_%s_RVT_*.v" % group))
+        if len(found) != 1:
+            fail("expected one %s RVT cell model in %s, found %d" % (group, folder, len(found)))
+        texts.append(found[0].read_text())
+    text = "\n".join(texts)
+
+    # The netlists are simulated without delays, and the clock trees of the final netlists
+    # are buffer chains. Each flop and latch output is delayed by 10 ps so that no flop can
+    # see a neighbour's new value at the same clock edge.
+    text, count = SEQUENTIAL_OUTPUT.subn(r"\1buf #%s (\2, \3);" % CLOCK_TO_Q, text)
+    if count == 0:
+        fail("no flop or latch outputs found in the cell models of %s" % folder)
+    models = out / "cells.v"
+    models.write_text("".join(text.replace("_ASAP7_75t_R", "_ASAP7_75t_%s" % flavour) for flavour in FLAVOURS))
+    return models
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", type=pathlib.Path, default=ROOT, help="folder that holds the RTL named in the design file")
@@ -61,9 +93,13 @@ def main():
     parser.add_argument("--case", type=pathlib.Path, default=ROOT / "tests" / "cases" / "workload")
     parser.add_argument("--run-ns", type=float, default=8000.0, help="time simulated after the resets are released")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "checks" / "four_state")
+    parser.add_argument("--lane-netlist", type=pathlib.Path, help="gate-level mpa_lane in place of the lane's RTL")
+    parser.add_argument("--top-netlist", type=pathlib.Path, help="gate-level mpa_top, whose lanes are black boxes")
     parser.add_argument("--timeout", type=int, default=900)
     options = parser.parse_args()
     options.out = options.out.resolve()
+    if options.top_netlist and not options.lane_netlist:
+        fail("the top netlist holds mpa_lane as a black box, so --lane-netlist must be given too")
 
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
@@ -72,6 +108,21 @@ def main():
         fail("no design file %s" % options.design)
     design = json.loads(options.design.read_text())
     sources = [options.root / name for name in design["files"]]
+    netlists = [path for path in (options.lane_netlist, options.top_netlist) if path]
+    for path in netlists:
+        if not path.is_file():
+            fail("no netlist %s" % path)
+    if options.top_netlist:
+        sources = []
+        level = "gate level, top %s, lanes %s" % (options.top_netlist, options.lane_netlist)
+    elif options.lane_netlist:
+        lane_rtl = [path for path in sources if path.name == "mpa_lane.sv"]
+        if len(lane_rtl) != 1:
+            fail("the design file names no single mpa_lane.sv to replace with the lane netlist")
+        sources.remove(lane_rtl[0])
+        level = "gate-level lanes %s in the RTL top" % options.lane_netlist
+    else:
+        level = "RTL"
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         fail("missing RTL: %s" % ", ".join(missing))
@@ -83,23 +134,30 @@ def main():
     watch = options.out / "fourstate_watch.sv"
     watch.write_text(watch_module(CONTROL_OUTPUTS))
 
+    cells = []
+    if netlists:
+        cells = [cell_models(options.out)] + [path.resolve() for path in netlists]
+
     # COMPILE
     # Icarus 13 has no concurrent assertions, so -gsupported-assertions drops the RTL's
     # assert property statements. Immediate assertions are kept.
     # Icarus 13 also takes a package constant that is reached only through a wildcard import
     # and used only in a port connection (.node_id(RING_NODE_TOP) in top_regs) for an implicit
     # one-bit net, which floats. With implicit nets turned off it finds the constant.
+    # The cell models and netlists are read ahead of that, since they may use implicit nets.
     prelude = options.out / "prelude.v"
     prelude.write_text("`default_nettype none\n")
     binary = options.out / "fourstate.vvp"
     models = sorted(BENCH.glob("*.v"))
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-o", str(binary), "-s", "fourstate_tb"]
-    command += [str(path) for path in [prelude] + sources + models] + [str(BENCH / "fourstate_tb.sv"), str(watch)]
+    command += [str(path) for path in cells + [prelude] + sources + models] + [str(BENCH / "fourstate_tb.sv"), str(watch)]
     compiled = subprocess.run(command, capture_output=True, text=True)
     (options.out / "compile.log").write_text(" ".join(command) + "\n" + compiled.stdout + compiled.stderr)
     if compiled.returncode != 0:
-        errors = [line for line in (compiled.stdout + compiled.stderr).splitlines() if "error" in line.lower() or "sorry" in line]
-        fail("Icarus does not compile the RTL: %s" % "; ".join(errors[:5]))
+        # The cell models' edge-sensitive ifnone paths give "sorry" lines that do not stop Icarus.
+        lines = (compiled.stdout + compiled.stderr).splitlines()
+        errors = [line for line in lines if "error" in line.lower()] or [line for line in lines if "sorry" in line and "ifnone" not in line]
+        fail("Icarus does not compile the %s: %s" % ("netlists" if netlists else "RTL", "; ".join(errors[:5])))
 
     # SIMULATE
     command = ["vvp", "-n", str(binary), "+case=%s" % options.case.resolve(), "+run_ns=%g" % options.run_ns]
@@ -136,13 +194,14 @@ def main():
     for name in CONTROL_OUTPUTS:
         unknown, first, changes = results[name]
         rows.append("%-24s %10d %12s %8d" % (name, unknown, "%.3f" % first if unknown else "-", changes))
-    (options.out / "report.txt").write_text("\n".join(rows) + "\n")
+    (options.out / "report.txt").write_text("source: %s\n%s\n" % (level, "\n".join(rows)))
+    print("four_state: %s" % level)
     print("\n".join(rows))
 
     unknown = [name for name in CONTROL_OUTPUTS if results[name][0]]
     moving = sum(1 for name in CONTROL_OUTPUTS if results[name][2])
-    figures = "%d of %d control outputs unknown in %.0f ns after reset, %d of them changed, case %s, %d to %d words a lane" % (
-        len(unknown), len(CONTROL_OUTPUTS), options.run_ns, moving, options.case.name, min(played.values()), max(played.values()))
+    figures = "%d of %d control outputs unknown in %.0f ns after reset, %d of them changed, case %s, %d to %d words a lane, %s" % (
+        len(unknown), len(CONTROL_OUTPUTS), options.run_ns, moving, options.case.name, min(played.values()), max(played.values()), level)
     if unknown:
         first = sorted(unknown, key=lambda name: results[name][1])
         fail("%s: %s" % (figures, ", ".join("%s from %.3f ns" % (name, results[name][1]) for name in first[:8])))

@@ -1,3 +1,6 @@
+import gzip
+import json
+import os
 import pathlib
 import shutil
 import subprocess
@@ -7,6 +10,7 @@ import unittest
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "scripts" / "four_state.py"
+LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 
 
 class FourState(unittest.TestCase):
@@ -23,8 +27,8 @@ class FourState(unittest.TestCase):
         self.assertEqual(text.count(old), 1, "patch of %s found no single match" % name)
         path.write_text(text.replace(old, new))
 
-    def run_check(self):
-        return subprocess.run([sys.executable, str(SCRIPT), "--root", str(self.work), "--run-ns", "1500",
+    def run_check(self, run_ns=1500):
+        return subprocess.run([sys.executable, str(SCRIPT), "--root", str(self.work), "--run-ns", str(run_ns),
                                "--out", str(self.work / "out")], cwd=ROOT, capture_output=True, text=True)
 
     def test_snapshot_flag_without_reset(self):
@@ -42,6 +46,93 @@ class FourState(unittest.TestCase):
         result = self.run_check()
         self.assertNotEqual(result.returncode, 0, result.stdout)
         self.assertIn("four_state: FAIL Icarus does not compile the RTL", result.stdout)
+
+    def test_run_shorter_than_register_traffic(self):
+        result = self.run_check(run_ns=500)
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("four_state: FAIL the simulation reported 1 errors, first: ERROR run_ns=500.0 ends before", result.stdout)
+
+
+class FourStateNetlist(unittest.TestCase):
+    def setUp(self):
+        self.work = pathlib.Path(tempfile.mkdtemp(prefix="four_state_netlist_"))
+
+    def tearDown(self):
+        shutil.rmtree(self.work)
+
+    def run_check(self, *arguments):
+        return subprocess.run([sys.executable, str(SCRIPT), "--run-ns", "1500", "--out", str(self.work / "out")] + list(arguments),
+                              cwd=ROOT, capture_output=True, text=True)
+
+    def synthesize_lane(self, rtl):
+        # A plain Yosys synthesis to the RVT cells of the typical corner, with the FEC SRAM as a
+        # black box, in place of the flow's synthesis, which CI can't spare the time for.
+        library = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
+        liberty = {}
+        for group in LIBERTY_GROUPS:
+            found = sorted(library.glob("asap7sc7p5t_%s_RVT_TT_nldm_*.lib*" % group))
+            self.assertTrue(found, "no %s RVT Liberty in %s" % (group, library))
+            opener = gzip.open if found[0].suffix == ".gz" else open
+            with opener(found[0], "rt") as handle:
+                path = self.work / ("%s.lib" % group)
+                path.write_text(handle.read())
+            liberty[group] = path
+        files = [str(rtl / pathlib.Path(name).relative_to("rtl")) for name in json.loads((ROOT / "designs" / "lane.json").read_text())["files"]]
+        netlist = self.work / "mpa_lane.v"
+        script = self.work / "synth.ys"
+        script.write_text("\n".join([
+            "read_slang -D SYNTHESIS --ignore-assertions --top mpa_lane --blackboxed-module fakeregfile_128x64 %s %s"
+            % (" ".join(files), ROOT / "tests" / "fourstate" / "fakeregfile_128x64.v"),
+            "synth -flatten -top mpa_lane",
+            "dfflibmap -liberty %s -dont_use DFFHQx4*" % liberty["SEQ"],
+            "abc %s -dont_use *x1p* -dont_use *xp*" % " ".join("-liberty %s" % path for path in liberty.values()),
+            "hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L",
+            "opt_clean -purge",
+            "write_verilog -noattr -noexpr %s" % netlist,
+        ]) + "\n")
+        result = subprocess.run(["yosys", "-q", "-l", str(self.work / "synth.log"), str(script)], capture_output=True, text=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        return netlist
+
+    def test_lane_with_blk_locked_reset_removed(self):
+        # With the reset of blk_locked gone the RTL check passes, since if (x) takes the else
+        # branch. In gates the unknown reaches lane_locked through the rx_locked AND gate.
+        rtl = self.work / "rtl"
+        shutil.copytree(ROOT / "rtl", rtl)
+        path = rtl / "block_sync.sv"
+        text = path.read_text()
+        old = "      blk_locked <= 1'b0;\n      valid_count <= 4'd0;\n"
+        self.assertEqual(text.count(old), 1, "patch of block_sync.sv found no single match")
+        path.write_text(text.replace(old, "      valid_count <= 4'd0;\n"))
+        result = self.run_check("--lane-netlist", str(self.synthesize_lane(rtl)))
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("four_state: FAIL", result.stdout)
+        self.assertIn("gate-level lanes", result.stdout)
+        for lane in range(4):
+            self.assertIn("u_lane%d.lane_locked from" % lane, result.stdout)
+
+        # The rest of the lane comes out of reset, so the netlist and its models are sound.
+        rows = {line.split()[0]: line.split() for line in (self.work / "out" / "report.txt").read_text().splitlines()[2:]}
+        for lane in range(4):
+            for port in ("lane_ready", "ring_out_valid", "scan_out"):
+                self.assertEqual(rows["u_lane%d.%s" % (lane, port)][1], "0", "u_lane%d.%s is unknown" % (lane, port))
+
+    def test_top_netlist_without_lane_netlist(self):
+        result = self.run_check("--top-netlist", str(self.work / "mpa_top.v"))
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("four_state: FAIL the top netlist holds mpa_lane as a black box", result.stdout)
+
+    def test_missing_netlist(self):
+        result = self.run_check("--lane-netlist", str(self.work / "absent.v"))
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("four_state: FAIL no netlist", result.stdout)
+
+    def test_netlist_with_unknown_cell(self):
+        netlist = self.work / "mpa_lane.v"
+        netlist.write_text("module mpa_lane (rx_clk);\n  input rx_clk;\n  NOSUCHCELL_ASAP7_75t_R u_cell (.A(rx_clk));\nendmodule\n")
+        result = self.run_check("--lane-netlist", str(netlist))
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("four_state: FAIL Icarus does not compile the netlists", result.stdout)
 
 
 if __name__ == "__main__":

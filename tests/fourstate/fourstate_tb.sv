@@ -168,6 +168,11 @@ module fourstate_tb;
     @(negedge core_clk);
     trig_in = 1'b0;
 
+    // A run shorter than the register traffic would wait on a negative delay, which never ends.
+    if ($realtime - released_at > run_length) begin
+      $display("ERROR run_ns=%0.1f ends before the register traffic, which takes %0.1f ns", run_length, $realtime - released_at);
+      $finish;
+    end
     #(run_length - ($realtime - released_at));
     for (int k = 0; k < 4; k++) begin
       $display("FOURSTATE lane%0d played %0d words", k, played[k]);
