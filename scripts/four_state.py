@@ -13,9 +13,10 @@ BENCH = ROOT / "tests" / "fourstate"
 
 # CONTROL OUTPUTS
 # The top's own control outputs, and the control outputs of every lane partition as the top
-# sees them. Data buses (pay_data, pay_tag, evt_index) are left out.
-TOP_OUTPUTS = ["trig_out", "ring_out_valid", "ring_out_data", "scan_out"]
-LANE_OUTPUTS = ["pay_valid", "evt_valid", "lane_ready", "lane_locked", "ring_out_valid", "ring_out_data", "scan_out"]
+# sees them. Data buses (pay_data, pay_tag, evt_index) are left out, and so is scan_out: in
+# functional mode it shows the last flop of its chain, which may be a data flop without reset.
+TOP_OUTPUTS = ["trig_out", "ring_out_valid", "ring_out_data"]
+LANE_OUTPUTS = ["pay_valid", "evt_valid", "lane_ready", "lane_locked", "ring_out_valid", "ring_out_data"]
 CONTROL_OUTPUTS = TOP_OUTPUTS + ["u_lane%d.%s" % (lane, port) for lane in range(4) for port in LANE_OUTPUTS]
 
 RESULT = re.compile(r"^FOURSTATE output (\S+) unknown (\d+) first (\S+) changes (\d+)$")

@@ -114,7 +114,7 @@ class FourStateNetlist(unittest.TestCase):
         # The rest of the lane comes out of reset, so the netlist and its models are sound.
         rows = {line.split()[0]: line.split() for line in (self.work / "out" / "report.txt").read_text().splitlines()[2:]}
         for lane in range(4):
-            for port in ("lane_ready", "ring_out_valid", "scan_out"):
+            for port in ("lane_ready", "ring_out_valid"):
                 self.assertEqual(rows["u_lane%d.%s" % (lane, port)][1], "0", "u_lane%d.%s is unknown" % (lane, port))
 
     def test_top_netlist_without_lane_netlist(self):
