@@ -464,3 +464,11 @@ Resets alone
        and core copies; packets in flight are dropped. Lane data, FIFOs,
        trace and histograms are not touched, and ``lane_ready`` stays high.
      - the first packet after release is answered normally
+
+An rx reset that ends while ``ring_rst_n`` is still low leaves
+``lane_ready`` low until the copy of the reset values has landed after the
+ring reset. The lane keeps the first words and events that it decodes in
+that time and counts the rest in ``DROPS`` (Molerat-PA specification, An rx
+reset that ends during a ring reset). A stopped ``rx_clk`` during an rx
+reset delays the lane's return until the clock runs again (Molerat-PA
+specification, FIFO resets).

@@ -304,6 +304,75 @@ core sides of both FIFOs are in RUN, the rx sides of both have been in RUN
 since the last reset, and the rx copy of the configuration has landed since
 the last rx reset.
 
+The PHY may stop ``rx_clk`` while it holds ``rx_rst_n`` low, once the reset
+has been low for four rx cycles, and start it again after the release. The
+core sides then see the release while the rx sides are still held in
+FREEZE. Each core side clears its pointers and waits in DONE until it sees
+its rx side leave FREEZE, so both sides return to RUN only once ``rx_clk``
+runs again. The words that the line carried while the clock was stopped are
+lost, and the lane locks again on the line that follows.
+
+An rx reset that ends during a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``rx_rst_n`` rises while ``ring_rst_n`` is still low, the lane's
+receive pipeline starts, locks and decodes, and the rx sides of both FIFOs
+return to RUN. The rx side has no landed copy of the configuration, so
+``lane_ready`` stays low until the ring reset has ended and the copy of the
+reset values has landed. Until then nothing leaves the lane, and the FIFOs
+fill:
+
+- The elastic FIFO keeps the first 32 words written after the release,
+  which are the gap word ahead of the first frame and that frame's words 0
+  to 30. Each later word that finds it full is dropped and counted as an
+  overflow, and the first word that finds room once reading starts is
+  replaced by a gap word.
+- The event FIFO keeps the first 8 events and counts the rest as dropped
+  events.
+- ``CORRECTED``, ``UNCORRECTABLE`` and ``DROPS`` count from the release of
+  the rx reset, as after any rx reset.
+
+When ``lane_ready`` rises, the kept words and events are delivered first,
+and the histogram counts the kept events. Deskew treats the kept words like
+any others. When every lane was held this way and outputs from the same
+frame, the kept AM words arrive together, the link aligns on that frame,
+its words 1 to 30 are stored, and the gap word returns deskew to SEARCH
+until the next frame that every lane presents. When only some lanes were
+held, their kept AM belongs to an older frame than the AMs of the lanes that
+kept running. The link then aligns on words of different frames if such an
+AM reaches deskew within 48 core cycles of the other lanes' AMs, and stays so
+until the gap word.
+
+Lane timing
+~~~~~~~~~~~
+
+The figures below are cycle counts of the RTL with all clocks at 1.0 ns,
+taken from simulation of the ``overlap`` case. They place the resets of the
+testbench's ``overlap`` run. The PHY word of a frame is the word that holds
+the frame's bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - when
+   * - first block tested after ``rx_rst_n`` rises
+     - begins 131 bits before the first bit of the word that the PHY
+       drives at the first ``rx_clk`` edge after the release; a header that
+       is not valid moves the next block one bit later
+   * - AM of the first frame after lock written into the elastic FIFO
+     - 343 rx cycles after the frame's PHY word is driven (344 when bit 0
+       lies in bits 13 to 19 of that word), one cycle sooner for later
+       frames
+   * - frame word 31 of that frame written (the 33rd write after lock)
+     - 48 rx cycles after its AM
+   * - configuration copy landing after ``ring_rst_n`` rises
+     - at the third ``rx_clk`` edge after the third ``ring_clk`` edge that
+       follows the release
+   * - first write into an elastic FIFO that was full while the lane was
+       held
+     - 11 rx cycles after the copy lands
+
 Top
 ---
 
