@@ -40,6 +40,12 @@ def params(result):
     values[26] = result.match_count
     values[27] = top.NUM_TRIGGERS
     values[28] = 1
+    if case.overlaps:
+        short, long = case.overlaps
+        for k in range(cases.LANES):
+            values[29] |= (short.release_words[k] - short.assert_word) << (8 * k)
+            values[30] |= (long.release_words[k] - long.assert_word) << (8 * k)
+        values[31] = long.assert_word << 16 | short.assert_word
     for k, comparator in enumerate(result.comparators):
         base = 32 + 9 * k
         values[base] = comparator.control()

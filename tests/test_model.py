@@ -260,6 +260,30 @@ class LaneTest(unittest.TestCase):
                 self.assertEqual(words, case.link.lane_words(f, 0))
 
 
+class HeldLaneTest(unittest.TestCase):
+    def test_first_frame_after_a_release(self):
+        case = cases.Case("unit", 6, 5, (0, 0, 0, 0), (3, 3, 3, 3))
+        words = cases.OVERHEAD_WORDS + case.frames * frame.FRAME_WORDS
+        bits, frame0 = cases.line_bits(case, 0, words)
+        self.assertEqual(lane.first_frame(bits, 0, frame0), 0)
+        # Sixteen headers from the start of frame 2 lock within it, so frame 3 is the first whole one.
+        self.assertEqual(lane.first_frame(bits, frame0 + 2 * frame.FRAME_BITS, frame0), 3)
+
+    def test_hold_keeps_eight_events(self):
+        events = [(4, 0, p) for p in range(11)]
+        self.assertEqual(lane.hold(events), (events[:8], 3))
+        self.assertEqual(lane.hold(events[:5]), (events[:5], 0))
+
+    def test_overlap_releases_give_one_first_frame(self):
+        case = cases.overlap()
+        words = cases.OVERHEAD_WORDS + case.frames * frame.FRAME_WORDS
+        for k in range(cases.LANES):
+            bits, frame0 = cases.line_bits(case, k, words)
+            for overlap in case.overlaps:
+                self.assertGreater(overlap.release_words[k] - overlap.assert_word, cases.OVERLAP_RESET_WORDS - 1)
+                self.assertEqual(cases.first_frame_after(bits, frame0, overlap.release_words[k]), overlap.first_frame)
+
+
 class TopTest(unittest.TestCase):
     def test_capture_addresses(self):
         stored = list(range(5000))

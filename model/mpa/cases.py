@@ -16,6 +16,20 @@ FIRST_ACT_MTP = 15
 ACT_PERIOD = 8
 CLEAN_TAIL_FRAMES = 4
 
+# An overlap asserts every rx reset and the ring reset together, OVERLAP_RESET_WORDS words ahead
+# of the release of the rx resets. Lane k's first block is then the one whose first bit came
+# SEARCH_BACK_BITS ahead of the word that the PHY drives at its first edge after the release,
+# and the release word is chosen so that every lane outputs from the same frame.
+OVERLAP_RESET_WORDS = 100
+OVERLAP_QUIET_FRAMES = 7
+OVERLAP_RING_FRAMES = 6
+SEARCH_BACK_BITS = 131
+# Words from a frame's first word to the write of its AM into the elastic FIFO, and from the
+# release of ring_rst_n to the first read of a held FIFO, with room for both.
+OUTPUT_LATENCY_WORDS = 342
+READ_START_WORDS = 45
+WINDOW_MARGIN_WORDS = 60
+
 ALLOCATION = [0] + [1] * 6 + [2] * 4 + [3] * 2 + [0] * 51
 SDP_SLOTS = {vc: ALLOCATION.index(vc) for vc in (1, 2, 3)}
 
@@ -172,6 +186,7 @@ class Case:
         self.post_trigger_count = 0
         self.capture_flags = 0
         self.expected_lock_losses = [0] * LANES
+        self.overlaps = []
         self.link = Link(self.rng, frames + 1)
 
     def flip(self, k, f, bit):
@@ -359,6 +374,86 @@ def lanestop():
     return case
 
 
+class Overlap:
+    """Resets of every lane that end while ring_rst_n is still low. Every rx reset and the ring
+    reset assert at lane 0 word assert_word, and lane k's rx reset is released at
+    release_words[k], chosen so that every lane outputs from first_frame. The ring reset ends
+    ring_frames after that frame starts in lane 0, or, where ring_frames is None, at a time that
+    the testbench sets from the lane timing."""
+
+    def __init__(self, reset_frame, ring_frames):
+        self.reset_frame = reset_frame
+        self.ring_frames = ring_frames
+        self.assert_word = None
+        self.release_words = None
+        self.first_frame = None
+        self.ring_word = None
+
+    def search_frames(self):
+        return range(self.reset_frame - 3, self.reset_frame + OVERLAP_QUIET_FRAMES)
+
+
+def first_frame_after(bits, frame0, word):
+    return lane.first_frame(bits, word * frame.WORD_BITS - SEARCH_BACK_BITS, frame0)
+
+
+def choose_releases(case, overlap, line, frame0s):
+    overlap.assert_word = frame_start_word(frame0s[0], overlap.reset_frame)
+    reach = []
+    for k in range(LANES):
+        options = {}
+        for offset in range(OVERLAP_RESET_WORDS, OVERLAP_RESET_WORDS + 0x100 - 1):
+            found = first_frame_after(line[k], frame0s[k], overlap.assert_word + offset)
+            if found is not None:
+                options.setdefault(found, offset)
+        reach.append(options)
+    common = sorted(set.intersection(*(set(options) for options in reach)))
+    if not common or common[0] >= overlap.reset_frame + OVERLAP_QUIET_FRAMES - 1:
+        raise CaseError("%s: no releases after frame %d from which every lane outputs the same frame"
+                        % (case.name, overlap.reset_frame))
+    overlap.first_frame = common[0]
+    overlap.release_words = [overlap.assert_word + reach[k][common[0]] for k in range(LANES)]
+
+
+def overlap():
+    case = Case("overlap", 52, 707, (0, 22, 25, 27), (5, 11, 3, 17))
+    short = Overlap(8, None)
+    long = Overlap(26, OVERLAP_RING_FRAMES)
+    case.overlaps = [short, long]
+    quiet = set(short.search_frames()) | set(long.search_frames())
+    for f in range(2, case.frames - CLEAN_TAIL_FRAMES - 1):
+        if f in quiet:
+            continue
+        which = case.rng.randrange(2)
+        case.symbol_errors(f % LANES, f, which, random_errors(case.rng, case.rng.randrange(1, 3), which))
+
+    # The releases follow from the line alone, since no frame in the search carries an error.
+    words = OVERHEAD_WORDS + frame.FRAME_WORDS * case.frames
+    line = []
+    frame0s = []
+    for k in range(LANES):
+        bits, frame0 = line_bits(case, k, words)
+        line.append(bits)
+        frame0s.append(frame0)
+    for overlap_case in case.overlaps:
+        choose_releases(case, overlap_case, line, frame0s)
+    long.ring_word = frame_start_word(frame0s[0], long.first_frame + long.ring_frames)
+
+    # Lane 0 posts four events a frame in the first frames of the long hold, more than its event
+    # FIFO keeps. A and B take different positions, so no two events share a cycle. The frames
+    # around the end of the hold stay clean.
+    both = [p for p in SAFE_POSITIONS[0] if p in SAFE_POSITIONS[1]]
+    for f in range(long.first_frame, long.first_frame + 4):
+        case.flips = {key: bits for key, bits in case.flips.items() if key[1] != f}
+        positions = case.rng.sample(both, 4)
+        case.symbol_errors(0, f, 0, [(p, case.rng.randrange(1, gf.SIZE)) for p in positions[:2]])
+        case.symbol_errors(0, f, 1, [(p, case.rng.randrange(1, gf.SIZE)) for p in positions[2:]])
+    last = long.first_frame + long.ring_frames
+    case.flips = {key: bits for key, bits in case.flips.items() if not last - 2 <= key[1] <= last + 1}
+    case.event_frames = {f for _, f in case.flips}
+    return case
+
+
 def all_cases():
     return [
         workload(),
@@ -369,6 +464,7 @@ def all_cases():
         errors(),
         resets(),
         lanestop(),
+        overlap(),
     ]
 
 
@@ -454,6 +550,7 @@ def run(case):
     result.rxd = []
     result.lanes = []
     frame0s = []
+    line = []
     for k in range(LANES):
         bits, frame0 = line_bits(case, k, result.rxd_words)
         check_search(case, k, bits, frame0)
@@ -468,6 +565,9 @@ def run(case):
         result.rxd.append(words)
         result.lanes.append(received)
         frame0s.append(frame0)
+        line.append(bits)
+    if case.overlaps:
+        result.lanes = overlap_lanes(case, line, frame0s)
 
     # symbols as received
     result.whole = []
@@ -497,6 +597,8 @@ def run(case):
             regain = min([f for f in result.lanes[k].frames if f > lost] + [frames])
             falls.append((position // frame.WORD_BITS, regain))
     result.presentation, result.alignments = top.presentation(result.whole, ends, falls)
+    if case.overlaps:
+        result.presentation, result.alignments = overlap_presentation(case, result.whole, frame0s)
     if result.alignments[:1] != [0]:
         raise CaseError("%s: the link does not align on frame 0" % case.name)
 
@@ -505,7 +607,6 @@ def run(case):
     for slot, kind, vc, (f, w), mask in case.comparator_plan:
         comparators[slot] = top.Comparator(True, kind, vc, result.symbols[f][w] & mask, mask)
     result.comparators = comparators
-    target = case.comparator_plan[0][3]
 
     view = top.LinkView(ALLOCATION, comparators)
     result.info = []
@@ -533,14 +634,22 @@ def run(case):
             raise CaseError("%s: an MTP header that gains MTP lock carries ACT or a match" % case.name)
 
     # capture
-    if not matches or matches[0] != tuple(target):
-        raise CaseError("%s: first match at %s, expected %s" % (case.name, matches[:1], target))
-    result.trigger = matches[0]
     result.match_count = len(matches)
-    trigger_index = stored.index(result.trigger)
-    result.capture = top.capture(stored, trigger_index, case.post_trigger_count)
-    stop_frame = stored[result.capture["last"]][0]
-    result.trace_exact = all(result.presentation[f] == "certain" for f in range(stop_frame + 1))
+    if case.comparator_plan:
+        target = case.comparator_plan[0][3]
+        if not matches or matches[0] != tuple(target):
+            raise CaseError("%s: first match at %s, expected %s" % (case.name, matches[:1], target))
+        result.trigger = matches[0]
+        trigger_index = stored.index(result.trigger)
+        result.capture = top.capture(stored, trigger_index, case.post_trigger_count)
+        stop_frame = stored[result.capture["last"]][0]
+        result.trace_exact = all(result.presentation[f] == "certain" for f in range(stop_frame + 1))
+    else:
+        if matches:
+            raise CaseError("%s: a match without comparators" % case.name)
+        result.trigger = (0, 0)
+        result.capture = {"trigger_addr": 0, "write_addr": 0, "status": 0, "last": 0}
+        result.trace_exact = False
 
     # counters
     result.last_event_frame = max(case.event_frames) if case.event_frames else 0
@@ -550,3 +659,83 @@ def run(case):
     first_bit = frame0s[0] + f * frame.FRAME_BITS + frame.payload_bit_position(32 * w)
     result.alloc_deadline_word = first_bit // frame.WORD_BITS
     return result
+
+
+# OVERLAP OF RX RESETS WITH A RING RESET
+
+def frame_start_word(frame0, f):
+    return (frame0 + f * frame.FRAME_BITS) // frame.WORD_BITS
+
+
+def pushed_before(frame0, f, word):
+    # The last word of frame f leaves the lane about one frame after its AM.
+    return frame_start_word(frame0, f) + OUTPUT_LATENCY_WORDS + frame.FRAME_WORDS < word
+
+
+def overlap_lanes(case, line, frame0s):
+    short, long = case.overlaps
+    for overlap_case in case.overlaps:
+        for k in range(LANES):
+            if first_frame_after(line[k], frame0s[k], overlap_case.release_words[k]) != overlap_case.first_frame:
+                raise CaseError("%s lane %d: no longer outputs from frame %d after its release"
+                                % (case.name, k, overlap_case.first_frame))
+    read_start = long.ring_word + READ_START_WORDS
+    held_words = read_start - frame_start_word(frame0s[0], long.first_frame) - OUTPUT_LATENCY_WORDS
+    if held_words * frame.PAYLOAD_WORDS // frame.FRAME_WORDS < lane.ELASTIC_ENTRIES + 0xFF:
+        raise CaseError("%s: the long hold does not fill the overflow count" % case.name)
+
+    lanes = []
+    for k in range(LANES):
+        bits, frame0, seed = line[k], frame0s[k], case.seeds[k]
+        combined = lane.LaneResult()
+        pieces = [
+            (0, short.assert_word),
+            (short.release_words[k], long.assert_word),
+            (long.release_words[k], len(bits) // frame.WORD_BITS),
+        ]
+        held = []
+        for index, (start, end) in enumerate(pieces):
+            first_bit = start * frame.WORD_BITS - SEARCH_BACK_BITS if start else 0
+            received = lane.receive(bits[:end * frame.WORD_BITS], first_bit, frame0, seed)
+            last_piece = index == len(pieces) - 1
+            for f, output in received.frames.items():
+                if last_piece or pushed_before(frame0, f, end):
+                    combined.frames[f] = output
+            for event in received.events:
+                f, _, position = event
+                if not last_piece and not pushed_before(frame0, f, end):
+                    raise CaseError("%s lane %d: event of frame %d around a reset" % (case.name, k, f))
+                posted = frame_start_word(frame0, f) + OUTPUT_LATENCY_WORDS - 12 + position
+                if last_piece and abs(posted - read_start) < WINDOW_MARGIN_WORDS:
+                    raise CaseError("%s lane %d: event of frame %d near the end of the hold" % (case.name, k, f))
+                if last_piece and posted < read_start:
+                    held.append(event)
+                else:
+                    combined.count(event)
+            if last_piece:
+                combined.corrected = received.corrected
+                combined.uncorrectable = received.uncorrectable
+        kept, dropped = lane.hold(held)
+        for event in kept:
+            combined.count(event)
+        combined.overflows = 0xFF
+        combined.event_drops = dropped
+        lanes.append(combined)
+    return lanes
+
+
+def overlap_presentation(case, whole, frame0s):
+    short, long = case.overlaps
+    frames = len(whole)
+    presented = set()
+    for first, end in ((0, short.assert_word), (short.first_frame + 1, long.assert_word)):
+        for f in range(first, frames):
+            if all(pushed_before(frame0s[k], f, end) for k in range(LANES)):
+                presented.add(f)
+    resume = long.ring_word + READ_START_WORDS + WINDOW_MARGIN_WORDS
+    for f in range(frames):
+        if frame_start_word(frame0s[0], f) + OUTPUT_LATENCY_WORDS > resume:
+            presented.add(f)
+    state = [("certain" if f in presented and whole[f] == 0xF else None) for f in range(frames)]
+    alignments = [f for f in range(frames) if state[f] == "certain" and (f == 0 or state[f - 1] != "certain")]
+    return state, alignments

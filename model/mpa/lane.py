@@ -82,6 +82,8 @@ class LaneResult:
         self.corrected = 0
         self.uncorrectable = 0
         self.lock_losses = 0
+        self.overflows = 0
+        self.event_drops = 0
         self.events = []
         self.histogram = [[0, 0] for _ in range(HISTOGRAM_WORDS)]
         self.block_locks = []
@@ -89,7 +91,12 @@ class LaneResult:
         self.lane_lock_falls = []
 
     def drops(self):
-        return min(self.lock_losses, 0xFFFF)
+        return min(self.lock_losses, 0xFFFF) | min(self.overflows, 0xFF) << 16 | min(self.event_drops, 0xFF) << 24
+
+    def count(self, event):
+        self.events.append(event)
+        position = event[2]
+        self.histogram[position // 2][position % 2] += 1
 
 
 def receive(bits, start, frame0, seed, correct_enable=True):
@@ -153,10 +160,40 @@ def _frame(result, bits, start, frame0, seed, correct_enable):
     for position in range(frame.FRAME_WORDS):
         for which in (0, 1):
             if position in fixed[which]:
-                result.events.append((number, which, position))
-                result.histogram[position // 2][position % 2] += 1
+                result.count((number, which, position))
 
     result.frames[number] = {
         "words": frame.payload_words(corrected, seed),
         "status": statuses,
     }
+
+
+# FIFOS HELD BY THE RING RESET
+# An rx reset that ends while ring_rst_n is still low lets the lane lock and write both FIFOs,
+# but nothing is read until lane_ready rises after the ring reset. The first writes are kept
+# and the rest are dropped and counted.
+ELASTIC_ENTRIES = 32
+EVENT_ENTRIES = 8
+
+
+def first_frame(bits, start, frame0):
+    """The first frame that the lane outputs when its search starts at bit start."""
+    locked = False
+    for item in block_sync(bits, start):
+        if item[0] == "lock":
+            locked = True
+            continue
+        if item[0] == "loss":
+            locked = False
+            continue
+        if locked and item[2] == frame.HEADER_CONTROL:
+            number, remainder = divmod(item[1] - frame0, frame.FRAME_BITS)
+            if remainder:
+                raise LaneModelError("frame lock at bit %d is off the frame grid" % item[1])
+            return number
+    return None
+
+
+def hold(events):
+    """Events written while the FIFOs are held: the kept ones, and the number dropped."""
+    return events[:EVENT_ENTRIES], len(events) - len(events[:EVENT_ENTRIES])
