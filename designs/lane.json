@@ -100,7 +100,8 @@
       "+test=lanestop",
       "+test=rx_resets",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=overlap"
     ]
   },
   "spec": "doc/specification.rst",

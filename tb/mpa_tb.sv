@@ -134,6 +134,29 @@ module mpa_tb;
     endcase
   endfunction
 
+  // RECOVERED CLOCK STOP
+  // The PHY holds a lane's clock low while it has no line, and the clock
+  // returns in its old phase with the missed words lost.
+  longint missed_before [4];
+
+  task automatic stop_rx_clock(int lane);
+    case (lane)
+      0: begin missed_before[0] = g_lane[0].u_clock.missed_rises; g_lane[0].u_clock.gated = 1'b1; end
+      1: begin missed_before[1] = g_lane[1].u_clock.missed_rises; g_lane[1].u_clock.gated = 1'b1; end
+      2: begin missed_before[2] = g_lane[2].u_clock.missed_rises; g_lane[2].u_clock.gated = 1'b1; end
+      default: begin missed_before[3] = g_lane[3].u_clock.missed_rises; g_lane[3].u_clock.gated = 1'b1; end
+    endcase
+  endtask
+
+  task automatic restart_rx_clock(int lane);
+    case (lane)
+      0: begin g_lane[0].u_phy.skip(g_lane[0].u_clock.missed_rises - missed_before[0]); g_lane[0].u_clock.gated = 1'b0; end
+      1: begin g_lane[1].u_phy.skip(g_lane[1].u_clock.missed_rises - missed_before[1]); g_lane[1].u_clock.gated = 1'b0; end
+      2: begin g_lane[2].u_phy.skip(g_lane[2].u_clock.missed_rises - missed_before[2]); g_lane[2].u_clock.gated = 1'b0; end
+      default: begin g_lane[3].u_phy.skip(g_lane[3].u_clock.missed_rises - missed_before[3]); g_lane[3].u_clock.gated = 1'b0; end
+    endcase
+  endtask
+
   // TRIGGER OUTPUT MONITOR
   // A pulse is logged with the edge that set the trig_out register, one
   // before the edge at which the testbench sees it.
@@ -1081,13 +1104,22 @@ module mpa_tb;
     check(reached, "aligned");
     mark = arm_marks[0];
 
+    // Lanes 0 and 3 have their recovered clock stopped from four cycles into
+    // the reset until after its release, so their core sides see the release
+    // long before their rx sides can act on it.
     for (int k = 0; k < 4; k++) begin
       reset_frame[k] = 10 + 14 * k;
       wait_lane_word(0, bench::frame_start_word(reset_frame[k]));
       ring_read(0, LINK_COUNT, link_before);
       rx_rst_n[k] = 1'b0;
       fec_restart(k);
-      #(RESET_LENGTH);
+      if (k == 0 || k == 3) begin
+        #(CLOCK_STOP_AFTER);
+        stop_rx_clock(k);
+        #(RESET_LENGTH - CLOCK_STOP_AFTER);
+      end else begin
+        #(RESET_LENGTH);
+      end
 
       // The requests leave one ring edge ahead of the release, so that their
       // first byte is sampled at the first ring edge after it.
@@ -1098,6 +1130,10 @@ module mpa_tb;
       @(negedge ring_clk);
       rx_rst_n[k] = 1'b1;
       released[k] = $realtime;
+      if (k == 0 || k == 3) begin
+        #(CLOCK_STOP_PAST_RELEASE);
+        restart_rx_clock(k);
+      end
       collect(tickets[0], control);
       collect(tickets[1], seed);
       check(control == ((k == CONTROL_LANE) ? 32'h0 : params[28]) && seed[22:0] == params[2 + k][22:0],
@@ -1361,6 +1397,150 @@ module mpa_tb;
     end
   endtask
 
+  // RUN: OVERLAP
+  // Every rx reset ends while ring_rst_n is still low, twice. The short hold ends just after
+  // lane 0's elastic FIFO has dropped its first words, and before those of the other lanes,
+  // which start later, are full. The long hold lasts six frames.
+  task automatic hold_lanes(int assert_word, logic [31:0] offsets, output realtime asserted);
+    check(lane_word(0) < assert_word, "hold_in_time", $sformatf("lane 0 at word %0d, resets due at %0d", lane_word(0),
+                                                                assert_word));
+    wait_lane_word(0, assert_word);
+    ring_rst_n = 1'b0;
+    rx_rst_n = 4'b0000;
+    asserted = $realtime;
+
+    // A buffer write already on its way at the assertion still lands.
+    #(2.0 * rx_period[0]);
+    for (int k = 0; k < 4; k++) begin
+      fec_restart(k);
+    end
+
+    // Each lane is released just after the edge before the one that drives its release word.
+    for (int step = 0; step < 4; step++) begin
+      int lane;
+      lane = -1;
+      for (int k = 0; k < 4; k++) begin
+        if (!rx_rst_n[k] && (lane < 0 || offsets[8*k +: 8] < offsets[8*lane +: 8])) begin
+          lane = k;
+        end
+      end
+      while (lane_word(lane) < assert_word + int'(offsets[8*lane +: 8])) begin
+        #(0.1);
+      end
+      rx_rst_n[lane] = 1'b1;
+    end
+  endtask
+
+  function automatic int first_frame_after(int word);
+    for (int f = 0; f < frames; f++) begin
+      if (bench::frame_start_word(f) > word && frame_status[f][3:0] == 4'hF) begin
+        return f;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The ring reset ends at the negative edge whose copy gives lane 0 room for a write between 1
+  // and 10 rx cycles after the 33rd word written after lock, so that lane 0 drops at least one
+  // word and the lanes that start later drop none.
+  task automatic release_ring_aimed(int frame_number, output realtime released);
+    realtime am;
+    realtime release_edge;
+    realtime third_ring;
+    realtime room;
+    int latency;
+    latency = AM_AFTER_LOCK + (params[10] >= 32'd13 ? 1 : 0);
+    am = g_lane[0].u_clock.rise_time(longint'(bench::frame_start_word(frame_number) + latency));
+    released = -1.0;
+    for (int i = -8; i < 8 && released < 0.0; i++) begin
+      release_edge = u_ring_clock.rise_time(u_ring_clock.rise_index(am) + i) + 0.5 * RING_PERIOD;
+      third_ring = release_edge + 2.5 * RING_PERIOD;
+      room = g_lane[0].u_clock.rise_time(g_lane[0].u_clock.rise_index(third_ring) + 3 + ROOM_AFTER_LANDING);
+      if (room - am > WORD_31_AFTER_AM * rx_period[0] && room - am <= (WORD_31_AFTER_AM + 10) * rx_period[0]) begin
+        released = release_edge;
+      end
+    end
+    if (released < $realtime) begin
+      fail("overlap_aim", $sformatf("no ring edge ahead for frame %0d", frame_number));
+      released = $realtime + 1.0;
+    end
+    #(released - $realtime);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic run_overlap();
+    bit reached;
+    logic [31:0] link_count;
+    int mark;
+    int short_frame;
+    int long_frame;
+    int held_writes;
+    realtime asserted [2];
+    realtime released [2];
+
+    program_case(1'b0);
+    wait_aligned(200, reached);
+    check(reached, "aligned");
+    mark = arm_marks[0];
+
+    // SHORT HOLD
+    hold_lanes(int'(params[31][15:0]), params[29], asserted[0]);
+    short_frame = first_frame_after(int'(params[31][15:0]));
+    release_ring_aimed(short_frame, released[0]);
+    wait_aligned(200, reached);
+    check(reached, "aligned_after_short_hold");
+    snapshot_lanes();
+    check(lane_drops[0][31:24] == 8'd0 && lane_drops[0][23:16] >= 8'd1 && lane_drops[0][23:16] <= 8'd6 &&
+          lane_drops[0][15:0] == 16'd0, "lane0_dropped_words",
+          $sformatf("DROPS 0x%08x, the first words past 32 dropped", lane_drops[0]));
+    for (int k = 1; k < 4; k++) begin
+      check(lane_drops[k] == 32'd0, $sformatf("lane%0d_kept_every_word", k), $sformatf("DROPS 0x%08x", lane_drops[k]));
+    end
+
+    // LONG HOLD
+    hold_lanes(int'(params[31][31:16]), params[30], asserted[1]);
+    long_frame = first_frame_after(int'(params[31][31:16]));
+    wait_lane_word(0, bench::frame_start_word(long_frame + OVERLAP_RING_FRAMES));
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    released[1] = $realtime;
+    wait_aligned(200, reached);
+    check(reached, "aligned_after_long_hold");
+    ring_read(0, LINK_COUNT, link_count);
+    check(link_count[15:0] == 16'd4, "realignments",
+          $sformatf("LINK_COUNT 0x%08x, one at each reset and one at each gap word", link_count));
+
+    wait_case_events_done();
+    snapshot_lanes();
+    bench::check_counters_against_model();
+    bench::check_hist_shadow("hist_model", $realtime);
+
+    // TRACE
+    // Nothing is stored while the lanes are held. Each hold leaves a segment of the first frame's
+    // words 1 to 30, the words that the elastic FIFO kept behind the gap word ahead of the frame.
+    held_writes = 0;
+    foreach (trace_log[i]) begin
+      for (int h = 0; h < 2; h++) begin
+        if (trace_log[i].stamp > asserted[h] + 50.0 && trace_log[i].stamp < released[h]) begin
+          held_writes++;
+        end
+      end
+    end
+    check(held_writes == 0, "nothing_stored_while_held", $sformatf("%0d trace writes", held_writes));
+    bench::analyse_trace(mark, trace_log.size());
+    bench::check_trace_addresses("trace_addresses");
+    check(trace_mismatches == 0 && segments.size() == 5, "trace_segments",
+          $sformatf("%0d entries equal the model in %0d segments", trace_log.size() - mark, segments.size()));
+    if (segments.size() == 5) begin
+      check(segments[1].frame == short_frame && segments[1].length == 30 && segments[2].frame == short_frame + 1,
+            "short_hold_kept_words", $sformatf("frame %0d, %0d entries, then frame %0d", segments[1].frame,
+                                               segments[1].length, segments[2].frame));
+      check(segments[3].frame == long_frame && segments[3].length == 30 && segments[4].frame > long_frame,
+            "long_hold_kept_words", $sformatf("frame %0d, %0d entries, then frame %0d", segments[3].frame,
+                                              segments[3].length, segments[4].frame));
+    end
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1382,6 +1562,7 @@ module mpa_tb;
       "rx_resets": case_name = "resets";
       "core_reset": case_name = "resets";
       "ring_reset": case_name = "resets";
+      "overlap": case_name = "overlap";
       default: case_name = "";
     endcase
     rx_ppm = (test_name == "ppm_plus") ? 300.0 : (test_name == "ppm_minus") ? -300.0 : 0.0;
@@ -1470,6 +1651,9 @@ module mpa_tb;
       bench::finish_run();
     end else if (test_name == "ring_reset") begin
       run_ring_reset();
+      bench::finish_run();
+    end else if (test_name == "overlap") begin
+      run_overlap();
       bench::finish_run();
     end
   end

@@ -16,8 +16,18 @@ package mpa_tb_model;
   localparam int PAIR_BOUND = 198;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime RESET_LENGTH = 60.0;
+  localparam realtime CLOCK_STOP_AFTER = 5.0;        // four rx cycles of a reset seen before the stop
+  localparam realtime CLOCK_STOP_PAST_RELEASE = 40.0;
   localparam realtime WATCHDOG = 200000.0;
   localparam realtime UHBR13_RATIO = 1.481;
+
+  // LANE TIMING
+  // In rx cycles at 1.0 ns. The copy of the configuration lands on the third rx edge after the
+  // third ring edge that follows the release of ring_rst_n.
+  localparam int AM_AFTER_LOCK = 343;                // frame word to AM write, first frame after lock
+  localparam int WORD_31_AFTER_AM = 48;              // the 33rd write after lock
+  localparam int ROOM_AFTER_LANDING = 11;            // first write into a held FIFO
+  localparam int OVERLAP_RING_FRAMES = 6;
 
   // LANE REGISTERS
   localparam logic [7:0] LANE_INFO = 8'h00;

@@ -25,6 +25,12 @@ module mpa_tb_phy (
     end
   endfunction
 
+  // The line runs on while the recovered clock is stopped, so the words of
+  // the missed edges are lost.
+  task automatic skip(longint count);
+    next_word = next_word + int'(count);
+  endtask
+
   // The PHY cannot be held, so the file plays on every edge from the first
   // one, reset or not, and zeros follow its last word.
   initial begin
