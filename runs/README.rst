@@ -106,6 +106,9 @@ place as all four instances), with the figures ``bench_pair_cycles=198``
 and ``bench_trigger_cycles=6``. The runs took 46 s together, over the 40 s
 that the sign-off tool asks for, which is open.
 
+M1 is the bench, mutants and coverage at both levels after the tests for
+the surviving mutants, recorded in ``M1_mutants.rst``.
+
 L1: lane through clock tree synthesis
 -------------------------------------
 
