@@ -4,6 +4,7 @@ module elastic_fifo (
   input  logic        wr_own_reset_n,
   input  logic        wr_other_reset_n,
   input  logic        push,
+  input  logic        push_enable,     // low until the rx copy of the configuration lands
   input  logic [33:0] push_data,       // tag in bits 33:32
   output logic        overflow,
   output logic        wr_running,
@@ -75,7 +76,7 @@ module elastic_fifo (
   );
 
   assign full = wr_gray == {~rd_gray_wr[POINTER_BITS-1:POINTER_BITS-2], rd_gray_wr[POINTER_BITS-3:0]};
-  assign write = wr_running && push && !full;
+  assign write = wr_running && push && push_enable && !full;
 
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
@@ -88,16 +89,17 @@ module elastic_fifo (
   end
 
   // OVERFLOW AND GAP
-  // A word that finds the FIFO full is dropped, and the next word that finds
-  // room is replaced by a gap word to mark the hole in the stream.
+  // A word that finds the FIFO full, or arrives before the configuration has
+  // landed, is dropped, and the next word that is taken is replaced by a gap
+  // word to mark the hole in the stream. Only a full FIFO counts as overflow.
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
       gap_pending <= 1'b0;
       overflow <= 1'b0;
     end else begin
-      overflow <= wr_running && push && full;
+      overflow <= wr_running && push && push_enable && full;
       if (wr_running && push) begin
-        gap_pending <= full;
+        gap_pending <= full || !push_enable;
       end
     end
   end

@@ -265,11 +265,15 @@ module mpa_lane (
   end
 
   // LANE FIFOS
+  // Words and events are taken only once the rx copy of the configuration has
+  // landed, so a lane whose rx reset ended during a ring reset is empty when
+  // lane_ready rises.
   elastic_fifo u_elastic_fifo (
     .wr_clk           (rx_clk),
     .wr_own_reset_n   (rx_own_reset_n),
     .wr_other_reset_n (rx_core_reset_n),
     .push             (pk_valid),
+    .push_enable      (config_valid),
     .push_data        ({pk_tag, pk_data}),
     .overflow         (overflow),
     .wr_running       (payload_wr_running),
@@ -290,7 +294,7 @@ module mpa_lane (
     .wr_clk           (rx_clk),
     .wr_own_reset_n   (rx_own_reset_n),
     .wr_other_reset_n (rx_core_reset_n),
-    .evt_push         (evt_push),
+    .evt_push         (config_valid ? evt_push : 2'b00),
     .evt_position     (evt_position),
     .dropped          (events_dropped),
     .wr_running       (event_wr_running),
