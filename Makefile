@@ -5,6 +5,8 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 THREADS ?= 4
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 SIGNOFF = signoff run -j 4
+# --record renews runs/signoff.csv, --release holds a run to the release bars
+SIGNOFF_FLAGS =
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 PYTHON = python3
 
@@ -114,7 +116,7 @@ lane-placed-layout:
 	$(SIGNOFF) signoff/lane.toml --only macros,grid -D odb=$(LANE_RESULTS)/3_place.odb --out build/signoff/lane-placed
 
 lane-signoff: lane-eco
-	$(SIGNOFF) signoff/lane.toml
+	$(SIGNOFF) signoff/lane.toml $(SIGNOFF_FLAGS)
 
 lane-clean:
 	rm -rf build/lane build/signoff/lane build/signoff/lane-design build/signoff/lane.early
@@ -216,7 +218,7 @@ top-early:
 	$(SIGNOFF) signoff/top.toml --early $(TOP_EARLY)
 
 top-signoff: top-eco
-	$(SIGNOFF) signoff/top.toml
+	$(SIGNOFF) signoff/top.toml $(SIGNOFF_FLAGS)
 
 top-clean:
 	rm -rf build/top build/signoff/top build/signoff/top-design build/signoff/top.early
