@@ -65,11 +65,35 @@ proc mpa::legalize_changed {} {
 }
 
 # REROUTING
-# Every signal net on a new, resized or moved cell loses its wires and is routed again.
-proc mpa::release_changed_nets {} {
+# Every signal net on a new, resized or moved cell loses its wires and is routed again, and
+# so does every net on a cell within reach microns of one. A pin next to a new cell can
+# lose its access point while its old wire stays (DRT-1231), so the neighbours are taken
+# too, and further out on each such failure.
+proc mpa::release_changed_nets {{reach 0}} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![mpa::unchanged $inst]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set margin [$block micronsToDbu $reach]
   set nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[mpa::unchanged $inst]} {
+  foreach inst [$block getInsts] {
+    set near [expr {![mpa::unchanged $inst]}]
+    if {!$near && $margin > 0} {
+      set box [$inst getBBox]
+      foreach changed $boxes {
+        lassign $changed x0 y0 x1 y1
+        if {[$box xMax] >= $x0 - $margin && [$box xMin] <= $x1 + $margin &&
+            [$box yMax] >= $y0 - $margin && [$box yMin] <= $y1 + $margin} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -85,7 +109,7 @@ proc mpa::release_changed_nets {} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: [dict size $nets] nets released for routing"
+  puts "ECO: [dict size $nets] nets released for routing (reach $reach um)"
   return [dict size $nets]
 }
 
@@ -94,7 +118,14 @@ proc mpa::route_changed {drc_report} {
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  detailed_route {*}$arguments
+  set reach 1
+  while {[catch {detailed_route {*}$arguments} message]} {
+    if {![string match *DRT-1231* $message] || $reach > 4} {
+      error $message
+    }
+    mpa::release_changed_nets $reach
+    set reach [expr {$reach * 2}]
+  }
 
   # Rerouted nets can break the antenna rules again.
   for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
