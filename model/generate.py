@@ -8,7 +8,7 @@ from mpa import rs
 from mpa import top
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
-PARAMS_LINES = 132
+PARAMS_LINES = 135
 
 
 def write(folder, name, what, values, digits):
@@ -41,11 +41,14 @@ def params(result):
     values[27] = top.NUM_TRIGGERS
     values[28] = 1
     if case.overlaps:
-        short, long = case.overlaps
+        short, long, lone = case.overlaps
         for k in range(cases.LANES):
             values[29] |= (short.release_words[k] - short.assert_word) << (8 * k)
             values[30] |= (long.release_words[k] - long.assert_word) << (8 * k)
         values[31] = long.assert_word << 16 | short.assert_word
+        values[132] = lone.assert_word
+        values[133] = lone.release_words[0] - lone.assert_word
+        values[134] = lone.aimed_frame()
     for k, comparator in enumerate(result.comparators):
         base = 32 + 9 * k
         values[base] = comparator.control()

@@ -84,7 +84,7 @@ module mpa_tb;
     string folder;
     folder = {"tests/cases/", case_name, "/"};
 
-    for (int i = 0; i < 132; i++) begin
+    for (int i = 0; i < PARAMS_LINES; i++) begin
       params[i] = 32'hFFFF_FFFF;
     end
     for (int i = 0; i < MAX_FRAMES; i++) begin
@@ -1398,21 +1398,23 @@ module mpa_tb;
   endtask
 
   // RUN: OVERLAP
-  // Every rx reset ends while ring_rst_n is still low, twice. The short hold ends just after
-  // lane 0's elastic FIFO has dropped its first words, and before those of the other lanes,
-  // which start later, are full. The long hold lasts six frames.
-  task automatic hold_lanes(int assert_word, logic [31:0] offsets, output realtime asserted);
+  // Rx resets that end while ring_rst_n is still low, three times: every lane for a short hold
+  // and for six frames, then lane 0 alone. A held lane's FIFOs take nothing until the copy of
+  // the configuration lands, so the link realigns on the first frame whose AM every lane takes.
+  task automatic hold_lanes(int assert_word, logic [31:0] offsets, logic [3:0] held, output realtime asserted);
     check(lane_word(0) < assert_word, "hold_in_time", $sformatf("lane 0 at word %0d, resets due at %0d", lane_word(0),
                                                                 assert_word));
     wait_lane_word(0, assert_word);
     ring_rst_n = 1'b0;
-    rx_rst_n = 4'b0000;
+    rx_rst_n = rx_rst_n & ~held;
     asserted = $realtime;
 
     // A buffer write already on its way at the assertion still lands.
     #(2.0 * rx_period[0]);
     for (int k = 0; k < 4; k++) begin
-      fec_restart(k);
+      if (held[k]) begin
+        fec_restart(k);
+      end
     end
 
     // Each lane is released just after the edge before the one that drives its release word.
@@ -1424,10 +1426,12 @@ module mpa_tb;
           lane = k;
         end
       end
-      while (lane_word(lane) < assert_word + int'(offsets[8*lane +: 8])) begin
-        #(0.1);
+      if (lane >= 0) begin
+        while (lane_word(lane) < assert_word + int'(offsets[8*lane +: 8])) begin
+          #(0.1);
+        end
+        rx_rst_n[lane] = 1'b1;
       end
-      rx_rst_n[lane] = 1'b1;
     end
   endtask
 
@@ -1440,23 +1444,32 @@ module mpa_tb;
     return -1;
   endfunction
 
-  // The ring reset ends at the negative edge whose copy gives lane 0 room for a write between 1
-  // and 10 rx cycles after the 33rd word written after lock, so that lane 0 drops at least one
-  // word and the lanes that start later drop none.
-  task automatic release_ring_aimed(int frame_number, output realtime released);
+  function automatic int presented_after(int word);
+    for (int f = 0; f < frames; f++) begin
+      if (bench::frame_start_word(f) > word && frame_status[f][12]) begin
+        return f;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The ring reset ends at the negative edge after which lane 0's copy lands between earliest and
+  // latest rx cycles after lane 0 writes the AM of the frame.
+  task automatic release_ring_aimed(int frame_number, bit first_after_lock, int earliest, int latest,
+                                    output realtime released);
     realtime am;
     realtime release_edge;
-    realtime third_ring;
-    realtime room;
+    realtime landing;
     int latency;
-    latency = AM_AFTER_LOCK + (params[10] >= 32'd13 ? 1 : 0);
+    int offset;
+    latency = AM_AFTER_LOCK - (first_after_lock ? 0 : 1) + (params[10] >= 32'd13 ? 1 : 0);
     am = g_lane[0].u_clock.rise_time(longint'(bench::frame_start_word(frame_number) + latency));
     released = -1.0;
-    for (int i = -8; i < 8 && released < 0.0; i++) begin
+    for (int i = -12; i < 8 && released < 0.0; i++) begin
       release_edge = u_ring_clock.rise_time(u_ring_clock.rise_index(am) + i) + 0.5 * RING_PERIOD;
-      third_ring = release_edge + 2.5 * RING_PERIOD;
-      room = g_lane[0].u_clock.rise_time(g_lane[0].u_clock.rise_index(third_ring) + 3 + ROOM_AFTER_LANDING);
-      if (room - am > WORD_31_AFTER_AM * rx_period[0] && room - am <= (WORD_31_AFTER_AM + 10) * rx_period[0]) begin
+      landing = g_lane[0].u_clock.rise_time(g_lane[0].u_clock.rise_index(release_edge + 2.5 * RING_PERIOD) + 3);
+      offset = int'((landing - am) / rx_period[0]);
+      if (offset >= earliest && offset <= latest) begin
         released = release_edge;
       end
     end
@@ -1464,6 +1477,7 @@ module mpa_tb;
       fail("overlap_aim", $sformatf("no ring edge ahead for frame %0d", frame_number));
       released = $realtime + 1.0;
     end
+    $display("overlap aim: frame %0d, copy due %0d rx cycles after lane 0's AM", frame_number, offset);
     #(released - $realtime);
     ring_rst_n = 1'b1;
   endtask
@@ -1474,9 +1488,10 @@ module mpa_tb;
     int mark;
     int short_frame;
     int long_frame;
+    int lone_frame;
     int held_writes;
-    realtime asserted [2];
-    realtime released [2];
+    realtime asserted [3];
+    realtime released [3];
 
     program_case(1'b0);
     wait_aligned(200, reached);
@@ -1484,21 +1499,21 @@ module mpa_tb;
     mark = arm_marks[0];
 
     // SHORT HOLD
-    hold_lanes(int'(params[31][15:0]), params[29], asserted[0]);
+    // The copy lands after lane 0 has written the AM of its first frame and before the other
+    // lanes, which start later, have written theirs.
+    hold_lanes(int'(params[31][15:0]), params[29], 4'b1111, asserted[0]);
     short_frame = first_frame_after(int'(params[31][15:0]));
-    release_ring_aimed(short_frame, released[0]);
+    release_ring_aimed(short_frame, 1'b1, SHORT_HOLD_EARLIEST, SHORT_HOLD_LATEST, released[0]);
     wait_aligned(200, reached);
     check(reached, "aligned_after_short_hold");
     snapshot_lanes();
-    check(lane_drops[0][31:24] == 8'd0 && lane_drops[0][23:16] >= 8'd1 && lane_drops[0][23:16] <= 8'd6 &&
-          lane_drops[0][15:0] == 16'd0, "lane0_dropped_words",
-          $sformatf("DROPS 0x%08x, the first words past 32 dropped", lane_drops[0]));
-    for (int k = 1; k < 4; k++) begin
-      check(lane_drops[k] == 32'd0, $sformatf("lane%0d_kept_every_word", k), $sformatf("DROPS 0x%08x", lane_drops[k]));
+    for (int k = 0; k < 4; k++) begin
+      check(lane_drops[k] == 32'd0, $sformatf("lane%0d_nothing_dropped", k),
+            $sformatf("DROPS 0x%08x, words refused before the copy landed", lane_drops[k]));
     end
 
     // LONG HOLD
-    hold_lanes(int'(params[31][31:16]), params[30], asserted[1]);
+    hold_lanes(int'(params[31][31:16]), params[30], 4'b1111, asserted[1]);
     long_frame = first_frame_after(int'(params[31][31:16]));
     wait_lane_word(0, bench::frame_start_word(long_frame + OVERLAP_RING_FRAMES));
     @(negedge ring_clk);
@@ -1506,9 +1521,17 @@ module mpa_tb;
     released[1] = $realtime;
     wait_aligned(200, reached);
     check(reached, "aligned_after_long_hold");
+
+    // LANE 0 ALONE
+    // The copy lands 12 to 21 rx cycles ahead of lane 0's AM of the aimed frame. A lane that kept
+    // its first words would show an older AM within the deskew hold of the other lanes' AMs.
+    hold_lanes(int'(params[132]), {24'd0, params[133][7:0]}, 4'b0001, asserted[2]);
+    lone_frame = int'(params[134]);
+    release_ring_aimed(lone_frame, 1'b0, LONE_HOLD_EARLIEST, LONE_HOLD_LATEST, released[2]);
+    wait_aligned(200, reached);
+    check(reached, "aligned_after_lone_hold");
     ring_read(0, LINK_COUNT, link_count);
-    check(link_count[15:0] == 16'd4, "realignments",
-          $sformatf("LINK_COUNT 0x%08x, one at each reset and one at each gap word", link_count));
+    check(link_count[15:0] == 16'd3, "realignments", $sformatf("LINK_COUNT 0x%08x, one at each hold", link_count));
 
     wait_case_events_done();
     snapshot_lanes();
@@ -1516,11 +1539,11 @@ module mpa_tb;
     bench::check_hist_shadow("hist_model", $realtime);
 
     // TRACE
-    // Nothing is stored while the lanes are held. Each hold leaves a segment of the first frame's
-    // words 1 to 30, the words that the elastic FIFO kept behind the gap word ahead of the frame.
+    // Nothing is stored while a lane is held, and each hold ends in a segment that starts on the
+    // first frame that the model presents after it.
     held_writes = 0;
     foreach (trace_log[i]) begin
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < 3; h++) begin
         if (trace_log[i].stamp > asserted[h] + 50.0 && trace_log[i].stamp < released[h]) begin
           held_writes++;
         end
@@ -1529,15 +1552,15 @@ module mpa_tb;
     check(held_writes == 0, "nothing_stored_while_held", $sformatf("%0d trace writes", held_writes));
     bench::analyse_trace(mark, trace_log.size());
     bench::check_trace_addresses("trace_addresses");
-    check(trace_mismatches == 0 && segments.size() == 5, "trace_segments",
+    check(trace_mismatches == 0 && segments.size() == 4, "trace_segments",
           $sformatf("%0d entries equal the model in %0d segments", trace_log.size() - mark, segments.size()));
-    if (segments.size() == 5) begin
-      check(segments[1].frame == short_frame && segments[1].length == 30 && segments[2].frame == short_frame + 1,
-            "short_hold_kept_words", $sformatf("frame %0d, %0d entries, then frame %0d", segments[1].frame,
-                                               segments[1].length, segments[2].frame));
-      check(segments[3].frame == long_frame && segments[3].length == 30 && segments[4].frame > long_frame,
-            "long_hold_kept_words", $sformatf("frame %0d, %0d entries, then frame %0d", segments[3].frame,
-                                              segments[3].length, segments[4].frame));
+    if (segments.size() == 4) begin
+      check(segments[1].frame == short_frame + 1 && segments[1].frame == presented_after(int'(params[31][15:0])),
+            "short_hold_resumes", $sformatf("on frame %0d, first frame %0d", segments[1].frame, short_frame));
+      check(segments[2].frame == presented_after(int'(params[31][31:16])), "long_hold_resumes",
+            $sformatf("on frame %0d, first frame %0d", segments[2].frame, long_frame));
+      check(segments[3].frame == lone_frame && segments[3].frame == presented_after(int'(params[132])),
+            "lone_hold_resumes", $sformatf("on frame %0d", segments[3].frame));
     end
   endtask
 

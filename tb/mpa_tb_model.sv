@@ -7,6 +7,7 @@ package mpa_tb_model;
   import mpa_tb_pkg::*;
 
   localparam int MAX_FRAMES = 128;
+  localparam int PARAMS_LINES = 135;
   localparam int FRAME_SYMBOLS = 117;
   localparam int FRAME_STORED = 116;
   localparam int FRAME_WORDS = 198;
@@ -25,9 +26,11 @@ package mpa_tb_model;
   // In rx cycles at 1.0 ns. The copy of the configuration lands on the third rx edge after the
   // third ring edge that follows the release of ring_rst_n.
   localparam int AM_AFTER_LOCK = 343;                // frame word to AM write, first frame after lock
-  localparam int WORD_31_AFTER_AM = 48;              // the 33rd write after lock
-  localparam int ROOM_AFTER_LANDING = 11;            // first write into a held FIFO
   localparam int OVERLAP_RING_FRAMES = 6;
+  localparam int SHORT_HOLD_EARLIEST = -1;           // copy landing against lane 0's AM
+  localparam int SHORT_HOLD_LATEST = 8;
+  localparam int LONE_HOLD_EARLIEST = -21;
+  localparam int LONE_HOLD_LATEST = -12;
 
   // LANE REGISTERS
   localparam logic [7:0] LANE_INFO = 8'h00;
@@ -68,7 +71,7 @@ package mpa_tb_model;
   localparam int STATE_STOPPED = 3;
 
   // CASE DATA
-  logic [31:0]  params [0:131];
+  logic [31:0]  params [0:PARAMS_LINES-1];
   logic [32:0]  frame_status [0:MAX_FRAMES-1];   // bit 32 marks a line the file did not fill
   logic [130:0] symbols [0:MAX_SYMBOLS-1];
   logic [31:0]  symbol_info [0:MAX_SYMBOLS-1];

@@ -269,10 +269,23 @@ class HeldLaneTest(unittest.TestCase):
         # Sixteen headers from the start of frame 2 lock within it, so frame 3 is the first whole one.
         self.assertEqual(lane.first_frame(bits, frame0 + 2 * frame.FRAME_BITS, frame0), 3)
 
-    def test_hold_keeps_eight_events(self):
-        events = [(4, 0, p) for p in range(11)]
-        self.assertEqual(lane.hold(events), (events[:8], 3))
-        self.assertEqual(lane.hold(events[:5]), (events[:5], 0))
+    def test_landing_decides_the_first_am(self):
+        hold = cases.Overlap(0, (0,), aim_frames=1)
+        hold.first_frame = 5
+        frame0s = [k * 22 * frame.WORD_BITS for k in range(cases.LANES)]
+        am = cases.am_word(frame0s[0], 6, False)
+        hold.landing = (am - 21, am - 12)
+        self.assertTrue(cases.am_reaches_deskew(hold, frame0s, 0, 6))
+        self.assertFalse(cases.am_reaches_deskew(hold, frame0s, 0, 5))
+        hold.landing = (am - 6, am + 3)
+        self.assertFalse(cases.am_reaches_deskew(hold, frame0s, 0, 6))
+        hold.landing = (am - 10, am - 1)
+        self.assertIsNone(cases.am_reaches_deskew(hold, frame0s, 0, 6))
+
+        # A lane that kept running shows the AM only once the held lane is ready.
+        hold.landing = (am - 21, am - 12)
+        self.assertTrue(cases.am_reaches_deskew(hold, frame0s, 1, 6))
+        self.assertFalse(cases.am_reaches_deskew(hold, frame0s, 1, 5))
 
     def test_overlap_releases_give_one_first_frame(self):
         case = cases.overlap()
@@ -280,8 +293,18 @@ class HeldLaneTest(unittest.TestCase):
         for k in range(cases.LANES):
             bits, frame0 = cases.line_bits(case, k, words)
             for overlap in case.overlaps:
-                self.assertGreater(overlap.release_words[k] - overlap.assert_word, cases.OVERLAP_RESET_WORDS - 1)
-                self.assertEqual(cases.first_frame_after(bits, frame0, overlap.release_words[k]), overlap.first_frame)
+                if k in overlap.lanes:
+                    self.assertGreater(overlap.release_words[k] - overlap.assert_word, cases.OVERLAP_RESET_WORDS - 1)
+                    self.assertEqual(cases.first_frame_after(bits, frame0, overlap.release_words[k]),
+                                     overlap.first_frame)
+
+    def test_overlap_resumes_and_drops_nothing(self):
+        result = cases.run(cases.overlap())
+        short, long, lone = result.case.overlaps
+        self.assertEqual(short.resume_frame, short.first_frame + 1)
+        self.assertEqual(lone.resume_frame, lone.aimed_frame())
+        self.assertEqual([received.drops() for received in result.lanes], [0] * cases.LANES)
+        self.assertNotIn(short.first_frame, result.alignments)
 
 
 class TopTest(unittest.TestCase):

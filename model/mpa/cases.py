@@ -16,19 +16,33 @@ FIRST_ACT_MTP = 15
 ACT_PERIOD = 8
 CLEAN_TAIL_FRAMES = 4
 
-# An overlap asserts every rx reset and the ring reset together, OVERLAP_RESET_WORDS words ahead
-# of the release of the rx resets. Lane k's first block is then the one whose first bit came
-# SEARCH_BACK_BITS ahead of the word that the PHY drives at its first edge after the release,
-# and the release word is chosen so that every lane outputs from the same frame.
+# An overlap asserts the rx resets of its held lanes and the ring reset together, at least
+# OVERLAP_RESET_WORDS words ahead of the release of the rx resets. Lane k's first block is then the
+# one whose first bit came SEARCH_BACK_BITS ahead of the word that the PHY drives at its first edge
+# after the release, and the release word is chosen so that every held lane outputs from the same
+# frame.
 OVERLAP_RESET_WORDS = 100
 OVERLAP_QUIET_FRAMES = 7
 OVERLAP_RING_FRAMES = 6
 SEARCH_BACK_BITS = 131
-# Words from a frame's first word to the write of its AM into the elastic FIFO, and from the
-# release of ring_rst_n to the first read of a held FIFO, with room for both.
+
+# Lane timing in rx cycles at 1.0 ns, counted as PHY words. A frame's AM is written into the elastic
+# FIFO OUTPUT_LATENCY_WORDS after the frame's first word, one later for the first frame after lock
+# and one later again when the frame's bit 0 lies in bits 13 to 19 of its word. The word ahead of an
+# AM is the gap word for the first frame after lock, and otherwise the previous frame's word 116.
 OUTPUT_LATENCY_WORDS = 342
-READ_START_WORDS = 45
+LATE_BIT_OFFSET = 13
+GAP_LEAD_WORDS = 1
+LAST_WORD_LEAD_WORDS = (6, 7)
+
+# The configuration copy lands between these words after the word at which the testbench starts
+# waiting for the ring edge that releases ring_rst_n. An aimed hold instead lands within its window
+# of lane 0's AM of the aimed frame.
+LANDING_AFTER_RING_WORDS = (26, 41)
+SHORT_HOLD_WINDOW = (-1, 8)
+LONE_HOLD_WINDOW = (-21, -12)
 WINDOW_MARGIN_WORDS = 60
+DESKEW_MARGIN_WORDS = 16
 
 ALLOCATION = [0] + [1] * 6 + [2] * 4 + [3] * 2 + [0] * 51
 SDP_SLOTS = {vc: ALLOCATION.index(vc) for vc in (1, 2, 3)}
@@ -375,22 +389,31 @@ def lanestop():
 
 
 class Overlap:
-    """Resets of every lane that end while ring_rst_n is still low. Every rx reset and the ring
-    reset assert at lane 0 word assert_word, and lane k's rx reset is released at
-    release_words[k], chosen so that every lane outputs from first_frame. The ring reset ends
-    ring_frames after that frame starts in lane 0, or, where ring_frames is None, at a time that
-    the testbench sets from the lane timing."""
+    """Rx resets that end while ring_rst_n is still low. The rx resets of the held lanes and the
+    ring reset assert at lane 0 word assert_word, and held lane k is released at
+    release_words[k], chosen so that every held lane outputs from first_frame. The ring reset ends
+    ring_frames after that frame starts in lane 0, or else at a time that the testbench aims so
+    that the configuration copy lands within window of lane 0's AM of frame first_frame +
+    aim_frames."""
 
-    def __init__(self, reset_frame, ring_frames):
+    def __init__(self, reset_frame, lanes, ring_frames=None, aim_frames=None, window=None):
         self.reset_frame = reset_frame
+        self.lanes = lanes
         self.ring_frames = ring_frames
+        self.aim_frames = aim_frames
+        self.window = window
         self.assert_word = None
         self.release_words = None
         self.first_frame = None
         self.ring_word = None
+        self.landing = None
+        self.resume_frame = None
 
     def search_frames(self):
         return range(self.reset_frame - 3, self.reset_frame + OVERLAP_QUIET_FRAMES)
+
+    def aimed_frame(self):
+        return self.first_frame + self.aim_frames
 
 
 def first_frame_after(bits, frame0, word):
@@ -400,7 +423,7 @@ def first_frame_after(bits, frame0, word):
 def choose_releases(case, overlap, line, frame0s):
     overlap.assert_word = frame_start_word(frame0s[0], overlap.reset_frame)
     reach = []
-    for k in range(LANES):
+    for k in overlap.lanes:
         options = {}
         for offset in range(OVERLAP_RESET_WORDS, OVERLAP_RESET_WORDS + 0x100 - 1):
             found = first_frame_after(line[k], frame0s[k], overlap.assert_word + offset)
@@ -409,18 +432,23 @@ def choose_releases(case, overlap, line, frame0s):
         reach.append(options)
     common = sorted(set.intersection(*(set(options) for options in reach)))
     if not common or common[0] >= overlap.reset_frame + OVERLAP_QUIET_FRAMES - 1:
-        raise CaseError("%s: no releases after frame %d from which every lane outputs the same frame"
+        raise CaseError("%s: no releases after frame %d from which every held lane outputs the same frame"
                         % (case.name, overlap.reset_frame))
     overlap.first_frame = common[0]
-    overlap.release_words = [overlap.assert_word + reach[k][common[0]] for k in range(LANES)]
+    overlap.release_words = {k: overlap.assert_word + options[common[0]]
+                             for k, options in zip(overlap.lanes, reach)}
 
 
 def overlap():
-    case = Case("overlap", 52, 707, (0, 22, 25, 27), (5, 11, 3, 17))
-    short = Overlap(8, None)
-    long = Overlap(26, OVERLAP_RING_FRAMES)
-    case.overlaps = [short, long]
-    quiet = set(short.search_frames()) | set(long.search_frames())
+    case = Case("overlap", 56, 707, (0, 22, 25, 27), (5, 11, 3, 17))
+    every = tuple(range(LANES))
+    short = Overlap(8, every, aim_frames=0, window=SHORT_HOLD_WINDOW)
+    long = Overlap(26, every, ring_frames=OVERLAP_RING_FRAMES)
+    lone = Overlap(40, (0,), aim_frames=1, window=LONE_HOLD_WINDOW)
+    case.overlaps = [short, long, lone]
+    quiet = set()
+    for overlap_case in case.overlaps:
+        quiet |= set(overlap_case.search_frames())
     for f in range(2, case.frames - CLEAN_TAIL_FRAMES - 1):
         if f in quiet:
             continue
@@ -439,8 +467,8 @@ def overlap():
         choose_releases(case, overlap_case, line, frame0s)
     long.ring_word = frame_start_word(frame0s[0], long.first_frame + long.ring_frames)
 
-    # Lane 0 posts four events a frame in the first frames of the long hold, more than its event
-    # FIFO keeps. A and B take different positions, so no two events share a cycle. The frames
+    # Lane 0 posts four events a frame in the first frames of the long hold, all of them before the
+    # copy lands. A and B take different positions, so no two events share a cycle. The frames
     # around the end of the hold stay clean.
     both = [p for p in SAFE_POSITIONS[0] if p in SAFE_POSITIONS[1]]
     for f in range(long.first_frame, long.first_frame + 4):
@@ -662,9 +690,17 @@ def run(case):
 
 
 # OVERLAP OF RX RESETS WITH A RING RESET
+# A held lane locks and decodes while ring_rst_n is low, but its FIFOs take nothing until the
+# configuration copy lands. The first word taken after that is a gap word, so a frame's AM
+# reaches deskew only if another word was written between the landing and the AM.
 
 def frame_start_word(frame0, f):
     return (frame0 + f * frame.FRAME_BITS) // frame.WORD_BITS
+
+
+def am_word(frame0, f, first_after_lock):
+    late = frame0 % frame.WORD_BITS >= LATE_BIT_OFFSET
+    return frame_start_word(frame0, f) + OUTPUT_LATENCY_WORDS + int(first_after_lock) + int(late)
 
 
 def pushed_before(frame0, f, word):
@@ -672,70 +708,107 @@ def pushed_before(frame0, f, word):
     return frame_start_word(frame0, f) + OUTPUT_LATENCY_WORDS + frame.FRAME_WORDS < word
 
 
+def landing_window(overlap, frame0s):
+    if overlap.window is None:
+        return tuple(overlap.ring_word + words for words in LANDING_AFTER_RING_WORDS)
+    am = am_word(frame0s[0], overlap.aimed_frame(), overlap.aim_frames == 0)
+    return am + overlap.window[0], am + overlap.window[1]
+
+
+def am_reaches_deskew(overlap, frame0s, k, f):
+    """Whether lane k's AM of frame f reaches deskew once the hold ends: True, False, or None where
+    the landing window leaves it open."""
+    first, last = overlap.landing
+    held = k in overlap.lanes
+    if held and f < overlap.first_frame:
+        return False
+    first_after_lock = held and f == overlap.first_frame
+    am = am_word(frame0s[k], f, first_after_lock)
+    if not held:
+        # A lane that kept running shows its AM to deskew only after the held lanes are ready.
+        if am > last + DESKEW_MARGIN_WORDS:
+            return True
+        if am < first - DESKEW_MARGIN_WORDS:
+            return False
+        return None
+    # Lanes other than lane 0 land up to one rx cycle later.
+    lead = (GAP_LEAD_WORDS, GAP_LEAD_WORDS) if first_after_lock else LAST_WORD_LEAD_WORDS
+    if am - lead[1] > last + int(k != 0):
+        return True
+    if am - lead[0] <= first:
+        return False
+    return None
+
+
+def resume_frame(case, overlap, frame0s):
+    for f in range(overlap.first_frame, case.frames):
+        reached = [am_reaches_deskew(overlap, frame0s, k, f) for k in range(LANES)]
+        if False in reached:
+            continue
+        if None in reached:
+            raise CaseError("%s: the landing after frame %d may or may not take the AMs of frame %d"
+                            % (case.name, overlap.reset_frame, f))
+        return f
+    raise CaseError("%s: no frame after the hold at frame %d" % (case.name, overlap.reset_frame))
+
+
+def event_word(frame0, event):
+    f, _, position = event
+    return frame_start_word(frame0, f) + OUTPUT_LATENCY_WORDS - 12 + position
+
+
 def overlap_lanes(case, line, frame0s):
-    short, long = case.overlaps
     for overlap_case in case.overlaps:
-        for k in range(LANES):
+        for k in overlap_case.lanes:
             if first_frame_after(line[k], frame0s[k], overlap_case.release_words[k]) != overlap_case.first_frame:
                 raise CaseError("%s lane %d: no longer outputs from frame %d after its release"
                                 % (case.name, k, overlap_case.first_frame))
-    read_start = long.ring_word + READ_START_WORDS
-    held_words = read_start - frame_start_word(frame0s[0], long.first_frame) - OUTPUT_LATENCY_WORDS
-    if held_words * frame.PAYLOAD_WORDS // frame.FRAME_WORDS < lane.ELASTIC_ENTRIES + 0xFF:
-        raise CaseError("%s: the long hold does not fill the overflow count" % case.name)
+        overlap_case.landing = landing_window(overlap_case, frame0s)
+        overlap_case.resume_frame = resume_frame(case, overlap_case, frame0s)
 
     lanes = []
     for k in range(LANES):
         bits, frame0, seed = line[k], frame0s[k], case.seeds[k]
+        holds = [h for h in case.overlaps if k in h.lanes]
+        starts = [0] + [h.release_words[k] for h in holds]
+        ends = [h.assert_word for h in holds] + [len(bits) // frame.WORD_BITS]
         combined = lane.LaneResult()
-        pieces = [
-            (0, short.assert_word),
-            (short.release_words[k], long.assert_word),
-            (long.release_words[k], len(bits) // frame.WORD_BITS),
-        ]
-        held = []
-        for index, (start, end) in enumerate(pieces):
+        for index, (start, end) in enumerate(zip(starts, ends)):
             first_bit = start * frame.WORD_BITS - SEARCH_BACK_BITS if start else 0
             received = lane.receive(bits[:end * frame.WORD_BITS], first_bit, frame0, seed)
-            last_piece = index == len(pieces) - 1
+            last_piece = index == len(holds)
+            landing = holds[index - 1].landing if index else None
             for f, output in received.frames.items():
                 if last_piece or pushed_before(frame0, f, end):
                     combined.frames[f] = output
             for event in received.events:
-                f, _, position = event
+                f = event[0]
                 if not last_piece and not pushed_before(frame0, f, end):
                     raise CaseError("%s lane %d: event of frame %d around a reset" % (case.name, k, f))
-                posted = frame_start_word(frame0, f) + OUTPUT_LATENCY_WORDS - 12 + position
-                if last_piece and abs(posted - read_start) < WINDOW_MARGIN_WORDS:
-                    raise CaseError("%s lane %d: event of frame %d near the end of the hold" % (case.name, k, f))
-                if last_piece and posted < read_start:
-                    held.append(event)
-                else:
+                posted = event_word(frame0, event)
+                if landing and landing[0] - WINDOW_MARGIN_WORDS < posted < landing[1] + WINDOW_MARGIN_WORDS:
+                    raise CaseError("%s lane %d: event of frame %d near the end of a hold" % (case.name, k, f))
+
+                # Events written before the copy lands are refused, and not counted as dropped.
+                if landing is None or posted > landing[1]:
                     combined.count(event)
             if last_piece:
                 combined.corrected = received.corrected
                 combined.uncorrectable = received.uncorrectable
-        kept, dropped = lane.hold(held)
-        for event in kept:
-            combined.count(event)
-        combined.overflows = 0xFF
-        combined.event_drops = dropped
         lanes.append(combined)
     return lanes
 
 
 def overlap_presentation(case, whole, frame0s):
-    short, long = case.overlaps
     frames = len(whole)
     presented = set()
-    for first, end in ((0, short.assert_word), (short.first_frame + 1, long.assert_word)):
+    first = 0
+    for overlap_case in case.overlaps:
         for f in range(first, frames):
-            if all(pushed_before(frame0s[k], f, end) for k in range(LANES)):
+            if all(pushed_before(frame0s[k], f, overlap_case.assert_word) for k in range(LANES)):
                 presented.add(f)
-    resume = long.ring_word + READ_START_WORDS + WINDOW_MARGIN_WORDS
-    for f in range(frames):
-        if frame_start_word(frame0s[0], f) + OUTPUT_LATENCY_WORDS > resume:
-            presented.add(f)
+        first = overlap_case.resume_frame
+    presented |= set(range(first, frames))
     state = [("certain" if f in presented and whole[f] == 0xF else None) for f in range(frames)]
     alignments = [f for f in range(frames) if state[f] == "certain" and (f == 0 or state[f - 1] != "certain")]
     return state, alignments

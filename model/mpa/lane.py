@@ -168,13 +168,7 @@ def _frame(result, bits, start, frame0, seed, correct_enable):
     }
 
 
-# FIFOS HELD BY THE RING RESET
-# An rx reset that ends while ring_rst_n is still low lets the lane lock and write both FIFOs,
-# but nothing is read until lane_ready rises after the ring reset. The first writes are kept
-# and the rest are dropped and counted.
-ELASTIC_ENTRIES = 32
-EVENT_ENTRIES = 8
-
+# HELD LANES
 
 def first_frame(bits, start, frame0):
     """The first frame that the lane outputs when its search starts at bit start."""
@@ -192,8 +186,3 @@ def first_frame(bits, start, frame0):
                 raise LaneModelError("frame lock at bit %d is off the frame grid" % item[1])
             return number
     return None
-
-
-def hold(events):
-    """Events written while the FIFOs are held: the kept ones, and the number dropped."""
-    return events[:EVENT_ENTRIES], len(events) - len(events[:EVENT_ENTRIES])
