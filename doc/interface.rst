@@ -467,8 +467,8 @@ Resets alone
 
 An rx reset that ends while ``ring_rst_n`` is still low leaves
 ``lane_ready`` low until the copy of the reset values has landed after the
-ring reset. The lane keeps the first words and events that it decodes in
-that time and counts the rest in ``DROPS`` (Molerat-PA specification, An rx
-reset that ends during a ring reset). A stopped ``rx_clk`` during an rx
+ring reset. The lane's FIFOs take no word or event in that time, none of
+them is counted in ``DROPS``, and the first word after the landing is a gap
+word (Molerat-PA specification, An rx reset that ends during a ring reset). A stopped ``rx_clk`` during an rx
 reset delays the lane's return until the clock runs again (Molerat-PA
 specification, FIFO resets).

@@ -142,8 +142,10 @@ Payload words
 Payload tags (``pay_tag``): 0 data, 1 control, 2 alignment marker (AM),
 3 gap. A gap word carries no data (``pay_data`` is 0) and marks a
 discontinuity in the lane's stream: it is sent ahead of the first frame
-after block or frame lock is gained, and in place of the first word that
-finds room in the elastic buffer after an overflow.
+after block or frame lock is gained, in place of the first word that finds
+room in the elastic buffer after an overflow, and in place of the first
+word taken after words that arrived before the rx copy of the configuration
+had landed.
 
 Link symbols
   The top forms one 128-bit link symbol from one word of each lane, lane
@@ -241,12 +243,15 @@ elastic_fifo
   32 entries of 34 bits (tag and data) in flops, written on ``rx_clk`` and
   read on ``core_clk``, with Gray-coded pointers. A word that arrives while
   the FIFO is full is dropped and the overflow is counted; the first word
-  that then finds room is replaced by a gap word.
+  that then finds room is replaced by a gap word. A word that arrives
+  before the rx copy of the configuration has landed is refused in the same
+  way, but is not counted.
 
 event_fifo
   8 entries of one 8-bit position, up to two writes per rx cycle (A first),
   one read per core cycle, Gray-coded pointers. An event that finds no room
-  is dropped and counted.
+  is dropped and counted. An event posted before the rx copy of the
+  configuration has landed is refused and not counted.
 
 lane_regs
   The lane's ring node and register bank on ``ring_clk`` (Registers in the
@@ -319,29 +324,31 @@ When ``rx_rst_n`` rises while ``ring_rst_n`` is still low, the lane's
 receive pipeline starts, locks and decodes, and the rx sides of both FIFOs
 return to RUN. The rx side has no landed copy of the configuration, so
 ``lane_ready`` stays low until the ring reset has ended and the copy of the
-reset values has landed. Until then nothing leaves the lane, and the FIFOs
-fill:
+reset values has landed. Until the copy lands the FIFOs take nothing:
 
-- The elastic FIFO keeps the first 32 words written after the release,
-  which are the gap word ahead of the first frame and that frame's words 0
-  to 30. Each later word that finds it full is dropped and counted as an
-  overflow, and the first word that finds room once reading starts is
-  replaced by a gap word.
-- The event FIFO keeps the first 8 events and counts the rest as dropped
-  events.
-- ``CORRECTED``, ``UNCORRECTABLE`` and ``DROPS`` count from the release of
-  the rx reset, as after any rx reset.
+- Every payload word written before the landing is refused, and so is a
+  word written at the edge that lands the copy. The first word written after
+  that edge is replaced by a gap word, and the words behind it are taken as
+  usual. Refused words are not counted as overflows.
+- Every event posted before the landing is refused and is not counted as a
+  dropped event, so the histogram never counts it.
+- ``CORRECTED`` and ``UNCORRECTABLE`` count every codeword decoded since the
+  release of the rx reset, as after any rx reset, whether its words were
+  taken or not. The hold adds nothing to ``DROPS``.
 
-When ``lane_ready`` rises, the kept words and events are delivered first,
-and the histogram counts the kept events. Deskew treats the kept words like
-any others. When every lane was held this way and outputs from the same
-frame, the kept AM words arrive together, the link aligns on that frame,
-its words 1 to 30 are stored, and the gap word returns deskew to SEARCH
-until the next frame that every lane presents. When only some lanes were
-held, their kept AM belongs to an older frame than the AMs of the lanes that
-kept running. The link then aligns on words of different frames if such an
-AM reaches deskew within 48 core cycles of the other lanes' AMs, and stays so
-until the gap word.
+Both FIFOs are therefore empty when ``lane_ready`` rises, and the lane
+delivers nothing that it wrote before the landing. Deskew is in SEARCH at
+that point. It discards the gap word and the rest of the frame in progress,
+and the link aligns on the first frame whose AM every lane delivers once
+every lane is ready. A held lane loses the AM of a frame when the AM is
+written before the landing, or when it is the first word written after it,
+which happens if the landing falls between the AM and the word written
+ahead of it (Lane timing).
+
+When only some lanes were held, every AM that a held lane delivers was
+written after the landing, within the lane skew of the same frame's AMs in
+the other lanes. An AM that finds no partner is dropped after 48 core
+cycles (deskew), so the link aligns only on the AMs of one frame.
 
 Lane timing
 ~~~~~~~~~~~
@@ -364,14 +371,12 @@ the frame's bit 0.
      - 343 rx cycles after the frame's PHY word is driven (344 when bit 0
        lies in bits 13 to 19 of that word), one cycle sooner for later
        frames
-   * - frame word 31 of that frame written (the 33rd write after lock)
-     - 48 rx cycles after its AM
+   * - word written ahead of an AM
+     - the gap word, 1 rx cycle ahead, for the first frame after lock;
+       otherwise word 116 of the frame before, 6 or 7 rx cycles ahead
    * - configuration copy landing after ``ring_rst_n`` rises
      - at the third ``rx_clk`` edge after the third ``ring_clk`` edge that
        follows the release
-   * - first write into an elastic FIFO that was full while the lane was
-       held
-     - 11 rx cycles after the copy lands
 
 Top
 ---
