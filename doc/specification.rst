@@ -638,11 +638,20 @@ RTL freeze
 The RTL is frozen at commit ``9b260d4``, the change that set
 ``NUM_TRIGGERS`` to 2. Both levels in runs L3 and T1 onward are built from
 it. After the freeze every RTL change needs a reason from a report, a
-review or a failing test, given in its commit message. One such change
-followed: the top's gate-level runs showed that the RTL assertions fired at
-time zero, before any reset had acted, so every assertion now skips time
-zero. Synthesis ignores assertions, so the netlists did not change. At the
-frozen RTL the outlines are:
+review or a failing test, given in its commit message. Two such changes
+followed:
+
+- The top's gate-level runs showed that the RTL assertions fired at time
+  zero, before any reset had acted, so every assertion now skips time zero.
+  Synthesis ignores assertions, so the netlists did not change.
+- The lane FIFOs take words and events only once the rx copy of the
+  configuration has landed. A lane whose rx reset ended during a ring reset
+  used to keep its first 32 words and deliver them late, and deskew could
+  align them with later frames of the lanes that kept running. The failing
+  test was the ``overlap`` run's hold of lane 0 alone, which stored 30 trace
+  entries that joined two frames.
+
+At the frozen RTL the outlines are:
 
 .. list-table::
    :header-rows: 1
