@@ -8,7 +8,7 @@ from mpa import rs
 from mpa import top
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
-PARAMS_LINES = 135
+PARAMS_LINES = 138
 
 
 def write(folder, name, what, values, digits):
@@ -41,14 +41,15 @@ def params(result):
     values[27] = top.NUM_TRIGGERS
     values[28] = 1
     if case.overlaps:
-        short, long, lone = case.overlaps
+        short, long = case.overlaps[:2]
         for k in range(cases.LANES):
             values[29] |= (short.release_words[k] - short.assert_word) << (8 * k)
             values[30] |= (long.release_words[k] - long.assert_word) << (8 * k)
         values[31] = long.assert_word << 16 | short.assert_word
-        values[132] = lone.assert_word
-        values[133] = lone.release_words[0] - lone.assert_word
-        values[134] = lone.aimed_frame()
+        for index, lone in enumerate(case.overlaps[2:]):
+            values[132 + 3 * index] = lone.assert_word
+            values[133 + 3 * index] = lone.release_words[0] - lone.assert_word
+            values[134 + 3 * index] = lone.aimed_frame
     for k, comparator in enumerate(result.comparators):
         base = 32 + 9 * k
         values[base] = comparator.control()

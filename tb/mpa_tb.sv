@@ -1398,9 +1398,9 @@ module mpa_tb;
   endtask
 
   // RUN: OVERLAP
-  // Rx resets that end while ring_rst_n is still low, three times: every lane for a short hold
-  // and for six frames, then lane 0 alone. A held lane's FIFOs take nothing until the copy of
-  // the configuration lands, so the link realigns on the first frame whose AM every lane takes.
+  // Rx resets that end while ring_rst_n is still low, four times: every lane for a short hold
+  // and for six frames, then lane 0 alone twice. A held lane's FIFOs take nothing until the copy
+  // of the configuration lands, so the link realigns on the first frame whose AM every lane takes.
   task automatic hold_lanes(int assert_word, logic [31:0] offsets, logic [3:0] held, output realtime asserted);
     check(lane_word(0) < assert_word, "hold_in_time", $sformatf("lane 0 at word %0d, resets due at %0d", lane_word(0),
                                                                 assert_word));
@@ -1488,10 +1488,10 @@ module mpa_tb;
     int mark;
     int short_frame;
     int long_frame;
-    int lone_frame;
+    int lone_frame [2];
     int held_writes;
-    realtime asserted [3];
-    realtime released [3];
+    realtime asserted [4];
+    realtime released [4];
 
     program_case(1'b0);
     wait_aligned(200, reached);
@@ -1523,15 +1523,20 @@ module mpa_tb;
     check(reached, "aligned_after_long_hold");
 
     // LANE 0 ALONE
-    // The copy lands 12 to 21 rx cycles ahead of lane 0's AM of the aimed frame. A lane that kept
-    // its first words would show an older AM within the deskew hold of the other lanes' AMs.
-    hold_lanes(int'(params[132]), {24'd0, params[133][7:0]}, 4'b0001, asserted[2]);
-    lone_frame = int'(params[134]);
-    release_ring_aimed(lone_frame, 1'b0, LONE_HOLD_EARLIEST, LONE_HOLD_LATEST, released[2]);
-    wait_aligned(200, reached);
-    check(reached, "aligned_after_lone_hold");
+    // First the copy lands 12 to 21 rx cycles ahead of lane 0's AM of the aimed frame, and then
+    // 1 to 6 ahead, where lane 0's first word after the landing is that AM and becomes the gap
+    // word. A lane that kept its first words would show an older AM within the deskew hold of the
+    // other lanes' AMs.
+    for (int h = 0; h < 2; h++) begin
+      hold_lanes(int'(params[132 + 3*h]), {24'd0, params[133 + 3*h][7:0]}, 4'b0001, asserted[2 + h]);
+      lone_frame[h] = int'(params[134 + 3*h]);
+      release_ring_aimed(lone_frame[h], 1'b0, h ? AM_LOST_EARLIEST : AM_TAKEN_EARLIEST,
+                         h ? AM_LOST_LATEST : AM_TAKEN_LATEST, released[2 + h]);
+      wait_aligned(200, reached);
+      check(reached, $sformatf("aligned_after_lane0_hold%0d", h));
+    end
     ring_read(0, LINK_COUNT, link_count);
-    check(link_count[15:0] == 16'd3, "realignments", $sformatf("LINK_COUNT 0x%08x, one at each hold", link_count));
+    check(link_count[15:0] == 16'd4, "realignments", $sformatf("LINK_COUNT 0x%08x, one at each hold", link_count));
 
     wait_case_events_done();
     snapshot_lanes();
@@ -1543,7 +1548,7 @@ module mpa_tb;
     // first frame that the model presents after it.
     held_writes = 0;
     foreach (trace_log[i]) begin
-      for (int h = 0; h < 3; h++) begin
+      for (int h = 0; h < 4; h++) begin
         if (trace_log[i].stamp > asserted[h] + 50.0 && trace_log[i].stamp < released[h]) begin
           held_writes++;
         end
@@ -1552,15 +1557,18 @@ module mpa_tb;
     check(held_writes == 0, "nothing_stored_while_held", $sformatf("%0d trace writes", held_writes));
     bench::analyse_trace(mark, trace_log.size());
     bench::check_trace_addresses("trace_addresses");
-    check(trace_mismatches == 0 && segments.size() == 4, "trace_segments",
+    check(trace_mismatches == 0 && segments.size() == 5, "trace_segments",
           $sformatf("%0d entries equal the model in %0d segments", trace_log.size() - mark, segments.size()));
-    if (segments.size() == 4) begin
+    if (segments.size() == 5) begin
       check(segments[1].frame == short_frame + 1 && segments[1].frame == presented_after(int'(params[31][15:0])),
             "short_hold_resumes", $sformatf("on frame %0d, first frame %0d", segments[1].frame, short_frame));
       check(segments[2].frame == presented_after(int'(params[31][31:16])), "long_hold_resumes",
             $sformatf("on frame %0d, first frame %0d", segments[2].frame, long_frame));
-      check(segments[3].frame == lone_frame && segments[3].frame == presented_after(int'(params[132])),
-            "lone_hold_resumes", $sformatf("on frame %0d", segments[3].frame));
+      check(segments[3].frame == lone_frame[0] && segments[3].frame == presented_after(int'(params[132])),
+            "lane0_hold0_resumes", $sformatf("on frame %0d, the aimed frame", segments[3].frame));
+      check(segments[4].frame == lone_frame[1] + 1 && segments[4].frame == presented_after(int'(params[135])),
+            "lane0_hold1_resumes", $sformatf("on frame %0d, after the aimed frame %0d", segments[4].frame,
+                                             lone_frame[1]));
     end
   endtask
 

@@ -7,7 +7,7 @@ package mpa_tb_model;
   import mpa_tb_pkg::*;
 
   localparam int MAX_FRAMES = 128;
-  localparam int PARAMS_LINES = 135;
+  localparam int PARAMS_LINES = 138;
   localparam int FRAME_SYMBOLS = 117;
   localparam int FRAME_STORED = 116;
   localparam int FRAME_WORDS = 198;
@@ -29,8 +29,10 @@ package mpa_tb_model;
   localparam int OVERLAP_RING_FRAMES = 6;
   localparam int SHORT_HOLD_EARLIEST = -1;           // copy landing against lane 0's AM
   localparam int SHORT_HOLD_LATEST = 8;
-  localparam int LONE_HOLD_EARLIEST = -21;
-  localparam int LONE_HOLD_LATEST = -12;
+  localparam int AM_TAKEN_EARLIEST = -21;
+  localparam int AM_TAKEN_LATEST = -12;
+  localparam int AM_LOST_EARLIEST = -6;
+  localparam int AM_LOST_LATEST = -1;
 
   // LANE REGISTERS
   localparam logic [7:0] LANE_INFO = 8'h00;

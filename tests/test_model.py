@@ -272,6 +272,7 @@ class HeldLaneTest(unittest.TestCase):
     def test_landing_decides_the_first_am(self):
         hold = cases.Overlap(0, (0,), aim_frames=1)
         hold.first_frame = 5
+        hold.aimed_frame = 6
         frame0s = [k * 22 * frame.WORD_BITS for k in range(cases.LANES)]
         am = cases.am_word(frame0s[0], 6, False)
         hold.landing = (am - 21, am - 12)
@@ -300,9 +301,10 @@ class HeldLaneTest(unittest.TestCase):
 
     def test_overlap_resumes_and_drops_nothing(self):
         result = cases.run(cases.overlap())
-        short, long, lone = result.case.overlaps
+        short, long, taken, lost = result.case.overlaps
         self.assertEqual(short.resume_frame, short.first_frame + 1)
-        self.assertEqual(lone.resume_frame, lone.aimed_frame())
+        self.assertEqual(taken.resume_frame, taken.aimed_frame)
+        self.assertEqual(lost.resume_frame, lost.aimed_frame + 1)
         self.assertEqual([received.drops() for received in result.lanes], [0] * cases.LANES)
         self.assertNotIn(short.first_frame, result.alignments)
 

@@ -37,10 +37,16 @@ LAST_WORD_LEAD_WORDS = (6, 7)
 
 # The configuration copy lands between these words after the word at which the testbench starts
 # waiting for the ring edge that releases ring_rst_n. An aimed hold instead lands within its window
-# of lane 0's AM of the aimed frame.
+# of lane 0's AM of the aimed frame. With the testbench's clocks (ring_clk rising at 3.3 ns and
+# every 10 ns, lane 0's rx_clk at 0.13 ns and every 1.0 ns) a copy can land only at lane 0 words
+# that are LANDING_PHASE_WORDS modulo RING_PERIOD_WORDS, which decides the frames that a window
+# narrower than a ring period can be aimed at.
 LANDING_AFTER_RING_WORDS = (26, 41)
+RING_PERIOD_WORDS = 10
+LANDING_PHASE_WORDS = 6
 SHORT_HOLD_WINDOW = (-1, 8)
-LONE_HOLD_WINDOW = (-21, -12)
+AM_TAKEN_WINDOW = (-21, -12)
+AM_LOST_WINDOW = (-6, -1)
 WINDOW_MARGIN_WORDS = 60
 DESKEW_MARGIN_WORDS = 16
 
@@ -393,8 +399,8 @@ class Overlap:
     ring reset assert at lane 0 word assert_word, and held lane k is released at
     release_words[k], chosen so that every held lane outputs from first_frame. The ring reset ends
     ring_frames after that frame starts in lane 0, or else at a time that the testbench aims so
-    that the configuration copy lands within window of lane 0's AM of frame first_frame +
-    aim_frames."""
+    that the configuration copy lands within window of lane 0's AM of the aimed frame, the first
+    frame from first_frame + aim_frames on at which a copy can land there."""
 
     def __init__(self, reset_frame, lanes, ring_frames=None, aim_frames=None, window=None):
         self.reset_frame = reset_frame
@@ -406,14 +412,21 @@ class Overlap:
         self.release_words = None
         self.first_frame = None
         self.ring_word = None
+        self.aimed_frame = None
         self.landing = None
         self.resume_frame = None
 
     def search_frames(self):
         return range(self.reset_frame - 3, self.reset_frame + OVERLAP_QUIET_FRAMES)
 
-    def aimed_frame(self):
-        return self.first_frame + self.aim_frames
+    def choose_aim(self, case, frame0):
+        for f in range(self.first_frame + self.aim_frames, self.first_frame + self.aim_frames + RING_PERIOD_WORDS):
+            am = am_word(frame0, f, f == self.first_frame)
+            if any(word % RING_PERIOD_WORDS == LANDING_PHASE_WORDS
+                   for word in range(am + self.window[0], am + self.window[1] + 1)):
+                self.aimed_frame = f
+                return
+        raise CaseError("%s: no frame to aim the hold at frame %d at" % (case.name, self.reset_frame))
 
 
 def first_frame_after(bits, frame0, word):
@@ -440,12 +453,13 @@ def choose_releases(case, overlap, line, frame0s):
 
 
 def overlap():
-    case = Case("overlap", 56, 707, (0, 22, 25, 27), (5, 11, 3, 17))
+    case = Case("overlap", 62, 707, (0, 22, 25, 27), (5, 11, 3, 17))
     every = tuple(range(LANES))
     short = Overlap(8, every, aim_frames=0, window=SHORT_HOLD_WINDOW)
     long = Overlap(26, every, ring_frames=OVERLAP_RING_FRAMES)
-    lone = Overlap(40, (0,), aim_frames=1, window=LONE_HOLD_WINDOW)
-    case.overlaps = [short, long, lone]
+    taken = Overlap(40, (0,), aim_frames=1, window=AM_TAKEN_WINDOW)
+    lost = Overlap(48, (0,), aim_frames=1, window=AM_LOST_WINDOW)
+    case.overlaps = [short, long, taken, lost]
     quiet = set()
     for overlap_case in case.overlaps:
         quiet |= set(overlap_case.search_frames())
@@ -465,6 +479,8 @@ def overlap():
         frame0s.append(frame0)
     for overlap_case in case.overlaps:
         choose_releases(case, overlap_case, line, frame0s)
+        if overlap_case.window:
+            overlap_case.choose_aim(case, frame0s[0])
     long.ring_word = frame_start_word(frame0s[0], long.first_frame + long.ring_frames)
 
     # Lane 0 posts four events a frame in the first frames of the long hold, all of them before the
@@ -711,7 +727,7 @@ def pushed_before(frame0, f, word):
 def landing_window(overlap, frame0s):
     if overlap.window is None:
         return tuple(overlap.ring_word + words for words in LANDING_AFTER_RING_WORDS)
-    am = am_word(frame0s[0], overlap.aimed_frame(), overlap.aim_frames == 0)
+    am = am_word(frame0s[0], overlap.aimed_frame, overlap.aimed_frame == overlap.first_frame)
     return am + overlap.window[0], am + overlap.window[1]
 
 
