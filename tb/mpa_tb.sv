@@ -675,10 +675,33 @@ module mpa_tb;
           $sformatf("%0d entries equal the model, %0d segments", trace_log.size() - arm_marks[0], segments.size()));
   endtask
 
+  // Events of lane k posted between two times, from the model's histogram, in a case whose lanes
+  // correct the same symbols in every frame that they correct.
+  function automatic int events_posted(int lane, realtime first, realtime last);
+    int frames_corrected;
+    int count;
+    realtime posted;
+    frames_corrected = 0;
+    count = 0;
+    for (int f = 0; f < frames; f++) begin
+      frames_corrected += frame_status[f][8 + lane] ? 1 : 0;
+    end
+    for (int f = 0; f < frames && frames_corrected > 0; f++) begin
+      for (int p = 0; p < 256 && frame_status[f][8 + lane]; p++) begin
+        posted = (bench::frame_start_word(f) + EVENT_AFTER_FRAME + p) * rx_period[lane];
+        if (posted >= first && posted <= last) begin
+          count += int'(hist_expected[128*lane + p/2][32*(p%2) +: 32]) / frames_corrected;
+        end
+      end
+    end
+    return count;
+  endfunction
+
   // RUN: CLEAR
-  // Arm, stop and clear arrive in one command while capture runs: stop wins
-  // over arm, and the clear runs alongside. A histogram read posted right
-  // behind it must be served after the clear.
+  // Clear commands 60 ns apart first keep the histograms clearing for about ten frames. No event
+  // credit is granted meanwhile, so each lane's event FIFO fills and drops what follows. Then arm,
+  // stop and clear arrive in one command while capture runs: stop wins over arm, and the clear
+  // runs alongside. A histogram read posted right behind it must be served after the clear.
   task automatic run_clear();
     bit reached;
     int tickets[$];
@@ -698,6 +721,13 @@ module mpa_tb;
     int total_model;
     int total_before;
     int total_after;
+    realtime storm_time;
+    realtime clearing_start;
+    realtime clearing_end;
+    int storm_first;
+    int storm_last;
+    int storm_drops [4];
+    int total_storm [4];
 
     program_case(1'b0);
     wait_aligned(200, reached);
@@ -708,7 +738,45 @@ module mpa_tb;
         word = w;
       end
     end
-    wait_lane_word(0, bench::frame_start_word(14));
+    // CLEAR STORM
+    wait_lane_word(0, bench::frame_start_word(5));
+    storm_time = $realtime;
+    for (int i = 0; i < STORM_CLEARS; i++) begin
+      tickets.push_back(bench::post_write(0, CAPTURE_CMD, CMD_CLEAR));
+    end
+    foreach (tickets[i]) begin
+      collect(tickets[i], data);
+    end
+    tickets.delete();
+    poll_top(READ_STATUS, 32'h4, 32'h0, 40, status, reached);
+    snapshot_lanes();
+    for (int k = 0; k < 4; k++) begin
+      cleared[k] = bench::find_hist_clear(k, storm_time);
+      total_storm[k] = 0;
+      for (int w = 0; w < 128; w++) begin
+        value = bench::hist_value_at(k, w, cleared[k] - 0.1);
+        total_storm[k] += int'(value[31:0]) + int'(value[63:32]);
+      end
+      storm_drops[k] = int'(lane_drops[k][31:24]);
+
+      // The clearing runs from the first clear write to the end of the last clear, which is the
+      // first one to reach word 127.
+      clearing_start = -1.0;
+      foreach (hist_log[i]) begin
+        if (clearing_start < 0.0 && hist_log[i].lane == k && hist_log[i].stamp > storm_time && hist_log[i].data == 64'd0) begin
+          clearing_start = hist_log[i].stamp;
+        end
+      end
+      clearing_end = cleared[k] + 127.0 * core_period;
+      storm_first = events_posted(k, clearing_start + STORM_MARGIN, clearing_end - STORM_MARGIN) - 12;
+      storm_last = events_posted(k, clearing_start - STORM_MARGIN, clearing_end + STORM_MARGIN);
+      check(reached && cleared[k] > 0.0 && storm_drops[k] > 0 && storm_drops[k] >= storm_first &&
+            storm_drops[k] <= storm_last && lane_drops[k][23:0] == 24'd0, $sformatf("storm_drops_lane%0d", k),
+            $sformatf("DROPS 0x%08x after %0.0f ns of clearing, %0d to %0d events expected beyond the FIFO and credits",
+                      lane_drops[k], clearing_end - clearing_start, storm_first, storm_last));
+    end
+
+    wait_lane_word(0, bench::frame_start_word(18));
 
     command_time = $realtime;
     tickets.push_back(bench::post_write(0, CAPTURE_CMD, CMD_ARM | CMD_STOP | CMD_CLEAR));
@@ -759,10 +827,10 @@ module mpa_tb;
         total_before += int'(held_before[k][w][31:0]) + int'(held_before[k][w][63:32]);
         total_after += int'(value[31:0]) + int'(value[63:32]);
       end
-      lost = total_model - total_before - total_after;
-      check(total_before > 0 && lost >= 0 && lost <= 4, $sformatf("counts_restart_lane%0d", k),
-            $sformatf("%0d before the clear, %0d after, model %0d, %0d discarded in the skid buffer",
-                      total_before, total_after, total_model, lost));
+      lost = total_model - total_storm[k] - total_before - total_after - storm_drops[k];
+      check(total_before > 0 && lost >= 0 && lost <= 8, $sformatf("counts_restart_lane%0d", k),
+            $sformatf("%0d before the storm, %0d before the clear, %0d after, %0d dropped, model %0d, %0d discarded in the skid buffer",
+                      total_storm[k], total_before, total_after, storm_drops[k], total_model, lost));
     end
     check(trace_log.size() == writes_at_stop, "no_writes_after_stop",
           $sformatf("%0d trace writes after STOPPED was read", trace_log.size() - writes_at_stop));

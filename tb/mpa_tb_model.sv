@@ -124,6 +124,9 @@ package mpa_tb_model;
 
   // RUN CONSTANTS
   localparam realtime HIST_READ_LANDING = 70.0;   // ring write of HIST_READ to the update compare
+  localparam int STORM_CLEARS = 32;
+  localparam int EVENT_AFTER_FRAME = 330;            // frame word to the event of symbol 0
+  localparam realtime STORM_MARGIN = 20.0;
   localparam int STORE_LATENCY = 6;
   localparam int TRIG_OUT_LATENCY = 4;
   localparam int CONTROL_LANE = 2;
@@ -309,7 +312,8 @@ package mpa_tb_model;
     endfunction
 
     // Every word must be written with zero, once and in order, in 128
-    // consecutive writes. Returns the time of the first of them, or -1.
+    // consecutive writes. Returns the time of the first of them, or -1. A
+    // clear that restarts before it ends begins a new run at word 0.
     static function realtime find_hist_clear(int lane, realtime after);
       int word;
       realtime start;
@@ -317,9 +321,10 @@ package mpa_tb_model;
       start = -1.0;
       foreach (hist_log[i]) begin
         if (hist_log[i].lane == lane && hist_log[i].stamp > after) begin
-          if (hist_log[i].data == 64'd0 && int'(hist_log[i].word) == word) begin
-            if (word == 0) begin
+          if (hist_log[i].data == 64'd0 && (int'(hist_log[i].word) == word || hist_log[i].word == '0)) begin
+            if (hist_log[i].word == '0) begin
               start = hist_log[i].stamp;
+              word = 0;
             end
             word++;
             if (word == 128) begin
