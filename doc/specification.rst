@@ -303,7 +303,7 @@ DONE
   The side waits for its resets to be released and for the other side to
   have left FREEZE (seen as DONE, or back in RUN), then returns to RUN.
 
-Words written by the rx side after it returns to RUN are kept, and are read
+Words taken by the rx side after it returns to RUN are kept, and are read
 once the core side returns to RUN. ``lane_ready`` is high exactly while the
 core sides of both FIFOs are in RUN, the rx sides of both have been in RUN
 since the last reset, and the rx copy of the configuration has landed since
