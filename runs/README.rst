@@ -111,6 +111,9 @@ that the sign-off tool asks for, which is open.
 M1 is the bench, mutants and coverage at both levels after the tests for
 the surviving mutants, recorded in ``M1_mutants.rst``.
 
+M2 is the same at both levels after the lane FIFOs were made to wait for
+the configuration copy, recorded in ``M2_overlap.rst``.
+
 L1: lane through clock tree synthesis
 -------------------------------------
 
