@@ -84,7 +84,7 @@ module mpa_tb;
     string folder;
     folder = {"tests/cases/", case_name, "/"};
 
-    for (int i = 0; i < 132; i++) begin
+    for (int i = 0; i < PARAMS_LINES; i++) begin
       params[i] = 32'hFFFF_FFFF;
     end
     for (int i = 0; i < MAX_FRAMES; i++) begin
@@ -675,10 +675,33 @@ module mpa_tb;
           $sformatf("%0d entries equal the model, %0d segments", trace_log.size() - arm_marks[0], segments.size()));
   endtask
 
+  // Events of lane k posted between two times, from the model's histogram, in a case whose lanes
+  // correct the same symbols in every frame that they correct.
+  function automatic int events_posted(int lane, realtime first, realtime last);
+    int frames_corrected;
+    int count;
+    realtime posted;
+    frames_corrected = 0;
+    count = 0;
+    for (int f = 0; f < frames; f++) begin
+      frames_corrected += frame_status[f][8 + lane] ? 1 : 0;
+    end
+    for (int f = 0; f < frames && frames_corrected > 0; f++) begin
+      for (int p = 0; p < 256 && frame_status[f][8 + lane]; p++) begin
+        posted = (bench::frame_start_word(f) + EVENT_AFTER_FRAME + p) * rx_period[lane];
+        if (posted >= first && posted <= last) begin
+          count += int'(hist_expected[128*lane + p/2][32*(p%2) +: 32]) / frames_corrected;
+        end
+      end
+    end
+    return count;
+  endfunction
+
   // RUN: CLEAR
-  // Arm, stop and clear arrive in one command while capture runs: stop wins
-  // over arm, and the clear runs alongside. A histogram read posted right
-  // behind it must be served after the clear.
+  // Clear commands 60 ns apart first keep the histograms clearing for about ten frames. No event
+  // credit is granted meanwhile, so each lane's event FIFO fills and drops what follows. Then arm,
+  // stop and clear arrive in one command while capture runs: stop wins over arm, and the clear
+  // runs alongside. A histogram read posted right behind it must be served after the clear.
   task automatic run_clear();
     bit reached;
     int tickets[$];
@@ -698,6 +721,13 @@ module mpa_tb;
     int total_model;
     int total_before;
     int total_after;
+    realtime storm_time;
+    realtime clearing_start;
+    realtime clearing_end;
+    int storm_first;
+    int storm_last;
+    int storm_drops [4];
+    int total_storm [4];
 
     program_case(1'b0);
     wait_aligned(200, reached);
@@ -708,7 +738,45 @@ module mpa_tb;
         word = w;
       end
     end
-    wait_lane_word(0, bench::frame_start_word(14));
+    // CLEAR STORM
+    wait_lane_word(0, bench::frame_start_word(5));
+    storm_time = $realtime;
+    for (int i = 0; i < STORM_CLEARS; i++) begin
+      tickets.push_back(bench::post_write(0, CAPTURE_CMD, CMD_CLEAR));
+    end
+    foreach (tickets[i]) begin
+      collect(tickets[i], data);
+    end
+    tickets.delete();
+    poll_top(READ_STATUS, 32'h4, 32'h0, 40, status, reached);
+    snapshot_lanes();
+    for (int k = 0; k < 4; k++) begin
+      cleared[k] = bench::find_hist_clear(k, storm_time);
+      total_storm[k] = 0;
+      for (int w = 0; w < 128; w++) begin
+        value = bench::hist_value_at(k, w, cleared[k] - 0.1);
+        total_storm[k] += int'(value[31:0]) + int'(value[63:32]);
+      end
+      storm_drops[k] = int'(lane_drops[k][31:24]);
+
+      // The clearing runs from the first clear write to the end of the last clear, which is the
+      // first one to reach word 127.
+      clearing_start = -1.0;
+      foreach (hist_log[i]) begin
+        if (clearing_start < 0.0 && hist_log[i].lane == k && hist_log[i].stamp > storm_time && hist_log[i].data == 64'd0) begin
+          clearing_start = hist_log[i].stamp;
+        end
+      end
+      clearing_end = cleared[k] + 127.0 * core_period;
+      storm_first = events_posted(k, clearing_start + STORM_MARGIN, clearing_end - STORM_MARGIN) - 12;
+      storm_last = events_posted(k, clearing_start - STORM_MARGIN, clearing_end + STORM_MARGIN);
+      check(reached && cleared[k] > 0.0 && storm_drops[k] > 0 && storm_drops[k] >= storm_first &&
+            storm_drops[k] <= storm_last && lane_drops[k][23:0] == 24'd0, $sformatf("storm_drops_lane%0d", k),
+            $sformatf("DROPS 0x%08x after %0.0f ns of clearing, %0d to %0d events expected beyond the FIFO and credits",
+                      lane_drops[k], clearing_end - clearing_start, storm_first, storm_last));
+    end
+
+    wait_lane_word(0, bench::frame_start_word(18));
 
     command_time = $realtime;
     tickets.push_back(bench::post_write(0, CAPTURE_CMD, CMD_ARM | CMD_STOP | CMD_CLEAR));
@@ -759,10 +827,10 @@ module mpa_tb;
         total_before += int'(held_before[k][w][31:0]) + int'(held_before[k][w][63:32]);
         total_after += int'(value[31:0]) + int'(value[63:32]);
       end
-      lost = total_model - total_before - total_after;
-      check(total_before > 0 && lost >= 0 && lost <= 4, $sformatf("counts_restart_lane%0d", k),
-            $sformatf("%0d before the clear, %0d after, model %0d, %0d discarded in the skid buffer",
-                      total_before, total_after, total_model, lost));
+      lost = total_model - total_storm[k] - total_before - total_after - storm_drops[k];
+      check(total_before > 0 && lost >= 0 && lost <= 8, $sformatf("counts_restart_lane%0d", k),
+            $sformatf("%0d before the storm, %0d before the clear, %0d after, %0d dropped, model %0d, %0d discarded in the skid buffer",
+                      total_storm[k], total_before, total_after, storm_drops[k], total_model, lost));
     end
     check(trace_log.size() == writes_at_stop, "no_writes_after_stop",
           $sformatf("%0d trace writes after STOPPED was read", trace_log.size() - writes_at_stop));
@@ -1398,21 +1466,23 @@ module mpa_tb;
   endtask
 
   // RUN: OVERLAP
-  // Every rx reset ends while ring_rst_n is still low, twice. The short hold ends just after
-  // lane 0's elastic FIFO has dropped its first words, and before those of the other lanes,
-  // which start later, are full. The long hold lasts six frames.
-  task automatic hold_lanes(int assert_word, logic [31:0] offsets, output realtime asserted);
+  // Rx resets that end while ring_rst_n is still low, four times: every lane for a short hold
+  // and for six frames, then lane 0 alone twice. A held lane's FIFOs take nothing until the copy
+  // of the configuration lands, so the link realigns on the first frame whose AM every lane takes.
+  task automatic hold_lanes(int assert_word, logic [31:0] offsets, logic [3:0] held, output realtime asserted);
     check(lane_word(0) < assert_word, "hold_in_time", $sformatf("lane 0 at word %0d, resets due at %0d", lane_word(0),
                                                                 assert_word));
     wait_lane_word(0, assert_word);
     ring_rst_n = 1'b0;
-    rx_rst_n = 4'b0000;
+    rx_rst_n = rx_rst_n & ~held;
     asserted = $realtime;
 
     // A buffer write already on its way at the assertion still lands.
     #(2.0 * rx_period[0]);
     for (int k = 0; k < 4; k++) begin
-      fec_restart(k);
+      if (held[k]) begin
+        fec_restart(k);
+      end
     end
 
     // Each lane is released just after the edge before the one that drives its release word.
@@ -1424,10 +1494,12 @@ module mpa_tb;
           lane = k;
         end
       end
-      while (lane_word(lane) < assert_word + int'(offsets[8*lane +: 8])) begin
-        #(0.1);
+      if (lane >= 0) begin
+        while (lane_word(lane) < assert_word + int'(offsets[8*lane +: 8])) begin
+          #(0.1);
+        end
+        rx_rst_n[lane] = 1'b1;
       end
-      rx_rst_n[lane] = 1'b1;
     end
   endtask
 
@@ -1440,23 +1512,32 @@ module mpa_tb;
     return -1;
   endfunction
 
-  // The ring reset ends at the negative edge whose copy gives lane 0 room for a write between 1
-  // and 10 rx cycles after the 33rd word written after lock, so that lane 0 drops at least one
-  // word and the lanes that start later drop none.
-  task automatic release_ring_aimed(int frame_number, output realtime released);
+  function automatic int presented_after(int word);
+    for (int f = 0; f < frames; f++) begin
+      if (bench::frame_start_word(f) > word && frame_status[f][12]) begin
+        return f;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The ring reset ends at the negative edge after which lane 0's copy lands between earliest and
+  // latest rx cycles after lane 0 writes the AM of the frame.
+  task automatic release_ring_aimed(int frame_number, bit first_after_lock, int earliest, int latest,
+                                    output realtime released);
     realtime am;
     realtime release_edge;
-    realtime third_ring;
-    realtime room;
+    realtime landing;
     int latency;
-    latency = AM_AFTER_LOCK + (params[10] >= 32'd13 ? 1 : 0);
+    int offset;
+    latency = AM_AFTER_LOCK - (first_after_lock ? 0 : 1) + (params[10] >= 32'd13 ? 1 : 0);
     am = g_lane[0].u_clock.rise_time(longint'(bench::frame_start_word(frame_number) + latency));
     released = -1.0;
-    for (int i = -8; i < 8 && released < 0.0; i++) begin
+    for (int i = -12; i < 8 && released < 0.0; i++) begin
       release_edge = u_ring_clock.rise_time(u_ring_clock.rise_index(am) + i) + 0.5 * RING_PERIOD;
-      third_ring = release_edge + 2.5 * RING_PERIOD;
-      room = g_lane[0].u_clock.rise_time(g_lane[0].u_clock.rise_index(third_ring) + 3 + ROOM_AFTER_LANDING);
-      if (room - am > WORD_31_AFTER_AM * rx_period[0] && room - am <= (WORD_31_AFTER_AM + 10) * rx_period[0]) begin
+      landing = g_lane[0].u_clock.rise_time(g_lane[0].u_clock.rise_index(release_edge + 2.5 * RING_PERIOD) + 3);
+      offset = int'((landing - am) / rx_period[0]);
+      if (offset >= earliest && offset <= latest) begin
         released = release_edge;
       end
     end
@@ -1464,6 +1545,7 @@ module mpa_tb;
       fail("overlap_aim", $sformatf("no ring edge ahead for frame %0d", frame_number));
       released = $realtime + 1.0;
     end
+    $display("overlap aim: frame %0d, copy due %0d rx cycles after lane 0's AM", frame_number, offset);
     #(released - $realtime);
     ring_rst_n = 1'b1;
   endtask
@@ -1474,9 +1556,10 @@ module mpa_tb;
     int mark;
     int short_frame;
     int long_frame;
+    int lone_frame [2];
     int held_writes;
-    realtime asserted [2];
-    realtime released [2];
+    realtime asserted [4];
+    realtime released [4];
 
     program_case(1'b0);
     wait_aligned(200, reached);
@@ -1484,21 +1567,21 @@ module mpa_tb;
     mark = arm_marks[0];
 
     // SHORT HOLD
-    hold_lanes(int'(params[31][15:0]), params[29], asserted[0]);
+    // The copy lands after lane 0 has written the AM of its first frame and before the other
+    // lanes, which start later, have written theirs.
+    hold_lanes(int'(params[31][15:0]), params[29], 4'b1111, asserted[0]);
     short_frame = first_frame_after(int'(params[31][15:0]));
-    release_ring_aimed(short_frame, released[0]);
+    release_ring_aimed(short_frame, 1'b1, SHORT_HOLD_EARLIEST, SHORT_HOLD_LATEST, released[0]);
     wait_aligned(200, reached);
     check(reached, "aligned_after_short_hold");
     snapshot_lanes();
-    check(lane_drops[0][31:24] == 8'd0 && lane_drops[0][23:16] >= 8'd1 && lane_drops[0][23:16] <= 8'd6 &&
-          lane_drops[0][15:0] == 16'd0, "lane0_dropped_words",
-          $sformatf("DROPS 0x%08x, the first words past 32 dropped", lane_drops[0]));
-    for (int k = 1; k < 4; k++) begin
-      check(lane_drops[k] == 32'd0, $sformatf("lane%0d_kept_every_word", k), $sformatf("DROPS 0x%08x", lane_drops[k]));
+    for (int k = 0; k < 4; k++) begin
+      check(lane_drops[k] == 32'd0, $sformatf("lane%0d_nothing_dropped", k),
+            $sformatf("DROPS 0x%08x, words refused before the copy landed", lane_drops[k]));
     end
 
     // LONG HOLD
-    hold_lanes(int'(params[31][31:16]), params[30], asserted[1]);
+    hold_lanes(int'(params[31][31:16]), params[30], 4'b1111, asserted[1]);
     long_frame = first_frame_after(int'(params[31][31:16]));
     wait_lane_word(0, bench::frame_start_word(long_frame + OVERLAP_RING_FRAMES));
     @(negedge ring_clk);
@@ -1506,9 +1589,22 @@ module mpa_tb;
     released[1] = $realtime;
     wait_aligned(200, reached);
     check(reached, "aligned_after_long_hold");
+
+    // LANE 0 ALONE
+    // First the copy lands 12 to 21 rx cycles ahead of lane 0's AM of the aimed frame, and then
+    // 1 to 6 ahead, where lane 0's first word after the landing is that AM and becomes the gap
+    // word. A lane that kept its first words would show an older AM within the deskew hold of the
+    // other lanes' AMs.
+    for (int h = 0; h < 2; h++) begin
+      hold_lanes(int'(params[132 + 3*h]), {24'd0, params[133 + 3*h][7:0]}, 4'b0001, asserted[2 + h]);
+      lone_frame[h] = int'(params[134 + 3*h]);
+      release_ring_aimed(lone_frame[h], 1'b0, h ? AM_LOST_EARLIEST : AM_TAKEN_EARLIEST,
+                         h ? AM_LOST_LATEST : AM_TAKEN_LATEST, released[2 + h]);
+      wait_aligned(200, reached);
+      check(reached, $sformatf("aligned_after_lane0_hold%0d", h));
+    end
     ring_read(0, LINK_COUNT, link_count);
-    check(link_count[15:0] == 16'd4, "realignments",
-          $sformatf("LINK_COUNT 0x%08x, one at each reset and one at each gap word", link_count));
+    check(link_count[15:0] == 16'd4, "realignments", $sformatf("LINK_COUNT 0x%08x, one at each hold", link_count));
 
     wait_case_events_done();
     snapshot_lanes();
@@ -1516,11 +1612,11 @@ module mpa_tb;
     bench::check_hist_shadow("hist_model", $realtime);
 
     // TRACE
-    // Nothing is stored while the lanes are held. Each hold leaves a segment of the first frame's
-    // words 1 to 30, the words that the elastic FIFO kept behind the gap word ahead of the frame.
+    // Nothing is stored while a lane is held, and each hold ends in a segment that starts on the
+    // first frame that the model presents after it.
     held_writes = 0;
     foreach (trace_log[i]) begin
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < 4; h++) begin
         if (trace_log[i].stamp > asserted[h] + 50.0 && trace_log[i].stamp < released[h]) begin
           held_writes++;
         end
@@ -1532,12 +1628,15 @@ module mpa_tb;
     check(trace_mismatches == 0 && segments.size() == 5, "trace_segments",
           $sformatf("%0d entries equal the model in %0d segments", trace_log.size() - mark, segments.size()));
     if (segments.size() == 5) begin
-      check(segments[1].frame == short_frame && segments[1].length == 30 && segments[2].frame == short_frame + 1,
-            "short_hold_kept_words", $sformatf("frame %0d, %0d entries, then frame %0d", segments[1].frame,
-                                               segments[1].length, segments[2].frame));
-      check(segments[3].frame == long_frame && segments[3].length == 30 && segments[4].frame > long_frame,
-            "long_hold_kept_words", $sformatf("frame %0d, %0d entries, then frame %0d", segments[3].frame,
-                                              segments[3].length, segments[4].frame));
+      check(segments[1].frame == short_frame + 1 && segments[1].frame == presented_after(int'(params[31][15:0])),
+            "short_hold_resumes", $sformatf("on frame %0d, first frame %0d", segments[1].frame, short_frame));
+      check(segments[2].frame == presented_after(int'(params[31][31:16])), "long_hold_resumes",
+            $sformatf("on frame %0d, first frame %0d", segments[2].frame, long_frame));
+      check(segments[3].frame == lone_frame[0] && segments[3].frame == presented_after(int'(params[132])),
+            "lane0_hold0_resumes", $sformatf("on frame %0d, the aimed frame", segments[3].frame));
+      check(segments[4].frame == lone_frame[1] + 1 && segments[4].frame == presented_after(int'(params[135])),
+            "lane0_hold1_resumes", $sformatf("on frame %0d, after the aimed frame %0d", segments[4].frame,
+                                             lone_frame[1]));
     end
   endtask
 

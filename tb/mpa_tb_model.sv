@@ -7,6 +7,7 @@ package mpa_tb_model;
   import mpa_tb_pkg::*;
 
   localparam int MAX_FRAMES = 128;
+  localparam int PARAMS_LINES = 138;
   localparam int FRAME_SYMBOLS = 117;
   localparam int FRAME_STORED = 116;
   localparam int FRAME_WORDS = 198;
@@ -25,9 +26,13 @@ package mpa_tb_model;
   // In rx cycles at 1.0 ns. The copy of the configuration lands on the third rx edge after the
   // third ring edge that follows the release of ring_rst_n.
   localparam int AM_AFTER_LOCK = 343;                // frame word to AM write, first frame after lock
-  localparam int WORD_31_AFTER_AM = 48;              // the 33rd write after lock
-  localparam int ROOM_AFTER_LANDING = 11;            // first write into a held FIFO
   localparam int OVERLAP_RING_FRAMES = 6;
+  localparam int SHORT_HOLD_EARLIEST = -1;           // copy landing against lane 0's AM
+  localparam int SHORT_HOLD_LATEST = 8;
+  localparam int AM_TAKEN_EARLIEST = -21;
+  localparam int AM_TAKEN_LATEST = -12;
+  localparam int AM_LOST_EARLIEST = -6;
+  localparam int AM_LOST_LATEST = -1;
 
   // LANE REGISTERS
   localparam logic [7:0] LANE_INFO = 8'h00;
@@ -68,7 +73,7 @@ package mpa_tb_model;
   localparam int STATE_STOPPED = 3;
 
   // CASE DATA
-  logic [31:0]  params [0:131];
+  logic [31:0]  params [0:PARAMS_LINES-1];
   logic [32:0]  frame_status [0:MAX_FRAMES-1];   // bit 32 marks a line the file did not fill
   logic [130:0] symbols [0:MAX_SYMBOLS-1];
   logic [31:0]  symbol_info [0:MAX_SYMBOLS-1];
@@ -119,6 +124,9 @@ package mpa_tb_model;
 
   // RUN CONSTANTS
   localparam realtime HIST_READ_LANDING = 70.0;   // ring write of HIST_READ to the update compare
+  localparam int STORM_CLEARS = 32;
+  localparam int EVENT_AFTER_FRAME = 330;            // frame word to the event of symbol 0
+  localparam realtime STORM_MARGIN = 20.0;
   localparam int STORE_LATENCY = 6;
   localparam int TRIG_OUT_LATENCY = 4;
   localparam int CONTROL_LANE = 2;
@@ -304,7 +312,8 @@ package mpa_tb_model;
     endfunction
 
     // Every word must be written with zero, once and in order, in 128
-    // consecutive writes. Returns the time of the first of them, or -1.
+    // consecutive writes. Returns the time of the first of them, or -1. A
+    // clear that restarts before it ends begins a new run at word 0.
     static function realtime find_hist_clear(int lane, realtime after);
       int word;
       realtime start;
@@ -312,9 +321,10 @@ package mpa_tb_model;
       start = -1.0;
       foreach (hist_log[i]) begin
         if (hist_log[i].lane == lane && hist_log[i].stamp > after) begin
-          if (hist_log[i].data == 64'd0 && int'(hist_log[i].word) == word) begin
-            if (word == 0) begin
+          if (hist_log[i].data == 64'd0 && (int'(hist_log[i].word) == word || hist_log[i].word == '0)) begin
+            if (hist_log[i].word == '0) begin
               start = hist_log[i].stamp;
+              word = 0;
             end
             word++;
             if (word == 128) begin
