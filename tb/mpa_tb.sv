@@ -1256,6 +1256,8 @@ module mpa_tb;
     int first_mark;
     int writes_at_reset;
     int writes_at_rearm;
+    int am_frame;
+    realtime am_written;
 
     program_case(1'b0);
     collect(bench::post_write(0, CAPTURE_CFG, 32'h7FF), data);
@@ -1318,6 +1320,25 @@ module mpa_tb;
           $sformatf("%0d entries equal the model, no word from before the reset", trace_log.size() - writes_at_rearm));
     bench::check_pulses_against_writes("comparator_restored", writes_at_rearm, trace_log.size(), MATCH_SYNC_WORD);
     bench::check_trace_addresses("trace_addresses");
+
+    // RESET BEHIND AN AM
+    // The second core reset starts 2 ns after lane 1 writes the AM of a frame and lasts 165 ns.
+    // A lane FIFO that kept its words through the reset would present that AM while the other
+    // lanes' AMs of the next frame are due, and deskew would join the two frames.
+    am_frame = first_frame_after(lane_word(0) + 200);
+    am_written = g_lane[1].u_clock.rise_time(longint'(bench::frame_start_word(am_frame) + int'(params[7]) - int'(params[6])
+                                                      + AM_AFTER_LOCK - 1 + (params[11] >= 32'd13 ? 1 : 0)));
+    check(am_frame > 0 && am_frame + 4 < frames && am_written > $realtime, "reset_behind_am_in_time",
+          $sformatf("frame %0d", am_frame));
+    #(am_written - $realtime + 2.0);
+    core_rst_n = 1'b0;
+    #(165.0);
+    core_rst_n = 1'b1;
+    wait_aligned(200, reached);
+    wait_lane_word(0, bench::frame_start_word(am_frame + 4));
+    ring_read(0, LINK_COUNT, data);
+    check(reached && data == 32'd0, "nothing_kept_behind_am",
+          $sformatf("LINK_COUNT 0x%08x after the reset behind lane 1's AM of frame %0d", data, am_frame));
   endtask
 
   // RUN: RING RESET
