@@ -114,6 +114,9 @@ the surviving mutants, recorded in ``M1_mutants.rst``.
 M2 is the same at both levels after the lane FIFOs were made to wait for
 the configuration copy, recorded in ``M2_overlap.rst``.
 
+M3 is the bench and mutants at both levels after a test for the top's
+survivor in lane 1's elastic FIFO, recorded in ``M3_mutants.rst``.
+
 L1: lane through clock tree synthesis
 -------------------------------------
 
