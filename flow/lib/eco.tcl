@@ -113,18 +113,48 @@ proc mpa::release_changed_nets {{reach 0}} {
   return [dict size $nets]
 }
 
+proc mpa::release_pin_nets {pins} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach pin $pins {
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  puts "ECO: [llength $pins] pins without access, $count nets released"
+}
+
 proc mpa::route_changed {drc_report} {
   set arguments [list -output_drc $drc_report -verbose 1]
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  set reach 1
-  while {[catch {detailed_route {*}$arguments} message]} {
-    if {![string match *DRT-1231* $message] || $reach > 4} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || $attempt > 4 || [llength $pins] == 0} {
       error $message
     }
-    mpa::release_changed_nets $reach
-    set reach [expr {$reach * 2}]
+    mpa::release_pin_nets [dict values $pins]
+    mpa::release_changed_nets $attempt
   }
 
   # Rerouted nets can break the antenna rules again.
