@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 mpa::reload_constraints
+set_dont_use $::env(DONT_USE_CELLS)
 set out $::env(MPA_ECO_OUT)
 set ::mpa::eco_rows {}
 
