@@ -73,6 +73,7 @@ The ECO stage repaired them, and its detailed route then stopped::
 
 on a net that the ECO had not touched. The ECO now releases the nets of
 that pin's instance and of the cells near the changed ones and routes
-again, up to four times. On T5 the second and third attempts met the same
-error on other scan-enable pins (``u_top_regs.hist_data[57]``); T5 was a
-trial of the flow and was not signed off.
+again, up to four times. On T5 the second attempt (655 nets released)
+stopped on another scan-enable pin (``u_top_regs.hist_data[57]``), and the
+third (1,779 nets) passed pin access and was routing when it was stopped to
+free the machine for T6. T5 was a trial of the flow and was not signed off.
