@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 
-from timing_session import (CORNERS, ROOT, CheckError, Verdicts, add_design_options, design_inputs,
+from timing_session import (CORNERS, SIGNOFF_CORNERS, ROOT, CheckError, Verdicts, add_design_options, design_inputs,
                             judge_annotation, liberty_files, number, run_sessions, sdc_path,
                             split_annotation)
 
@@ -164,7 +164,7 @@ def main():
 
     # Both modes at both corners, or the check is incomplete
     for mode in MODES:
-        for corner in CORNERS:
+        for corner in SIGNOFF_CORNERS:
             if mode not in options.modes or corner not in options.corners:
                 verdicts.error("%s %s: not timed" % (mode, CORNERS[corner]))
     for line in summary_table(rows):

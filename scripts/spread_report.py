@@ -7,7 +7,7 @@ import pathlib
 import subprocess
 import textwrap
 
-from timing_session import (CORNERS, ROOT, CheckError, Verdicts, add_design_options, design_inputs,
+from timing_session import (CORNERS, SIGNOFF_CORNERS, ROOT, CheckError, Verdicts, add_design_options, design_inputs,
                             judge_annotation, liberty_files, number, run_sessions, sdc_path,
                             split_annotation)
 
@@ -202,7 +202,7 @@ def write_document(path, options, source, measured, failures):
             row = [placement, "``%s``" % bus.replace(".u_sync_", "."), "%s to %s" % (
                 launch_clock, "core_clk" if launch_clock == "rx_clk" else "rx_clk"), str(width)]
             ok = True
-            for corner in CORNERS:
+            for corner in SIGNOFF_CORNERS:
                 figures = measured.get((corner, placement, bus))
                 if figures is None:
                     row += ["not measured", "not measured"]
@@ -214,7 +214,7 @@ def write_document(path, options, source, measured, failures):
     lines += list_table(["placement", "bus", "crossing", "bits", "SS worst bit (ps)", "SS spread (ps)",
                          "FF worst bit (ps)", "FF spread (ps)", "result"], rows)
 
-    for corner, name in CORNERS.items():
+    for corner, name in SIGNOFF_CORNERS.items():
         lines += ["Bits at %s" % name, "-" * (len("Bits at ") + len(name)), ""]
         lines += paragraph("Delays are the bit's data path, late and early. Arrivals are at the capture flop, "
                            "against its own clock, latest and earliest. All figures are in ps.")
@@ -288,7 +288,7 @@ def main():
     failures = []
     for level in options.levels:
         expected = ["lane"] if level == "lane" else LANES
-        for corner in CORNERS:
+        for corner in SIGNOFF_CORNERS:
             if corner not in options.corners:
                 verdicts.error("%s %s: corner not measured" % (level, CORNERS[corner]))
                 continue

@@ -10,6 +10,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 LANE_RESULTS = "build/lane/results/asap7/lane/base"
 TOP_RESULTS = "build/top/results/asap7/top/base"
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+# The corners that sign-off times, which the flat checks must cover.
+SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
 FLAVOURS = ("L", "R", "SL")
 # Kit Liberty sets, as the platform names them for one corner
 LIBRARY_SETS = (
