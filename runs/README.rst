@@ -95,6 +95,42 @@ Runs
      - 0
      - 0
      - die 147.4 x 516.8 um, 39,005 cells, 65.0%
+   * - L4
+     - lane
+     - GDS and ECO, whole sign-off run
+     - +220
+     - 0
+     - +12
+     - 0
+     - 0
+     - die 61.8 x 123.7 um, 62.4%
+   * - T5
+     - top
+     - GDS, ECO stopped in routing
+     - +43
+     - 0
+     - -4 (FF, before the ECO)
+     - 0
+     - not run
+     - die 147.4 x 516.8 um, 4,121 hold buffers at the clock tree
+   * - L5
+     - lane
+     - GDS and ECO, whole and release sign-off runs
+     - +162
+     - 0
+     - +11
+     - 0
+     - 0
+     - die 61.8 x 123.7 um, 26,741 cells, 62.4%
+   * - T6
+     - top
+     - GDS and ECO, whole sign-off run
+     - +47
+     - 0
+     - +5 (ECO's figure, FF)
+     - 0
+     - see T6 record
+     - die 147.4 x 516.8 um, 4,384 hold buffers
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
@@ -107,6 +143,11 @@ of the bench's runs passed on the RTL (16 of 16 items, the lane tested in
 place as all four instances), with the figures ``bench_pair_cycles=198``
 and ``bench_trigger_cycles=6``. The runs took 46 s together, over the 40 s
 that the sign-off tool asks for, which is open.
+
+L4 and T5 are the closure build's first pass, recorded in
+``L4_lane_eco.rst`` and ``T5_top_rebuilt.rst``. L5 and T6 are the closure
+build at the FIFO change, from an empty ``build/``, recorded in
+``L5_T6_closure.rst``.
 
 M1 is the bench, mutants and coverage at both levels after the tests for
 the surviving mutants, recorded in ``M1_mutants.rst``.

@@ -1,16 +1,31 @@
 name,figure,value
 lane,bench_pair_cycles,198
 lane,bench_trigger_cycles,6
-lane,cell_area_um2,4191.14
+lane,cell_area_um2,4199.29
 lane,core_area_um2,7249.9
 lane,die_area_um2,7645.9
 lane,excepted_endpoints,840
 lane,exceptions,14
-lane,hold_slack_ns,0.011309
+lane,hold_slack_ns,0.011406
 lane,max_delays_ns,1.7
 lane,period_ns,1
-lane,power_mw,18.2056
-lane,setup_slack_ns,0.2331
-lane,synth_cells,29429
+lane,power_mw,18.2209
+lane,setup_slack_ns,0.162312
+lane,synth_cells,29473
 lane,timed_endpoints,17420
-lane,wire_length_um,112638
+lane,wire_length_um,113620
+top,bench_pair_cycles,198
+top,bench_trigger_cycles,6
+top,cell_area_um2,5059.19
+top,core_area_um2,74753.7
+top,die_area_um2,76183.7
+top,excepted_endpoints,3476
+top,exceptions,10
+top,hold_slack_ns,0.00536
+top,max_delays_ns,1
+top,period_ns,1
+top,power_mw,170.593
+top,setup_slack_ns,0.046564
+top,synth_cells,30669
+top,timed_endpoints,27512
+top,wire_length_um,332717
