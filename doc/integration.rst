@@ -9,8 +9,11 @@ notes give what an integrator needs beyond the views themselves. Ports and
 registers are specified in the Molerat-PA interface, and the behaviour behind
 them in the Molerat-PA specification.
 
-Every figure below comes from run L3 (lane) or run T4 (top) and stands in the
-figure tables at the end, one for each level.
+The figures below come from runs L3 (lane) and T4 (top) and stand in the
+figure tables at the end, one for each level. The closure build (L5 and T6)
+renewed the main ones, which the first table of that section gives; where
+the two differ, the closure build's figure holds for the delivered
+databases.
 
 Views
 -----
@@ -452,6 +455,47 @@ by the lane views written in the same run. For example::
 
 Figures
 -------
+
+.. list-table:: Closure build, runs L5 and T6
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - figure
+     - value
+     - source
+   * - lane rx_clk / core_clk / ring_clk mean arrival at the port registers, SS
+     - 196 / 90 / 115 ps
+     - sign-off, L5
+   * - lane setup slack, func, SS; hold slack, worst (FF)
+     - +162.3 ps; +11.4 ps
+     - sign-off, L5
+   * - lane static IR drop (estimate); power at TT (estimate)
+     - 0.65%; 18.2 mW
+     - sign-off, L5
+   * - top setup slack, func, SS; hold slack, worst (FF), func and shift
+     - +46.6 ps; +5.4 ps
+     - sign-off, T6
+   * - top core_clk mean arrival at the top's registers, SS
+     - 301 ps
+     - sign-off, T6
+   * - core_clk largest insertion and skew across the hierarchy, flat, SS
+     - 378.8 ps, 77.8 ps
+     - own clock report, T6 with L5
+   * - rx_clk{k} largest insertion and skew, flat, SS
+     - 221.7 ps, 18.6 ps
+     - own clock report, T6 with L5
+   * - top clock-pin slew at TT, worst; core_clk port-register skew, SS
+     - 157.2 ps (limit 60, open); 54.0 ps (limit 50, open)
+     - sign-off, T6
+   * - Gray pointer worst bit and widest spread, flat, SS, all placements
+     - 116.9 ps, 106.9 ps
+     - own spread report, T6 with L5
+   * - top static IR drop (estimate); power at TT (estimate)
+     - 0.89%; 170.6 mW
+     - sign-off, T6
+   * - views check, both levels, 2 modes at 3 corners
+     - 12 of 12 sessions clean
+     - ``make views-check``, T6 with L5
 
 .. list-table:: ``mpa_lane``, run L3
    :header-rows: 1
