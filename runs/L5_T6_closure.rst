@@ -116,6 +116,5 @@ insertion 378.8 ps and skew across the hierarchy 77.8 ps, rx_clk insertion
 221.7 ps and skew 18.6 ps in every copy), SLVT share 6.4% overall,
 utilization 62.4%, channels 5.94 um, the scan shift simulation through all
 20 chains, the four-state simulation on the RTL and on both levels'
-synthesized netlists, the views check (12 sessions clean) and the exception
-register (44 exceptions). The four-state run on the final netlists was
-still running when this record was written.
+synthesized and on their final netlists, the views check (12 sessions
+clean) and the exception register (44 exceptions).
