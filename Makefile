@@ -3,7 +3,7 @@
 # list must come from make's command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 THREADS ?= 4
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 SIGNOFF = signoff run -j 4
 # --record renews runs/signoff.csv, --release holds a run to the release bars
 SIGNOFF_FLAGS =
@@ -64,7 +64,7 @@ LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/lane/eco
 LANE_ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=eco
 LANE_FINAL ?= $(LANE_ECO_RESULTS)
 .PHONY: lane-eco
-lane-eco: lane-final $(LANE_ECO_RESULTS)/6_final.gds
+lane-eco: lane-final .WAIT $(LANE_ECO_RESULTS)/6_final.gds
 
 $(LANE_RESULTS)/6_final.odb:
 	$(MAKE) lane-final
@@ -133,7 +133,6 @@ exceptions:
 ci:
 	.ci/run
 
-signoff: lane-signoff
 
 clean: lane-clean
 
@@ -191,7 +190,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/top/eco
 TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco LANE_VIEWS=$(LANE_ABSTRACT)
 TOP_FINAL ?= $(TOP_ECO_RESULTS)
 .PHONY: top-eco
-top-eco: top-final $(TOP_ECO_RESULTS)/6_final.gds
+top-eco: top-final .WAIT $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) top-final
@@ -224,9 +223,15 @@ top-clean:
 	rm -rf build/top build/signoff/top build/signoff/top-design build/signoff/top.early
 
 EXCEPTION_LEVELS += top=$(TOP_RESULTS)/3_place.odb
-signoff: top-signoff
 clean: top-clean
 
 # THE PROJECT'S OWN CHECKS
 -include $(sort $(wildcard mk/*.mk))
-signoff: checks-a checks-b
+
+# SIGN-OFF OF BOTH LEVELS
+# Three phases, each waiting for the one before (.WAIT), so that 'make -j3 signoff' runs
+# side by side only what is independent: the lane's layout; then its sign-off and views
+# beside the top's layout, which places the lane's abstract; then the top's sign-off, which
+# reads the lane's report, beside the own checks, the hand-off views and the spread report,
+# and last the check of the views. The flow itself always runs one step at a time (-j1).
+signoff: lane-eco .WAIT lane-signoff lane-views top-eco .WAIT top-signoff checks-a checks-b views spread-report .WAIT views-check

@@ -8,7 +8,6 @@ spread-report: $(CHECK_INPUTS)
 	$(PYTHON) scripts/spread_report.py $(CHECK_ARGS) --levels flat --run "$(HANDOFF_RUN)" \
 	  --document $(SPREAD_DOCUMENT) --out $(TIMING_CHECKS_OUT)/spread_handoff
 
-signoff: spread-report
 
 # README PICTURE
 TOP_PICTURE_DB = $(TOP_FINAL)/6_final.odb

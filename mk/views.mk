@@ -61,4 +61,3 @@ views-check-top:
 	$(PYTHON) scripts/check_views.py --design mpa_top --views $(TOP_VIEWS_OUT) --macro mpa_lane=$(LANE_VIEWS_OUT) \
 	  --jobs $(VIEWS_CHECK_JOBS) --out $(VIEWS_CHECK_OUT)/top
 
-signoff: views views-check

@@ -47,6 +47,86 @@ proc mpa::unchanged {inst} {
   return [expr {[dict get $::mpa::eco_start $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
 }
 
+# CLOCK SINKS
+# A register's clock pin whose slew at the slow corner exceeds the limit sits at the far
+# end of a long clock wire. Sign-off holds clock-pin slew to the limit at the typical corner,
+# where slews are lower, so the slow corner's reading is the safe side. Such pins get a leaf
+# buffer of their own, placed among them and driven from the net one level up the tree (the
+# input of their present driver), so that their clock arrives with a sharp edge and without
+# the long wire behind their present buffer. The net they leave loses its wires, since they
+# reach the moved pins. Returns the number of buffers added.
+proc mpa::repair_clock_sinks {limit_ps master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "repair_clock_sinks: no master $master_name"
+  }
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [all_registers] -filter "direction==input"] {
+    if {![get_property $pin is_clock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      error "repair_clock_sinks: [get_full_name $pin] is not an instance pin"
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    dict lappend groups [$net getName] $iterm
+    puts "repair_clock_sinks: [get_full_name $pin] slew [format %.1f $slew] ps on [$net getName]"
+  }
+  set count 0
+  dict for {name iterms} $groups {
+    set net [$block findNet $name]
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "repair_clock_sinks: net $name has no driving instance"
+    }
+    set parent NULL
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        set parent [$candidate getNet]
+      }
+    }
+    if {$parent eq "NULL"} {
+      error "repair_clock_sinks: driver [$driver getName] of $name has no input net"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set n [llength $iterms]
+    while {[$block findInst clkbuf_sink_$count] ne "NULL"} {
+      incr count
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_sink_$count]
+    set leaf [odb::dbNet_create $block clknet_sink_$count]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "repair_clock_sinks: $n pins of $name on clkbuf_sink_$count, driven from [$parent getName] (input of [$driver getName])"
+    incr count
+  }
+  return [dict size $groups]
+}
+
 # LEGALIZATION
 # Unchanged cells are locked, so that the legalizer moves only new and resized ones.
 proc mpa::legalize_changed {} {

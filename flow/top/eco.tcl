@@ -18,6 +18,8 @@ mpa::record_instances
 # so the margins are small. Hold is repaired last, since setup repair can shorten paths.
 remove_fillers
 global_route -start_incremental
+# Sign-off's clock-pin slew limit (60 ps at the typical corner), read at the slow corner.
+mpa::repair_clock_sinks 60 BUFx12_ASAP7_75t_L
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -allow_setup_violations
