@@ -195,9 +195,11 @@ top-eco: top-final .WAIT $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) top-final
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/lib/eco.tcl
+# A second round repairs hold on the first round's extraction, where a miss remains.
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/eco_hold.tcl flow/lib/eco.tcl
 	mkdir -p $(@D)
 	$(TOP_FLOW) run RUN_SCRIPT=flow/top/eco.tcl MPA_ECO_OUT=$(abspath $(@D)) RUN_LOG_NAME_STEM=eco
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/top/eco_hold.tcl MPA_ECO_OUT=$(abspath $(@D)) RUN_LOG_NAME_STEM=eco_hold
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
