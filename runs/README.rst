@@ -131,6 +131,15 @@ Runs
      - 0
      - see T6 record
      - die 147.4 x 516.8 um, 4,384 hold buffers
+   * - T7
+     - top
+     - T6 base with the clock-sink ECO, whole sign-off run (PASS)
+     - +46
+     - 0
+     - +5 (sign-off, FF)
+     - 0
+     - 0
+     - die 147.4 x 516.8 um, 2 clock buffers and 1 hold buffer over T6
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
@@ -147,7 +156,8 @@ that the sign-off tool asks for, which is open.
 L4 and T5 are the closure build's first pass, recorded in
 ``L4_lane_eco.rst`` and ``T5_top_rebuilt.rst``. L5 and T6 are the closure
 build at the FIFO change, from an empty ``build/``, recorded in
-``L5_T6_closure.rst``.
+``L5_T6_closure.rst``. T7 is T6's routed top through the ECO stage with the
+clock-sink repair and the second hold round, recorded in ``T7_clock_eco.rst``.
 
 M1 is the bench, mutants and coverage at both levels after the tests for
 the surviving mutants, recorded in ``M1_mutants.rst``.
