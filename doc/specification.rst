@@ -350,6 +350,13 @@ written after the landing, within the lane skew of the same frame's AMs in
 the other lanes. An AM that finds no partner is dropped after 48 core
 cycles (deskew), so the link aligns only on the AMs of one frame.
 
+A lane that kept running can write its AM of a frame before the landing
+while a held lane that lags it still takes the same frame's AM. Deskew
+discards the running lane's AM, because the held lane is not yet ready when
+that AM arrives, and the link aligns on the next frame. A held lane that
+reported ready before its copy landed would have the AM held instead, and
+the link would align on the earlier frame.
+
 Lane timing
 ~~~~~~~~~~~
 
@@ -377,6 +384,9 @@ the frame's bit 0.
    * - configuration copy landing after ``ring_rst_n`` rises
      - at the third ``rx_clk`` edge after the third ``ring_clk`` edge that
        follows the release
+   * - AM of a lane that kept running, against the landing in a held lane
+     - discarded by deskew when written 2 rx cycles or more before the
+       landing, and held when written less than 1 rx cycle before it
 
 Top
 ---

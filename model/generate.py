@@ -8,7 +8,7 @@ from mpa import rs
 from mpa import top
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
-PARAMS_LINES = 138
+PARAMS_LINES = 141
 
 
 def write(folder, name, what, values, digits):
@@ -48,7 +48,7 @@ def params(result):
         values[31] = long.assert_word << 16 | short.assert_word
         for index, lone in enumerate(case.overlaps[2:]):
             values[132 + 3 * index] = lone.assert_word
-            values[133 + 3 * index] = lone.release_words[0] - lone.assert_word
+            values[133 + 3 * index] = lone.release_words[lone.lanes[0]] - lone.assert_word
             values[134 + 3 * index] = lone.aimed_frame
     for k, comparator in enumerate(result.comparators):
         base = 32 + 9 * k

@@ -1487,9 +1487,10 @@ module mpa_tb;
   endtask
 
   // RUN: OVERLAP
-  // Rx resets that end while ring_rst_n is still low, four times: every lane for a short hold
-  // and for six frames, then lane 0 alone twice. A held lane's FIFOs take nothing until the copy
-  // of the configuration lands, so the link realigns on the first frame whose AM every lane takes.
+  // Rx resets that end while ring_rst_n is still low, five times: every lane for a short hold
+  // and for six frames, then lane 0 alone twice and lane 1 alone once. A held lane's FIFOs take
+  // nothing until the copy of the configuration lands, so the link realigns on the first frame
+  // whose AM every lane takes.
   task automatic hold_lanes(int assert_word, logic [31:0] offsets, logic [3:0] held, output realtime asserted);
     check(lane_word(0) < assert_word, "hold_in_time", $sformatf("lane 0 at word %0d, resets due at %0d", lane_word(0),
                                                                 assert_word));
@@ -1542,9 +1543,9 @@ module mpa_tb;
     return -1;
   endfunction
 
-  // The ring reset ends at the negative edge after which lane 0's copy lands between earliest and
-  // latest rx cycles after lane 0 writes the AM of the frame.
-  task automatic release_ring_aimed(int frame_number, bit first_after_lock, int earliest, int latest,
+  // The ring reset ends at the negative edge after which the held lane's copy lands between earliest
+  // and latest rx cycles after lane 0 writes the AM of the frame.
+  task automatic release_ring_aimed(int frame_number, bit first_after_lock, int earliest, int latest, int lane,
                                     output realtime released);
     realtime am;
     realtime release_edge;
@@ -1556,7 +1557,11 @@ module mpa_tb;
     released = -1.0;
     for (int i = -12; i < 8 && released < 0.0; i++) begin
       release_edge = u_ring_clock.rise_time(u_ring_clock.rise_index(am) + i) + 0.5 * RING_PERIOD;
-      landing = g_lane[0].u_clock.rise_time(g_lane[0].u_clock.rise_index(release_edge + 2.5 * RING_PERIOD) + 3);
+      if (lane == 1) begin
+        landing = g_lane[1].u_clock.rise_time(g_lane[1].u_clock.rise_index(release_edge + 2.5 * RING_PERIOD) + 3);
+      end else begin
+        landing = g_lane[0].u_clock.rise_time(g_lane[0].u_clock.rise_index(release_edge + 2.5 * RING_PERIOD) + 3);
+      end
       offset = int'((landing - am) / rx_period[0]);
       if (offset >= earliest && offset <= latest) begin
         released = release_edge;
@@ -1566,7 +1571,7 @@ module mpa_tb;
       fail("overlap_aim", $sformatf("no ring edge ahead for frame %0d", frame_number));
       released = $realtime + 1.0;
     end
-    $display("overlap aim: frame %0d, copy due %0d rx cycles after lane 0's AM", frame_number, offset);
+    $display("overlap aim: frame %0d, lane %0d copy due %0d rx cycles after lane 0's AM", frame_number, lane, offset);
     #(released - $realtime);
     ring_rst_n = 1'b1;
   endtask
@@ -1577,10 +1582,10 @@ module mpa_tb;
     int mark;
     int short_frame;
     int long_frame;
-    int lone_frame [2];
+    int lone_frame [3];
     int held_writes;
-    realtime asserted [4];
-    realtime released [4];
+    realtime asserted [5];
+    realtime released [5];
 
     program_case(1'b0);
     wait_aligned(200, reached);
@@ -1592,7 +1597,7 @@ module mpa_tb;
     // lanes, which start later, have written theirs.
     hold_lanes(int'(params[31][15:0]), params[29], 4'b1111, asserted[0]);
     short_frame = first_frame_after(int'(params[31][15:0]));
-    release_ring_aimed(short_frame, 1'b1, SHORT_HOLD_EARLIEST, SHORT_HOLD_LATEST, released[0]);
+    release_ring_aimed(short_frame, 1'b1, SHORT_HOLD_EARLIEST, SHORT_HOLD_LATEST, 0, released[0]);
     wait_aligned(200, reached);
     check(reached, "aligned_after_short_hold");
     snapshot_lanes();
@@ -1620,12 +1625,23 @@ module mpa_tb;
       hold_lanes(int'(params[132 + 3*h]), {24'd0, params[133 + 3*h][7:0]}, 4'b0001, asserted[2 + h]);
       lone_frame[h] = int'(params[134 + 3*h]);
       release_ring_aimed(lone_frame[h], 1'b0, h ? AM_LOST_EARLIEST : AM_TAKEN_EARLIEST,
-                         h ? AM_LOST_LATEST : AM_TAKEN_LATEST, released[2 + h]);
+                         h ? AM_LOST_LATEST : AM_TAKEN_LATEST, 0, released[2 + h]);
       wait_aligned(200, reached);
       check(reached, $sformatf("aligned_after_lane0_hold%0d", h));
     end
+
+    // LANE 1 ALONE
+    // Lane 1 starts 22 words behind lane 0. The copy lands 6 to 12 rx cycles after lane 0 writes
+    // its AM of the aimed frame, and ahead of lane 1's. Lane 1 is not ready when lane 0's AM
+    // reaches deskew, so that AM is discarded and the link aligns on the next frame. A lane that
+    // reported ready before its copy landed would have lane 0's AM held until lane 1's arrives.
+    hold_lanes(int'(params[138]), {16'd0, params[139][7:0], 8'd0}, 4'b0010, asserted[4]);
+    lone_frame[2] = int'(params[140]);
+    release_ring_aimed(lone_frame[2], 1'b0, LANE1_ALONE_EARLIEST, LANE1_ALONE_LATEST, 1, released[4]);
+    wait_aligned(200, reached);
+    check(reached, "aligned_after_lane1_hold");
     ring_read(0, LINK_COUNT, link_count);
-    check(link_count[15:0] == 16'd4, "realignments", $sformatf("LINK_COUNT 0x%08x, one at each hold", link_count));
+    check(link_count[15:0] == 16'd5, "realignments", $sformatf("LINK_COUNT 0x%08x, one at each hold", link_count));
 
     wait_case_events_done();
     snapshot_lanes();
@@ -1637,7 +1653,7 @@ module mpa_tb;
     // first frame that the model presents after it.
     held_writes = 0;
     foreach (trace_log[i]) begin
-      for (int h = 0; h < 4; h++) begin
+      for (int h = 0; h < 5; h++) begin
         if (trace_log[i].stamp > asserted[h] + 50.0 && trace_log[i].stamp < released[h]) begin
           held_writes++;
         end
@@ -1646,9 +1662,9 @@ module mpa_tb;
     check(held_writes == 0, "nothing_stored_while_held", $sformatf("%0d trace writes", held_writes));
     bench::analyse_trace(mark, trace_log.size());
     bench::check_trace_addresses("trace_addresses");
-    check(trace_mismatches == 0 && segments.size() == 5, "trace_segments",
+    check(trace_mismatches == 0 && segments.size() == 6, "trace_segments",
           $sformatf("%0d entries equal the model in %0d segments", trace_log.size() - mark, segments.size()));
-    if (segments.size() == 5) begin
+    if (segments.size() == 6) begin
       check(segments[1].frame == short_frame + 1 && segments[1].frame == presented_after(int'(params[31][15:0])),
             "short_hold_resumes", $sformatf("on frame %0d, first frame %0d", segments[1].frame, short_frame));
       check(segments[2].frame == presented_after(int'(params[31][31:16])), "long_hold_resumes",
@@ -1658,6 +1674,9 @@ module mpa_tb;
       check(segments[4].frame == lone_frame[1] + 1 && segments[4].frame == presented_after(int'(params[135])),
             "lane0_hold1_resumes", $sformatf("on frame %0d, after the aimed frame %0d", segments[4].frame,
                                              lone_frame[1]));
+      check(segments[5].frame == lone_frame[2] + 1 && segments[5].frame == presented_after(int'(params[138])),
+            "lane1_hold_resumes", $sformatf("on frame %0d, after the aimed frame %0d", segments[5].frame,
+                                            lone_frame[2]));
     end
   endtask
 

@@ -7,7 +7,7 @@ package mpa_tb_model;
   import mpa_tb_pkg::*;
 
   localparam int MAX_FRAMES = 128;
-  localparam int PARAMS_LINES = 138;
+  localparam int PARAMS_LINES = 141;
   localparam int FRAME_SYMBOLS = 117;
   localparam int FRAME_STORED = 116;
   localparam int FRAME_WORDS = 198;
@@ -33,6 +33,8 @@ package mpa_tb_model;
   localparam int AM_TAKEN_LATEST = -12;
   localparam int AM_LOST_EARLIEST = -6;
   localparam int AM_LOST_LATEST = -1;
+  localparam int LANE1_ALONE_EARLIEST = 6;         // lane 1's copy against lane 0's AM
+  localparam int LANE1_ALONE_LATEST = 12;
 
   // LANE REGISTERS
   localparam logic [7:0] LANE_INFO = 8'h00;

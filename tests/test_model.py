@@ -288,6 +288,21 @@ class HeldLaneTest(unittest.TestCase):
         self.assertTrue(cases.am_reaches_deskew(hold, frame0s, 1, 6))
         self.assertFalse(cases.am_reaches_deskew(hold, frame0s, 1, 5))
 
+    def test_running_lane_ahead_of_the_landing(self):
+        hold = cases.Overlap(0, (1,), aim_frames=1)
+        hold.first_frame = 5
+        hold.aimed_frame = 6
+        frame0s = [k * 22 * frame.WORD_BITS for k in range(cases.LANES)]
+        am = cases.am_word(frame0s[0], 6, False)
+
+        # Lane 0's AM goes before lane 1 is ready, and lane 1 still takes its own AM.
+        hold.landing = (am + 6, am + 12)
+        self.assertFalse(cases.am_reaches_deskew(hold, frame0s, 0, 6))
+        self.assertTrue(cases.am_reaches_deskew(hold, frame0s, 1, 6))
+        self.assertTrue(cases.am_reaches_deskew(hold, frame0s, 0, 7))
+        hold.landing = (am + 1, am + 7)
+        self.assertIsNone(cases.am_reaches_deskew(hold, frame0s, 0, 6))
+
     def test_overlap_releases_give_one_first_frame(self):
         case = cases.overlap()
         words = cases.OVERHEAD_WORDS + case.frames * frame.FRAME_WORDS
@@ -301,10 +316,11 @@ class HeldLaneTest(unittest.TestCase):
 
     def test_overlap_resumes_and_drops_nothing(self):
         result = cases.run(cases.overlap())
-        short, long, taken, lost = result.case.overlaps
+        short, long, taken, lost, alone = result.case.overlaps
         self.assertEqual(short.resume_frame, short.first_frame + 1)
         self.assertEqual(taken.resume_frame, taken.aimed_frame)
         self.assertEqual(lost.resume_frame, lost.aimed_frame + 1)
+        self.assertEqual(alone.resume_frame, alone.aimed_frame + 1)
         self.assertEqual([received.drops() for received in result.lanes], [0] * cases.LANES)
         self.assertNotIn(short.first_frame, result.alignments)
 

@@ -47,8 +47,14 @@ LANDING_PHASE_WORDS = 6
 SHORT_HOLD_WINDOW = (-1, 8)
 AM_TAKEN_WINDOW = (-21, -12)
 AM_LOST_WINDOW = (-6, -1)
+LANE1_ALONE_WINDOW = (6, 12)
 WINDOW_MARGIN_WORDS = 60
 DESKEW_MARGIN_WORDS = 16
+
+# A lane that kept running has its AM discarded by deskew in SEARCH when the AM is written this many
+# rx cycles or more ahead of the landing in the held lane, since the held lane is not yet ready when
+# the AM reaches deskew.
+RUNNING_AM_DISCARD_WORDS = 2
 
 ALLOCATION = [0] + [1] * 6 + [2] * 4 + [3] * 2 + [0] * 51
 SDP_SLOTS = {vc: ALLOCATION.index(vc) for vc in (1, 2, 3)}
@@ -419,9 +425,12 @@ class Overlap:
     def search_frames(self):
         return range(self.reset_frame - 3, self.reset_frame + OVERLAP_QUIET_FRAMES)
 
+    def lane0_first_after_lock(self, f):
+        return 0 in self.lanes and f == self.first_frame
+
     def choose_aim(self, case, frame0):
         for f in range(self.first_frame + self.aim_frames, self.first_frame + self.aim_frames + RING_PERIOD_WORDS):
-            am = am_word(frame0, f, f == self.first_frame)
+            am = am_word(frame0, f, self.lane0_first_after_lock(f))
             if any(word % RING_PERIOD_WORDS == LANDING_PHASE_WORDS
                    for word in range(am + self.window[0], am + self.window[1] + 1)):
                 self.aimed_frame = f
@@ -453,13 +462,14 @@ def choose_releases(case, overlap, line, frame0s):
 
 
 def overlap():
-    case = Case("overlap", 62, 707, (0, 22, 25, 27), (5, 11, 3, 17))
+    case = Case("overlap", 70, 707, (0, 22, 25, 27), (5, 11, 3, 17))
     every = tuple(range(LANES))
     short = Overlap(8, every, aim_frames=0, window=SHORT_HOLD_WINDOW)
     long = Overlap(26, every, ring_frames=OVERLAP_RING_FRAMES)
     taken = Overlap(40, (0,), aim_frames=1, window=AM_TAKEN_WINDOW)
     lost = Overlap(48, (0,), aim_frames=1, window=AM_LOST_WINDOW)
-    case.overlaps = [short, long, taken, lost]
+    alone = Overlap(56, (1,), aim_frames=1, window=LANE1_ALONE_WINDOW)
+    case.overlaps = [short, long, taken, lost, alone]
     quiet = set()
     for overlap_case in case.overlaps:
         quiet |= set(overlap_case.search_frames())
@@ -727,7 +737,7 @@ def pushed_before(frame0, f, word):
 def landing_window(overlap, frame0s):
     if overlap.window is None:
         return tuple(overlap.ring_word + words for words in LANDING_AFTER_RING_WORDS)
-    am = am_word(frame0s[0], overlap.aimed_frame, overlap.aimed_frame == overlap.first_frame)
+    am = am_word(frame0s[0], overlap.aimed_frame, overlap.lane0_first_after_lock(overlap.aimed_frame))
     return am + overlap.window[0], am + overlap.window[1]
 
 
@@ -744,7 +754,7 @@ def am_reaches_deskew(overlap, frame0s, k, f):
         # A lane that kept running shows its AM to deskew only after the held lanes are ready.
         if am > last + DESKEW_MARGIN_WORDS:
             return True
-        if am < first - DESKEW_MARGIN_WORDS:
+        if am <= first - RUNNING_AM_DISCARD_WORDS:
             return False
         return None
     # Lanes other than lane 0 land up to one rx cycle later.
