@@ -158,6 +158,10 @@ the configuration copy, recorded in ``M2_overlap.rst``.
 M3 is the bench and mutants at both levels after a test for the top's
 survivor in lane 1's elastic FIFO, recorded in ``M3_mutants.rst``.
 
+M4 is the bench, mutants and coverage at both levels after a hold of lane 1
+alone was added to the ``overlap`` run for the top's ``rx_ready``
+survivor, recorded in ``M4_mutant19.rst``.
+
 L1: lane through clock tree synthesis
 -------------------------------------
 
