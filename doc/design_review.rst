@@ -79,9 +79,9 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
        derated). rx_clk budgets of 30 ps in the top and 300 ps in the
        partition.
      - The project's clock report on the routed lane and on flat timing with
-       the routed top (run T6 with L5): core_clk insertion 378.8 ps and skew
-       across the hierarchy 77.8 ps, rx_clk insertion 221.7 ps in each copy,
-       all at SS with derates
+       the routed top (release build, run T8 with L6): core_clk insertion
+       369.1 ps and skew across the hierarchy 67.9 ps, rx_clk insertion
+       221.7 ps in each copy, all at SS with derates
    * - R8
      - A histogram read-out granted in the cycle after an update returns the
        word that is being written at the same edge.
@@ -111,8 +111,8 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
      - minor
      - rxd is exempt from the rule, and its window is derived in the
        specification.
-     - Top rxd port timing and port skew in sign-off at SS and FF (run T6:
-       both pass, in func and in shift, where the lane now repairs rxd hold
+     - Top rxd port timing and port skew in sign-off at SS and FF (run T8:
+       both pass, in func and in shift, where the lane repairs rxd hold
        against 0 ps)
    * - R12
      - Lane 0 is sending payload when ``rx_rst_n0`` falls just before a

@@ -9,11 +9,9 @@ notes give what an integrator needs beyond the views themselves. Ports and
 registers are specified in the Molerat-PA interface, and the behaviour behind
 them in the Molerat-PA specification.
 
-The figures below come from runs L3 (lane) and T4 (top) and stand in the
-figure tables at the end, one for each level. The closure build (L5 and T6)
-renewed the main ones, which the first table of that section gives; where
-the two differ, the closure build's figure holds for the delivered
-databases.
+The figures below come from the release build, runs L6 (lane) and T8
+(top), which were built from an empty ``build/`` at commit ``f0368e7`` and
+signed off at both levels.
 
 Views
 -----
@@ -296,7 +294,7 @@ there are no lockup latches, and every clock must pulse during shift (10 ns,
 path from it is timed, and it should change only while the clocks are
 stopped.
 
-.. list-table:: Chains of ``mpa_top`` (stitching of runs L3 and T4)
+.. list-table:: Chains of ``mpa_top`` (stitching of runs L6 and T8, read by the scan shift check)
    :header-rows: 1
 
    * - chain (``scan_in[i]``, ``scan_out[i]``)
@@ -315,13 +313,9 @@ stopped.
      - ``ring_clk``
      - 259
      - yes
-   * - 16, 17
+   * - 16, 17, 18
      - ``core_clk``
-     - 1,683 each
-     - yes
-   * - 18
-     - ``core_clk``
-     - 1,682
+     - 1,674 each
      - no
    * - 19
      - ``ring_clk``
@@ -456,48 +450,7 @@ by the lane views written in the same run. For example::
 Figures
 -------
 
-.. list-table:: Closure build, runs L5 and T6
-   :header-rows: 1
-   :widths: 50 30 20
-
-   * - figure
-     - value
-     - source
-   * - lane rx_clk / core_clk / ring_clk mean arrival at the port registers, SS
-     - 196 / 90 / 115 ps
-     - sign-off, L5
-   * - lane setup slack, func, SS; hold slack, worst (FF)
-     - +162.3 ps; +11.4 ps
-     - sign-off, L5
-   * - lane static IR drop (estimate); power at TT (estimate)
-     - 0.65%; 18.2 mW
-     - sign-off, L5
-   * - top setup slack, func, SS; hold slack, worst (FF), func and shift
-     - +46.6 ps; +5.4 ps
-     - sign-off, T6
-   * - top core_clk mean arrival at the top's registers, SS
-     - 301 ps
-     - sign-off, T6
-   * - core_clk largest insertion and skew across the hierarchy, flat, SS
-     - 378.8 ps, 77.8 ps
-     - own clock report, T6 with L5
-   * - rx_clk{k} largest insertion and skew, flat, SS
-     - 221.7 ps, 18.6 ps
-     - own clock report, T6 with L5
-   * - top clock-pin slew at TT, worst; core_clk port-register skew, SS
-     - 157.2 ps (limit 60, open); 54.0 ps (limit 50, open)
-     - sign-off, T6
-   * - Gray pointer worst bit and widest spread, flat, SS, all placements
-     - 116.9 ps, 106.9 ps
-     - own spread report, T6 with L5
-   * - top static IR drop (estimate); power at TT (estimate)
-     - 0.89%; 170.6 mW
-     - sign-off, T6
-   * - views check, both levels, 2 modes at 3 corners
-     - 12 of 12 sessions clean
-     - ``make views-check``, T6 with L5
-
-.. list-table:: ``mpa_lane``, run L3
+.. list-table:: ``mpa_lane``, run L6
    :header-rows: 1
    :widths: 50 30 20
 
@@ -505,37 +458,40 @@ Figures
      - value
      - source
    * - rx_clk mean arrival at the port registers, SS / TT / FF
-     - 196 / 145 / 117 ps
+     - 196 / 146 / 117 ps
      - sign-off
    * - core_clk mean arrival at the port registers, SS / TT / FF
-     - 90 / 67 / 53 ps
+     - 90 / 67 / 54 ps
      - sign-off
    * - ring_clk mean arrival at the port registers, SS / TT / FF
-     - 114 / 84 / 68 ps
+     - 115 / 85 / 69 ps
      - sign-off
    * - port registers from the mean, worst, SS: rx_clk / core_clk / ring_clk
-     - 6.8 / 1.9 / 3.7 ps
+     - 6.9 / 4.1 / 28.0 ps
+     - sign-off
+   * - clock-pin slew at TT, worst
+     - 46.5 ps
      - sign-off
    * - rx_clk largest insertion and skew, SS, derated
-     - 218.8 ps, 19.2 ps
+     - 221.2 ps, 18.6 ps
      - own clock report
    * - core_clk largest insertion and skew, SS, derated
-     - 99.1 ps, 4.7 ps
+     - 102.1 ps, 9.8 ps
      - own clock report
    * - ring_clk largest insertion and skew, SS, derated
-     - 128.5 ps, 10.4 ps
+     - 130.9 ps, 37.7 ps
      - own clock report
    * - setup slack, func, SS
-     - +233 ps
+     - +162.3 ps
      - sign-off
-   * - hold slack, worst (FF, into the FEC SRAM, estimate)
-     - +11 ps
+   * - hold slack, worst (FF)
+     - +11.4 ps
      - sign-off
-   * - Gray pointer worst bit and worst spread, SS
-     - 118.4 ps, 80.7 ps
-     - own spread report
+   * - Gray pointer worst bit and worst spread, lane alone, SS
+     - 116.9 ps, 77.9 ps
+     - own spread check
    * - static IR drop, VDD / VSS (estimate)
-     - 0.51% / 0.51%
+     - 0.49% / 0.65%
      - sign-off
    * - power, workload at TT (estimate)
      - 18.2 mW
@@ -544,56 +500,59 @@ Figures
      - 6 of 6 sessions clean
      - ``make views-check``
 
-.. list-table:: ``mpa_top``, run T4 with the L3 lane
+.. list-table:: ``mpa_top``, run T8 with the L6 lane
    :header-rows: 1
    :widths: 50 30 20
 
    * - figure
      - value
      - source
-   * - core_clk mean arrival at the top's registers, SS / TT / FF
-     - 302 / 225 / 181 ps
+   * - core_clk mean arrival at the top's port registers, SS / TT / FF
+     - 301 / 223 / 179 ps
      - sign-off
-   * - ring_clk mean arrival at the top's registers, SS / TT / FF
-     - 262 / 192 / 152 ps
+   * - ring_clk mean arrival at the top's port registers, SS / TT / FF
+     - 268 / 199 / 160 ps
      - sign-off
-   * - core_clk skew among the top's registers, SS; port registers from the
-       mean, worst
-     - 54 ps; 29 ps
+   * - port registers from the mean, worst, SS: core_clk / ring_clk
+     - 35.1 / 36.4 ps
      - sign-off
-   * - core_clk largest insertion, flat, SS, derated
-     - 353.3 ps
-     - own clock report
-   * - core_clk skew across the hierarchy, SS
-     - 58.0 ps
+   * - clock skew, worst domain, SS
+     - 63.5 ps
+     - sign-off
+   * - clock-pin slew at TT, worst
+     - 51.6 ps
+     - sign-off
+   * - core_clk largest insertion and skew across the hierarchy, flat, SS,
+       derated
+     - 369.1 ps, 67.9 ps
      - own clock report
    * - rx_clk{k} largest insertion and skew, flat, SS, derated
-     - 205.0 ps, 19.2 ps
+     - 221.7 ps, 18.6 ps
      - own clock report
    * - ring_clk largest insertion, flat, SS, derated
-     - 286.7 ps
+     - 364.0 ps
      - own clock report
    * - setup slack, func, SS
-     - +16.7 ps
+     - +46.0 ps
      - sign-off
-   * - hold slack, func, worst (FF)
-     - +2.3 ps
+   * - hold slack, worst (FF), func and shift
+     - +5.4 ps
      - sign-off
-   * - hold slack, shift, FF (rxd at the lane pins, open)
-     - -12.9 ps
-     - sign-off
-   * - Gray pointer worst bit and worst spread, flat, SS, all four
+   * - hold slack across the partition boundary, flat, FF
+     - +2.4 ps
+     - own flat timing
+   * - Gray pointer worst bit and widest spread, flat, SS, all four
        placements
-     - 118.4 ps, 102.8 ps
+     - 116.9 ps, 106.9 ps
      - own spread report
    * - static IR drop, VDD / VSS (estimate)
-     - 1.05% / 0.88%
+     - 0.89% / 0.88%
      - sign-off
    * - static IR drop of both levels added, VDD / VSS (estimate)
-     - 1.56% / 1.38%
-     - sign-off, L3 and T4
+     - 1.38% / 1.53%
+     - sum of the L6 and T8 figures
    * - power, workload at TT, partitions and macros included (estimate)
-     - 170.7 mW
+     - 170.6 mW
      - sign-off
    * - views check, 2 modes at 3 corners
      - 6 of 6 sessions clean

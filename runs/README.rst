@@ -140,6 +140,24 @@ Runs
      - 0
      - 0
      - die 147.4 x 516.8 um, 2 clock buffers and 1 hold buffer over T6
+   * - L6
+     - lane
+     - release build, GDS and ECO, whole sign-off and release runs
+     - +162
+     - 0
+     - +11
+     - 0
+     - 0
+     - die 61.8 x 123.7 um, 26,741 cells, 62.4%
+   * - T8
+     - top
+     - release build, GDS and both ECO rounds, whole sign-off and release runs
+     - +46
+     - 0
+     - +5
+     - 0
+     - 0
+     - die 147.4 x 516.8 um, 27,927 cells, 64.7%
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
@@ -158,6 +176,8 @@ L4 and T5 are the closure build's first pass, recorded in
 build at the FIFO change, from an empty ``build/``, recorded in
 ``L5_T6_closure.rst``. T7 is T6's routed top through the ECO stage with the
 clock-sink repair and the second hold round, recorded in ``T7_clock_eco.rst``.
+L6 and T8 are the release build from an empty ``build/`` by one ``make -j3
+signoff``, recorded in ``L6_T8_release.rst``.
 
 M1 is the bench, mutants and coverage at both levels after the tests for
 the surviving mutants, recorded in ``M1_mutants.rst``.
