@@ -1,7 +1,8 @@
 # TOOLS
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS in its own config, so the
-# list must come from make's command line.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# list must come from make's command line. Clock gates enter only through mpa_clock_gate, and
+# the resizer may size them from ICGx1 to ICGx3.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx4* ICGx5* ICGx*DC* DFFHQx4_ASAP7*
 THREADS ?= 4
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 SIGNOFF = signoff run -j 4

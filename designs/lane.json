@@ -3,6 +3,7 @@
   "files": [
     "rtl/mpa_pkg.sv",
     "rtl/mpa_gf_pkg.sv",
+    "rtl/mpa_clock_gate.sv",
     "rtl/mpa_sync2.sv",
     "rtl/mpa_reset_sync.sv",
     "rtl/mpa_sram_1r1w_128x64.sv",

@@ -4,6 +4,7 @@ module fec_buffer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        fw_valid,
   input  logic [19:0] fw_word,
   input  logic [7:0]  fw_index,
@@ -120,6 +121,7 @@ module fec_buffer
   end
 
   mpa_sram_1r1w_128x64 u_sram (
+    .test_enable (test_enable),
     .wr_clk  (clk),
     .wr_en   (wr_en),
     .wr_addr (wr_addr),

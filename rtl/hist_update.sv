@@ -2,6 +2,7 @@
 module hist_update (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // events from the lane strip
   input  logic        event_valid,
@@ -148,6 +149,7 @@ module hist_update (
   end
 
   mpa_sram_1r1w_128x64 u_sram (
+    .test_enable (test_enable),
     .wr_clk  (clk),
     .wr_en   (write),
     .wr_addr (word),

@@ -178,6 +178,7 @@ module mpa_lane (
   fec_buffer u_fec_buffer (
     .clk      (rx_clk),
     .rst_n    (rx_reset_n),
+    .test_enable (scan_en),
     .fw_valid (fw_valid),
     .fw_word  (fw_word),
     .fw_index (fw_index),

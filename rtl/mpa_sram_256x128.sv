@@ -1,5 +1,6 @@
 // Wrapper of the single-port 256x128 trace bank.
 module mpa_sram_256x128 (
+  input  logic         test_enable,
   input  logic         clk,
   input  logic         en,
   input  logic         wr_en,
@@ -8,8 +9,18 @@ module mpa_sram_256x128 (
   output logic [127:0] rd_data
 );
 
+  logic gated_clk;
+
+  // The bank is clocked only in a cycle in which it is enabled.
+  mpa_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (en),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk    (clk),
+    .clk    (gated_clk),
     .ce_in  (en),
     .we_in  (wr_en),
     .addr_in(addr),

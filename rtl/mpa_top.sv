@@ -359,6 +359,7 @@ module mpa_top #(
   hist_update u_hist0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
     .event_valid  (event_valid[0]),
     .event_index  (event_index[0]),
     .event_take   (event_take[0]),
@@ -373,6 +374,7 @@ module mpa_top #(
   hist_update u_hist1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
     .event_valid  (event_valid[1]),
     .event_index  (event_index[1]),
     .event_take   (event_take[1]),
@@ -387,6 +389,7 @@ module mpa_top #(
   hist_update u_hist2 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
     .event_valid  (event_valid[2]),
     .event_index  (event_index[2]),
     .event_take   (event_take[2]),
@@ -401,6 +404,7 @@ module mpa_top #(
   hist_update u_hist3 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
     .event_valid  (event_valid[3]),
     .event_index  (event_index[3]),
     .event_take   (event_take[3]),
@@ -504,6 +508,7 @@ module mpa_top #(
   trace_write u_trace_write (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .load             (load),
     .store            (store),
     .store_trigger    (store_trigger),

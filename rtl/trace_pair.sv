@@ -4,6 +4,7 @@ module trace_pair #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // stage one
   input  logic         load,
@@ -58,6 +59,7 @@ module trace_pair #(
 
   // BANKS
   mpa_sram_256x128 u_bank_west (
+    .test_enable (test_enable),
     .clk     (clk),
     .en      (bank_enable[0]),
     .wr_en   (bank_write),
@@ -67,6 +69,7 @@ module trace_pair #(
   );
 
   mpa_sram_256x128 u_bank_east (
+    .test_enable (test_enable),
     .clk     (clk),
     .en      (bank_enable[1]),
     .wr_en   (bank_write),

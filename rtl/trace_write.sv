@@ -2,6 +2,7 @@
 module trace_write (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // trace control
   input  logic         load,
@@ -64,6 +65,7 @@ module trace_write (
   trace_pair #(.PAIR(2'd0)) u_pair0 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .load           (one_load),
     .write          (one_write),
     .address        (one_address),
@@ -79,6 +81,7 @@ module trace_write (
   trace_pair #(.PAIR(2'd1)) u_pair1 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .load           (one_load),
     .write          (one_write),
     .address        (one_address),
@@ -94,6 +97,7 @@ module trace_write (
   trace_pair #(.PAIR(2'd2)) u_pair2 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .load           (one_load),
     .write          (one_write),
     .address        (one_address),
@@ -109,6 +113,7 @@ module trace_write (
   trace_pair #(.PAIR(2'd3)) u_pair3 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .load           (one_load),
     .write          (one_write),
     .address        (one_address),

@@ -44,3 +44,12 @@ max = 198
 [[goal]]
 figure = "die_area_um2"
 max = 7646
+
+# Release 1.1: clock gating, on the release 1.0 workload (1.0: 18.2 mW and 29,473 cells)
+[[goal]]
+figure = "power_mw"
+max = 14.0
+
+[[goal]]
+figure = "synth_cells"
+max = 28400

@@ -85,3 +85,8 @@ max = 9
 [[goal]]
 figure = "die_area_um2"
 max = 76184
+
+# Release 1.1: clock gating, on the release 1.0 workload (1.0: 170.6 mW with the four partitions)
+[[goal]]
+figure = "power_mw"
+max = 130.0

@@ -5,6 +5,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# mpa_clock_gate instantiates the kit's clock gate cell in place of its latch model.
+export VERILOG_DEFINES = -D MPA_ICG_CELL
 export ADDITIONAL_LEFS += $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS += $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
