@@ -2,6 +2,7 @@
 module deskew (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   // lane strips
   input  logic [3:0]        lane_ready,
@@ -39,6 +40,7 @@ module deskew (
   logic       hold_expired;
   logic [5:0] hold_count;
   logic       emit;
+  logic [3:0] symbol_clk;
   logic       leave;
 
   assign all_up = &(lane_ready & lane_locked);
@@ -121,11 +123,22 @@ module deskew (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      symbol_tag <= word_tag[0];
-      symbol_data <= word_data;
+  // One gate for each lane's word, and the tag shares lane 0's gate.
+  for (genvar k = 0; k < 4; k++) begin : lane
+    mpa_clock_gate u_symbol_gate (
+      .clk         (clk),
+      .enable      (emit),
+      .test_enable (test_enable),
+      .gated_clk   (symbol_clk[k])
+    );
+
+    always_ff @(posedge symbol_clk[k]) begin
+      symbol_data[32*k +: 32] <= word_data[k];
     end
+  end
+
+  always_ff @(posedge symbol_clk[0]) begin
+    symbol_tag <= word_tag[0];
   end
 
 endmodule

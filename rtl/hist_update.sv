@@ -35,6 +35,7 @@ module hist_update (
   logic        upper;
   logic [6:0]  word;
   logic [63:0] last_write;
+  logic        word_clk;
 
   logic [63:0] array_data;
   logic [63:0] current;
@@ -108,11 +109,16 @@ module hist_update (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_write || take_read) begin
-      word <= issue_word;
-      upper <= event_index[0];
-    end
+  mpa_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (issue_write || take_read),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= issue_word;
+    upper <= event_index[0];
   end
 
   // READ-MODIFY-WRITE
@@ -142,9 +148,18 @@ module hist_update (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      last_write <= next;
+  for (genvar s = 0; s < 2; s++) begin : last_write_slice
+    logic slice_clk;
+
+    mpa_clock_gate u_last_write_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (test_enable),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      last_write[32*s +: 32] <= next[32*s +: 32];
     end
   end
 

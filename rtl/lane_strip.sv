@@ -2,6 +2,7 @@
 module lane_strip (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // partition ports
   input  logic        pay_valid,
@@ -71,15 +72,16 @@ module lane_strip (
     .DEPTH (PAY_DEPTH),
     .WIDTH (34)
   ) u_payload (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .flush      (!ready),
-    .push       (pay_arrived && ready),
-    .push_data  ({pay_tag_in, pay_data_in}),
-    .pop        (word_take),
-    .head_valid (word_valid),
-    .head_data  ({word_tag, word_data}),
-    .count      (pay_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .flush       (!ready),
+    .push        (pay_arrived && ready),
+    .push_data   ({pay_tag_in, pay_data_in}),
+    .pop         (word_take),
+    .head_valid  (word_valid),
+    .head_data   ({word_tag, word_data}),
+    .count       (pay_count)
   );
 
   // EVENT SKID BUFFER
@@ -87,15 +89,16 @@ module lane_strip (
     .DEPTH (EVT_DEPTH),
     .WIDTH (8)
   ) u_event (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .flush      (!ready || clearing),
-    .push       (evt_arrived && ready && !clearing),
-    .push_data  (evt_index_in),
-    .pop        (event_take),
-    .head_valid (event_valid),
-    .head_data  (event_index),
-    .count      (evt_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .flush       (!ready || clearing),
+    .push        (evt_arrived && ready && !clearing),
+    .push_data   (evt_index_in),
+    .pop         (event_take),
+    .head_valid  (event_valid),
+    .head_data   (event_index),
+    .count       (evt_count)
   );
 
   // CREDITS

@@ -262,6 +262,7 @@ module mpa_top #(
   lane_strip u_strip0 (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_enable (scan_en),
     .pay_valid   (pay_valid[0]),
     .pay_data    (pay_data[0]),
     .pay_tag     (pay_tag[0]),
@@ -286,6 +287,7 @@ module mpa_top #(
   lane_strip u_strip1 (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_enable (scan_en),
     .pay_valid   (pay_valid[1]),
     .pay_data    (pay_data[1]),
     .pay_tag     (pay_tag[1]),
@@ -310,6 +312,7 @@ module mpa_top #(
   lane_strip u_strip2 (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_enable (scan_en),
     .pay_valid   (pay_valid[2]),
     .pay_data    (pay_data[2]),
     .pay_tag     (pay_tag[2]),
@@ -334,6 +337,7 @@ module mpa_top #(
   lane_strip u_strip3 (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_enable (scan_en),
     .pay_valid   (pay_valid[3]),
     .pay_data    (pay_data[3]),
     .pay_tag     (pay_tag[3]),
@@ -420,6 +424,7 @@ module mpa_top #(
   deskew u_deskew (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_enable   (scan_en),
     .lane_ready    (strip_ready),
     .lane_locked   (strip_locked),
     .word_valid    (word_valid),
@@ -437,6 +442,7 @@ module mpa_top #(
   mtp_track u_mtp_track (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_enable    (scan_en),
     .symbol_valid   (symbol_valid),
     .symbol_tag     (symbol_tag),
     .header_sync    (symbol_data[31:8]),
@@ -533,6 +539,7 @@ module mpa_top #(
     .ring_out_data      (chain_data[0]),
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
+    .test_enable        (scan_en),
     .trigger_enable     (trigger_enable),
     .trigger_kind       (trigger_kind),
     .trigger_vc         (trigger_vc),

@@ -2,6 +2,7 @@
 module mtp_track (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // deskew
   input  logic         symbol_valid,
@@ -27,15 +28,17 @@ module mtp_track (
 
   import mpa_pkg::*;
 
-  logic [5:0] pending_table [64];
-  logic [5:0] active_table [64];
-  logic [5:0] slot;
-  logic       act_pending;
+  logic [63:0][5:0] pending_table;
+  logic [63:0][5:0] active_table;
+  logic [5:0]       slot;
+  logic             act_pending;
 
   logic data_symbol;
   logic sync_found;
   logic lose;
   logic last_slot;
+  logic pending_write;
+  logic active_load;
 
   assign data_symbol = symbol_valid && symbol_tag == TAG_DATA;
   assign sync_found = header_sync == MTP_SYNC;
@@ -92,17 +95,45 @@ module mtp_track (
   end
 
   // ALLOCATION TABLES
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 64; s++) begin
-      if (!rst_n) begin
-        pending_table[s] <= '0;
-        active_table[s] <= '0;
-      end else begin
-        if (alloc_write && alloc_slot == 6'(s)) begin
-          pending_table[s] <= alloc_vc;
+  // Each table has a gate for every four rows. A pending row keeps its row
+  // select, because the table's gates open on any allocation write.
+  assign pending_write = !rst_n || alloc_write;
+  assign active_load = !rst_n || (last_slot && act_pending);
+
+  for (genvar g = 0; g < 16; g++) begin : row_group
+    logic pending_clk;
+    logic active_clk;
+
+    mpa_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (pending_write),
+      .test_enable (test_enable),
+      .gated_clk   (pending_clk)
+    );
+
+    mpa_clock_gate u_active_gate (
+      .clk         (clk),
+      .enable      (active_load),
+      .test_enable (test_enable),
+      .gated_clk   (active_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      for (int r = 0; r < 4; r++) begin
+        if (!rst_n) begin
+          pending_table[4*g + r] <= '0;
+        end else if (alloc_slot == 6'(4*g + r)) begin
+          pending_table[4*g + r] <= alloc_vc;
         end
-        if (last_slot && act_pending) begin
-          active_table[s] <= pending_table[s];
+      end
+    end
+
+    always_ff @(posedge active_clk) begin
+      for (int r = 0; r < 4; r++) begin
+        if (!rst_n) begin
+          active_table[4*g + r] <= '0;
+        end else begin
+          active_table[4*g + r] <= pending_table[4*g + r];
         end
       end
     end

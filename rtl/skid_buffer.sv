@@ -5,6 +5,7 @@ module skid_buffer #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
   input  logic                       flush,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
@@ -18,15 +19,16 @@ module skid_buffer #(
   localparam int PW = $clog2(BODY);
   localparam int CW = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0] body [BODY];
-  logic [PW-1:0]    write_pointer;
-  logic [PW-1:0]    read_pointer;
-  logic [CW-1:0]    body_count;
+  logic [BODY-1:0][WIDTH-1:0] body;
+  logic [PW-1:0]               write_pointer;
+  logic [PW-1:0]               read_pointer;
+  logic [CW-1:0]               body_count;
 
   logic take;
   logic refill;
   logic push_to_head;
   logic push_to_body;
+  logic head_clk;
 
   // HEAD AND BODY MOVES
   // The body is never occupied while the head is empty, so the head refills
@@ -47,18 +49,34 @@ module skid_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  mpa_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (refill || push_to_head),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (refill) begin
       head_data <= body[read_pointer];
-    end else if (push_to_head) begin
+    end else begin
       head_data <= push_data;
     end
   end
 
-  // BODY
-  always_ff @(posedge clk) begin
-    if (push_to_body && !flush) begin
-      body[write_pointer] <= push_data;
+  // BODY ENTRIES
+  for (genvar i = 0; i < BODY; i++) begin : entry
+    logic entry_clk;
+
+    mpa_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push_to_body && !flush && write_pointer == PW'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      body[i] <= push_data;
     end
   end
 

@@ -15,6 +15,9 @@ module top_regs #(
   input  logic                           core_clk,
   input  logic                           core_rst_n,
 
+  // scan
+  input  logic                           test_enable,
+
   // configuration copy
   output logic [NUM_TRIGGERS-1:0]        trigger_enable,
   output logic [NUM_TRIGGERS-1:0][1:0]   trigger_kind,
@@ -84,6 +87,7 @@ module top_regs #(
   localparam logic [15:0] TOP_ID = 16'h5041;
 
   localparam int STATUS_BITS = 69;
+  localparam int STATUS_SLICE = STATUS_BITS / 3;
 
   // ring node
   logic [7:0]  decode_address;
@@ -104,8 +108,8 @@ module top_regs #(
   logic [NUM_TRIGGERS-1:0]        ring_trigger_enable;
   logic [NUM_TRIGGERS-1:0][1:0]   ring_trigger_kind;
   logic [NUM_TRIGGERS-1:0][5:0]   ring_trigger_vc;
-  logic [31:0]                    ring_pattern_word [NUM_TRIGGERS][4];
-  logic [31:0]                    ring_mask_word [NUM_TRIGGERS][4];
+  logic [NUM_TRIGGERS-1:0][3:0][31:0] ring_pattern_word;
+  logic [NUM_TRIGGERS-1:0][3:0][31:0] ring_mask_word;
   logic [NUM_TRIGGERS-1:0][127:0] ring_trigger_pattern;
   logic [NUM_TRIGGERS-1:0][127:0] ring_trigger_mask;
   logic [10:0]                    ring_post_trigger_count;
@@ -114,7 +118,9 @@ module top_regs #(
 
   // configuration writes
   logic        config_write;
+  logic        capture_config_write;
   logic        held_valid;
+  logic        held_load;
   logic [7:0]  held_address;
   logic [31:0] held_data;
   logic        apply;
@@ -122,6 +128,9 @@ module top_regs #(
   logic [31:0] apply_data;
 
   // ring-side request registers
+  logic        alloc_register_write;
+  logic        trace_register_write;
+  logic        hist_register_write;
   logic [2:0]  command_next;
   logic [2:0]  command_args;
   logic [5:0]  alloc_slot_next;
@@ -140,6 +149,7 @@ module top_regs #(
   logic                   trace_refused;
   logic [63:0]            hist_data;
   logic [STATUS_BITS-1:0] status;
+  logic                   trace_data_load;
   logic                   clear_in_flight;
   logic                   clear_confirming;
   logic                   clear_confirm_launched;
@@ -198,7 +208,22 @@ module top_regs #(
   logic                   hist_fire;
   logic [1:0]             hist_lane;
   logic [63:0]            hist_held;
+  logic [STATUS_BITS-1:0] status_now;
   logic [STATUS_BITS-1:0] status_held;
+
+  // gated clocks
+  logic held_clk;
+  logic post_trigger_count_clk;
+  logic copy_clk;
+  logic alloc_next_clk;
+  logic alloc_args_clk;
+  logic alloc_request_clk;
+  logic trace_register_clk;
+  logic trace_args_clk;
+  logic trace_address_clk;
+  logic hist_register_clk;
+  logic hist_args_clk;
+  logic hist_request_clk;
 
   // RING NODE
   ring_node u_node (
@@ -305,65 +330,124 @@ module top_regs #(
   assign apply_address = held_valid ? held_address : ring_write_address;
   assign apply_data = held_valid ? held_data : ring_write_data;
 
+  assign held_load = config_write && (config_hold || held_valid);
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       held_valid <= 1'b0;
-    end else if (config_write && (config_hold || held_valid)) begin
+    end else if (held_load) begin
       held_valid <= 1'b1;
     end else if (apply) begin
       held_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (config_write && (config_hold || held_valid)) begin
-      held_address <= ring_write_address;
-      held_data <= ring_write_data;
-    end
+  mpa_clock_gate u_held_gate (
+    .clk         (ring_clk),
+    .enable      (held_load),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_address <= ring_write_address;
+    held_data <= ring_write_data;
   end
+
+  // Capture configuration
+  assign capture_config_write = apply && apply_address == ADDR_CAPTURE_CFG;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_post_trigger_count <= '0;
       ring_trig_in_enable <= 1'b0;
       ring_trig_out_forward <= 1'b0;
-    end else if (apply && apply_address == ADDR_CAPTURE_CFG) begin
-      ring_post_trigger_count <= apply_data[10:0];
+    end else if (capture_config_write) begin
       ring_trig_in_enable <= apply_data[16];
       ring_trig_out_forward <= apply_data[17];
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    for (int k = 0; k < NUM_TRIGGERS; k++) begin
-      if (!ring_rst_n) begin
-        ring_trigger_enable[k] <= 1'b0;
-        ring_trigger_kind[k] <= '0;
-        ring_trigger_vc[k] <= '0;
-        for (int i = 0; i < 4; i++) begin
-          ring_pattern_word[k][i] <= '0;
-          ring_mask_word[k][i] <= '0;
-        end
-      end else if (apply) begin
-        if (apply_address == 8'(16 * (k + 1))) begin
-          ring_trigger_enable[k] <= apply_data[0];
-          ring_trigger_kind[k] <= apply_data[2:1];
-          ring_trigger_vc[k] <= apply_data[13:8];
-        end
-        for (int i = 0; i < 4; i++) begin
-          if (apply_address == 8'(16 * (k + 1) + 1 + i)) begin
-            ring_pattern_word[k][i] <= apply_data;
-          end
-          if (apply_address == 8'(16 * (k + 1) + 5 + i)) begin
-            ring_mask_word[k][i] <= apply_data;
-          end
-        end
-      end
+  mpa_clock_gate u_post_trigger_count_gate (
+    .clk         (ring_clk),
+    .enable      (!ring_rst_n || capture_config_write),
+    .test_enable (test_enable),
+    .gated_clk   (post_trigger_count_clk)
+  );
+
+  always_ff @(posedge post_trigger_count_clk) begin
+    if (!ring_rst_n) begin
+      ring_post_trigger_count <= '0;
+    end else begin
+      ring_post_trigger_count <= apply_data[10:0];
     end
   end
 
+  // Trigger registers
   for (genvar k = 0; k < NUM_TRIGGERS; k++) begin : comparator
+    logic control_write;
+    logic control_clk;
+
+    assign control_write = apply && apply_address == 8'(16 * (k + 1));
+
+    always_ff @(posedge ring_clk) begin
+      if (!ring_rst_n) begin
+        ring_trigger_enable[k] <= 1'b0;
+      end else if (control_write) begin
+        ring_trigger_enable[k] <= apply_data[0];
+      end
+    end
+
+    mpa_clock_gate u_control_gate (
+      .clk         (ring_clk),
+      .enable      (!ring_rst_n || control_write),
+      .test_enable (test_enable),
+      .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
+      if (!ring_rst_n) begin
+        ring_trigger_kind[k] <= '0;
+        ring_trigger_vc[k] <= '0;
+      end else begin
+        ring_trigger_kind[k] <= apply_data[2:1];
+        ring_trigger_vc[k] <= apply_data[13:8];
+      end
+    end
+
     for (genvar i = 0; i < 4; i++) begin : word
+      logic pattern_clk;
+      logic mask_clk;
+
+      mpa_clock_gate u_pattern_gate (
+        .clk         (ring_clk),
+        .enable      (!ring_rst_n || (apply && apply_address == 8'(16 * (k + 1) + 1 + i))),
+        .test_enable (test_enable),
+        .gated_clk   (pattern_clk)
+      );
+
+      always_ff @(posedge pattern_clk) begin
+        if (!ring_rst_n) begin
+          ring_pattern_word[k][i] <= '0;
+        end else begin
+          ring_pattern_word[k][i] <= apply_data;
+        end
+      end
+
+      mpa_clock_gate u_mask_gate (
+        .clk         (ring_clk),
+        .enable      (!ring_rst_n || (apply && apply_address == 8'(16 * (k + 1) + 5 + i))),
+        .test_enable (test_enable),
+        .gated_clk   (mask_clk)
+      );
+
+      always_ff @(posedge mask_clk) begin
+        if (!ring_rst_n) begin
+          ring_mask_word[k][i] <= '0;
+        end else begin
+          ring_mask_word[k][i] <= apply_data;
+        end
+      end
+
       assign ring_trigger_pattern[k][32*i +: 32] = ring_pattern_word[k][i];
       assign ring_trigger_mask[k][32*i +: 32] = ring_mask_word[k][i];
     end
@@ -399,28 +483,66 @@ module top_regs #(
     .acknowledge (config_acknowledge)
   );
 
+  // The enable flags stay on the free-running clock.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       trigger_enable <= '0;
-      trigger_kind <= '0;
-      trigger_vc <= '0;
-      post_trigger_count <= '0;
       trig_in_enable <= 1'b0;
       trig_out_forward <= 1'b0;
     end else if (config_copy) begin
       trigger_enable <= ring_trigger_enable;
-      trigger_kind <= ring_trigger_kind;
-      trigger_vc <= ring_trigger_vc;
-      post_trigger_count <= ring_post_trigger_count;
       trig_in_enable <= ring_trig_in_enable;
       trig_out_forward <= ring_trig_out_forward;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (config_copy) begin
-      trigger_pattern <= ring_trigger_pattern;
-      trigger_mask <= ring_trigger_mask;
+  mpa_clock_gate u_copy_gate (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || config_copy),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (!core_rst_n) begin
+      trigger_kind <= '0;
+      trigger_vc <= '0;
+      post_trigger_count <= '0;
+    end else begin
+      trigger_kind <= ring_trigger_kind;
+      trigger_vc <= ring_trigger_vc;
+      post_trigger_count <= ring_post_trigger_count;
+    end
+  end
+
+  // Wide registers take one gate for every 32 flops, to keep each gate's
+  // subtree short.
+  for (genvar k = 0; k < NUM_TRIGGERS; k++) begin : copy
+    for (genvar i = 0; i < 4; i++) begin : word
+      logic pattern_clk;
+      logic mask_clk;
+
+      mpa_clock_gate u_pattern_gate (
+        .clk         (core_clk),
+        .enable      (config_copy),
+        .test_enable (test_enable),
+        .gated_clk   (pattern_clk)
+      );
+
+      always_ff @(posedge pattern_clk) begin
+        trigger_pattern[k][32*i +: 32] <= ring_trigger_pattern[k][32*i +: 32];
+      end
+
+      mpa_clock_gate u_mask_gate (
+        .clk         (core_clk),
+        .enable      (config_copy),
+        .test_enable (test_enable),
+        .gated_clk   (mask_clk)
+      );
+
+      always_ff @(posedge mask_clk) begin
+        trigger_mask[k][32*i +: 32] <= ring_trigger_mask[k][32*i +: 32];
+      end
     end
   end
 
@@ -479,16 +601,39 @@ module top_regs #(
   assign clear = command_fire && command_bits[2];
 
   // ALLOCATION WRITES
-  always_ff @(posedge ring_clk) begin
+  // A launch never falls in the cycle of a register write, so the arguments
+  // load on the launch alone.
+  assign alloc_register_write = ring_write_enable && ring_write_address == ADDR_ALLOC_WRITE;
+
+  mpa_clock_gate u_alloc_next_gate (
+    .clk         (ring_clk),
+    .enable      (!ring_rst_n || alloc_register_write),
+    .test_enable (test_enable),
+    .gated_clk   (alloc_next_clk)
+  );
+
+  always_ff @(posedge alloc_next_clk) begin
     if (!ring_rst_n) begin
       alloc_slot_next <= '0;
       alloc_vc_next <= '0;
-      alloc_slot_args <= '0;
-      alloc_vc_args <= '0;
-    end else if (ring_write_enable && ring_write_address == ADDR_ALLOC_WRITE) begin
+    end else begin
       alloc_slot_next <= ring_write_data[5:0];
       alloc_vc_next <= ring_write_data[13:8];
-    end else if (alloc_launch) begin
+    end
+  end
+
+  mpa_clock_gate u_alloc_args_gate (
+    .clk         (ring_clk),
+    .enable      (!ring_rst_n || alloc_launch),
+    .test_enable (test_enable),
+    .gated_clk   (alloc_args_clk)
+  );
+
+  always_ff @(posedge alloc_args_clk) begin
+    if (!ring_rst_n) begin
+      alloc_slot_args <= '0;
+      alloc_vc_args <= '0;
+    end else begin
       alloc_slot_args <= alloc_slot_next;
       alloc_vc_args <= alloc_vc_next;
     end
@@ -498,7 +643,7 @@ module top_regs #(
     .clk           (ring_clk),
     .rst_n         (ring_rst_n),
     .core_in_reset (core_reset_seen),
-    .start         (ring_write_enable && ring_write_address == ADDR_ALLOC_WRITE),
+    .start         (alloc_register_write),
     .launch        (alloc_launch),
     .done          (alloc_done),
     .busy          (alloc_busy),
@@ -523,21 +668,47 @@ module top_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (alloc_start) begin
-      alloc_slot <= alloc_slot_args;
-      alloc_vc <= alloc_vc_args;
-    end
+  mpa_clock_gate u_alloc_request_gate (
+    .clk         (core_clk),
+    .enable      (alloc_start),
+    .test_enable (test_enable),
+    .gated_clk   (alloc_request_clk)
+  );
+
+  always_ff @(posedge alloc_request_clk) begin
+    alloc_slot <= alloc_slot_args;
+    alloc_vc <= alloc_vc_args;
   end
 
   // TRACE READ
-  always_ff @(posedge ring_clk) begin
+  assign trace_register_write = ring_write_enable && ring_write_address == ADDR_TRACE_READ;
+
+  mpa_clock_gate u_trace_register_gate (
+    .clk         (ring_clk),
+    .enable      (!ring_rst_n || trace_register_write),
+    .test_enable (test_enable),
+    .gated_clk   (trace_register_clk)
+  );
+
+  always_ff @(posedge trace_register_clk) begin
     if (!ring_rst_n) begin
       trace_read_register <= '0;
-      trace_args <= '0;
-    end else if (ring_write_enable && ring_write_address == ADDR_TRACE_READ) begin
+    end else begin
       trace_read_register <= ring_write_data[10:0];
-    end else if (trace_launch) begin
+    end
+  end
+
+  mpa_clock_gate u_trace_args_gate (
+    .clk         (ring_clk),
+    .enable      (!ring_rst_n || trace_launch),
+    .test_enable (test_enable),
+    .gated_clk   (trace_args_clk)
+  );
+
+  always_ff @(posedge trace_args_clk) begin
+    if (!ring_rst_n) begin
+      trace_args <= '0;
+    end else begin
       trace_args <= trace_read_register;
     end
   end
@@ -546,7 +717,7 @@ module top_regs #(
     .clk           (ring_clk),
     .rst_n         (ring_rst_n),
     .core_in_reset (core_reset_seen),
-    .start         (ring_write_enable && ring_write_address == ADDR_TRACE_READ),
+    .start         (trace_register_write),
     .launch        (trace_launch),
     .done          (trace_done),
     .busy          (trace_busy),
@@ -573,10 +744,15 @@ module top_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (trace_start) begin
-      trace_read_address <= trace_args;
-    end
+  mpa_clock_gate u_trace_address_gate (
+    .clk         (core_clk),
+    .enable      (trace_start),
+    .test_enable (test_enable),
+    .gated_clk   (trace_address_clk)
+  );
+
+  always_ff @(posedge trace_address_clk) begin
+    trace_read_address <= trace_args;
   end
 
   always_ff @(posedge core_clk) begin
@@ -585,30 +761,68 @@ module top_regs #(
     end
   end
 
-  // A refused read leaves the trace data as it was.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      trace_data <= '0;
       trace_refused <= 1'b0;
     end else if (trace_done) begin
       trace_refused <= trace_refused_held;
-      if (!trace_refused_held) begin
-        trace_data <= trace_read_data;
+    end
+  end
+
+  // A refused read leaves the trace data as it was.
+  assign trace_data_load = !ring_rst_n || (trace_done && !trace_refused_held);
+
+  for (genvar s = 0; s < 4; s++) begin : trace_data_slice
+    logic slice_clk;
+
+    mpa_clock_gate u_trace_data_gate (
+      .clk         (ring_clk),
+      .enable      (trace_data_load),
+      .test_enable (test_enable),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      if (!ring_rst_n) begin
+        trace_data[32*s +: 32] <= '0;
+      end else begin
+        trace_data[32*s +: 32] <= trace_read_data[32*s +: 32];
       end
     end
   end
 
   // HISTOGRAM READ
-  always_ff @(posedge ring_clk) begin
+  assign hist_register_write = ring_write_enable && ring_write_address == ADDR_HIST_READ;
+
+  mpa_clock_gate u_hist_register_gate (
+    .clk         (ring_clk),
+    .enable      (!ring_rst_n || hist_register_write),
+    .test_enable (test_enable),
+    .gated_clk   (hist_register_clk)
+  );
+
+  always_ff @(posedge hist_register_clk) begin
     if (!ring_rst_n) begin
       hist_word_register <= '0;
       hist_lane_register <= '0;
-      hist_word_args <= '0;
-      hist_lane_args <= '0;
-    end else if (ring_write_enable && ring_write_address == ADDR_HIST_READ) begin
+    end else begin
       hist_word_register <= ring_write_data[6:0];
       hist_lane_register <= ring_write_data[9:8];
-    end else if (hist_launch) begin
+    end
+  end
+
+  mpa_clock_gate u_hist_args_gate (
+    .clk         (ring_clk),
+    .enable      (!ring_rst_n || hist_launch),
+    .test_enable (test_enable),
+    .gated_clk   (hist_args_clk)
+  );
+
+  always_ff @(posedge hist_args_clk) begin
+    if (!ring_rst_n) begin
+      hist_word_args <= '0;
+      hist_lane_args <= '0;
+    end else begin
       hist_word_args <= hist_word_register;
       hist_lane_args <= hist_lane_register;
     end
@@ -618,7 +832,7 @@ module top_regs #(
     .clk           (ring_clk),
     .rst_n         (ring_rst_n),
     .core_in_reset (core_reset_seen),
-    .start         (ring_write_enable && ring_write_address == ADDR_HIST_READ),
+    .start         (hist_register_write),
     .launch        (hist_launch),
     .done          (hist_done),
     .busy          (hist_busy),
@@ -645,11 +859,16 @@ module top_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (hist_start) begin
-      hist_lane <= hist_lane_args;
-      hist_read_word <= hist_word_args;
-    end
+  mpa_clock_gate u_hist_request_gate (
+    .clk         (core_clk),
+    .enable      (hist_start),
+    .test_enable (test_enable),
+    .gated_clk   (hist_request_clk)
+  );
+
+  always_ff @(posedge hist_request_clk) begin
+    hist_lane <= hist_lane_args;
+    hist_read_word <= hist_word_args;
   end
 
   always_comb begin
@@ -658,17 +877,34 @@ module top_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (hist_finish) begin
-      hist_held <= hist_read_data[hist_lane];
-    end
-  end
+  for (genvar s = 0; s < 2; s++) begin : hist_slice
+    logic held_slice_clk;
+    logic data_slice_clk;
 
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      hist_data <= '0;
-    end else if (hist_done) begin
-      hist_data <= hist_held;
+    mpa_clock_gate u_hist_held_gate (
+      .clk         (core_clk),
+      .enable      (hist_finish),
+      .test_enable (test_enable),
+      .gated_clk   (held_slice_clk)
+    );
+
+    always_ff @(posedge held_slice_clk) begin
+      hist_held[32*s +: 32] <= hist_read_data[hist_lane][32*s +: 32];
+    end
+
+    mpa_clock_gate u_hist_data_gate (
+      .clk         (ring_clk),
+      .enable      (!ring_rst_n || hist_done),
+      .test_enable (test_enable),
+      .gated_clk   (data_slice_clk)
+    );
+
+    always_ff @(posedge data_slice_clk) begin
+      if (!ring_rst_n) begin
+        hist_data[32*s +: 32] <= '0;
+      end else begin
+        hist_data[32*s +: 32] <= hist_held[32*s +: 32];
+      end
     end
   end
 
@@ -696,30 +932,49 @@ module top_regs #(
     .acknowledge (status_acknowledge)
   );
 
-  always_ff @(posedge core_clk) begin
-    if (status_start) begin
-      status_held <= {
-        trigger_valid,
-        wrapped,
-        capture_state,
-        trigger_address,
-        write_address,
-        mtp_locked,
-        aligned,
-        lane_locked,
-        lane_ready,
-        |clearing,
-        loss_count,
-        realign_count
-      };
-    end
-  end
+  assign status_now = {
+    trigger_valid,
+    wrapped,
+    capture_state,
+    trigger_address,
+    write_address,
+    mtp_locked,
+    aligned,
+    lane_locked,
+    lane_ready,
+    |clearing,
+    loss_count,
+    realign_count
+  };
 
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      status <= '0;
-    end else if (status_done) begin
-      status <= status_held;
+  for (genvar s = 0; s < 3; s++) begin : status_slice
+    logic held_slice_clk;
+    logic status_slice_clk;
+
+    mpa_clock_gate u_status_held_gate (
+      .clk         (core_clk),
+      .enable      (status_start),
+      .test_enable (test_enable),
+      .gated_clk   (held_slice_clk)
+    );
+
+    always_ff @(posedge held_slice_clk) begin
+      status_held[STATUS_SLICE*s +: STATUS_SLICE] <= status_now[STATUS_SLICE*s +: STATUS_SLICE];
+    end
+
+    mpa_clock_gate u_status_gate (
+      .clk         (ring_clk),
+      .enable      (!ring_rst_n || status_done),
+      .test_enable (test_enable),
+      .gated_clk   (status_slice_clk)
+    );
+
+    always_ff @(posedge status_slice_clk) begin
+      if (!ring_rst_n) begin
+        status[STATUS_SLICE*s +: STATUS_SLICE] <= '0;
+      end else begin
+        status[STATUS_SLICE*s +: STATUS_SLICE] <= status_held[STATUS_SLICE*s +: STATUS_SLICE];
+      end
     end
   end
 

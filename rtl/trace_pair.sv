@@ -27,6 +27,7 @@ module trace_pair #(
   logic [1:0]   bank_enable;  // bit 0 west bank, bit 1 east bank
   logic         bank_write;
   logic [7:0]   bank_address;
+  logic         bank_address_clk;
   logic [127:0] bank_data;
   logic         bank_trigger;
 
@@ -45,15 +46,30 @@ module trace_pair #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (selected) begin
-      bank_address <= address[7:0];
-    end
+  mpa_clock_gate u_bank_address_gate (
+    .clk         (clk),
+    .enable      (selected),
+    .test_enable (test_enable),
+    .gated_clk   (bank_address_clk)
+  );
+
+  always_ff @(posedge bank_address_clk) begin
+    bank_address <= address[7:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (selected && write) begin
-      bank_data <= data;
+  // Wide registers take one gate for every 32 flops, to keep each gate's subtree short.
+  for (genvar s = 0; s < 4; s++) begin : bank_data_slice
+    logic slice_clk;
+
+    mpa_clock_gate u_bank_data_gate (
+      .clk         (clk),
+      .enable      (selected && write),
+      .test_enable (test_enable),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      bank_data[32*s +: 32] <= data[32*s +: 32];
     end
   end
 

@@ -25,6 +25,7 @@ module trace_write (
   logic         one_trigger;
   logic [10:0]  one_address;
   logic [127:0] one_data;
+  logic         one_address_clk;
 
   logic [3:0]        pair_stored;
   logic [3:0]        pair_trigger;
@@ -49,15 +50,30 @@ module trace_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      one_address <= entry_address;
-    end
+  mpa_clock_gate u_one_address_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (one_address_clk)
+  );
+
+  always_ff @(posedge one_address_clk) begin
+    one_address <= entry_address;
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      one_data <= capture_symbol;
+  // Wide registers take one gate for every 32 flops, to keep each gate's subtree short.
+  for (genvar s = 0; s < 4; s++) begin : one_data_slice
+    logic slice_clk;
+
+    mpa_clock_gate u_one_data_gate (
+      .clk         (clk),
+      .enable      (store),
+      .test_enable (test_enable),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      one_data[32*s +: 32] <= capture_symbol[32*s +: 32];
     end
   end
 
@@ -146,9 +162,18 @@ module trace_write (
     bank_three <= bank_two;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_three) begin
-      read_data <= bank_data[bank_three];
+  for (genvar s = 0; s < 4; s++) begin : read_data_slice
+    logic slice_clk;
+
+    mpa_clock_gate u_read_data_gate (
+      .clk         (clk),
+      .enable      (read_three),
+      .test_enable (test_enable),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      read_data[32*s +: 32] <= bank_data[bank_three][32*s +: 32];
     end
   end
 
