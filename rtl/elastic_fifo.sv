@@ -3,6 +3,7 @@ module elastic_fifo (
   input  logic        wr_clk,
   input  logic        wr_own_reset_n,
   input  logic        wr_other_reset_n,
+  input  logic        test_enable,
   input  logic        push,
   input  logic        push_enable,     // low until the rx copy of the configuration lands
   input  logic [33:0] push_data,       // tag in bits 33:32
@@ -23,7 +24,7 @@ module elastic_fifo (
   localparam int DEPTH = 32;
   localparam int POINTER_BITS = 6;
 
-  logic [33:0]             entry [DEPTH];
+  logic [DEPTH-1:0][33:0]  entry;
 
   // WRITE SIDE STATE
   logic                    wr_done;
@@ -36,6 +37,7 @@ module elastic_fifo (
   logic                    full;
   logic                    write;
   logic                    gap_pending;
+  logic [33:0]             write_word;
 
   // READ SIDE STATE
   logic                    rd_done;
@@ -104,9 +106,24 @@ module elastic_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      entry[wr_bin[POINTER_BITS-2:0]] <= gap_pending ? {TAG_GAP, 32'd0} : push_data;
+  // ENTRY WRITE
+  // Each entry has its own clock gate, opened by the write decode of the same
+  // cycle. The decode must not be registered: full would then miss the write
+  // in flight and let the next one overwrite an unread entry.
+  assign write_word = gap_pending ? {TAG_GAP, 32'd0} : push_data;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    mpa_clock_gate u_entry_gate (
+      .clk         (wr_clk),
+      .enable      (write && wr_bin[POINTER_BITS-2:0] == (POINTER_BITS-1)'(k)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[k] <= write_word;
     end
   end
 

@@ -3,6 +3,7 @@ module event_fifo (
   input  logic       wr_clk,
   input  logic       wr_own_reset_n,
   input  logic       wr_other_reset_n,
+  input  logic       test_enable,
   input  logic [1:0] evt_push,        // bit 0 codeword A, bit 1 codeword B
   input  logic [7:0] evt_position,
   output logic [1:0] dropped,         // events lost this cycle for want of room
@@ -20,7 +21,7 @@ module event_fifo (
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = 4;
 
-  logic [7:0]              entry [DEPTH];
+  logic [DEPTH-1:0][7:0]   entry;
 
   // WRITE SIDE STATE
   logic                    wr_done;
@@ -104,12 +105,23 @@ module event_fifo (
 
   // ENTRY WRITE
   // With both events accepted, A goes to the first free entry and B to the one after.
-  always_ff @(posedge wr_clk) begin
-    if (accepted != 2'd0) begin
-      entry[wr_bin[POINTER_BITS-2:0]] <= evt_position;
-    end
-    if (accepted == 2'd2) begin
-      entry[wr_bin[POINTER_BITS-2:0] + 1'b1] <= evt_position;
+  // Each entry's clock gate opens on its own write decode of the same cycle.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = (accepted != 2'd0 && wr_bin[POINTER_BITS-2:0] == (POINTER_BITS-1)'(k))
+                      || (accepted == 2'd2 && wr_bin[POINTER_BITS-2:0] + 1'b1 == (POINTER_BITS-1)'(k));
+
+    mpa_clock_gate u_entry_gate (
+      .clk         (wr_clk),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[k] <= evt_position;
     end
   end
 

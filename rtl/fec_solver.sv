@@ -5,6 +5,7 @@ module fec_solver
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic                 sd_valid,
   input  logic [1:0][3:0][9:0] sd_syndrome,
   input  logic                 sd_break,
@@ -94,13 +95,19 @@ module fec_solver
   for (genvar c = 0; c < 2; c++) begin : g_codeword
 
     // SYNDROMES
-    gf_t syndrome [4];
+    gf_t  syndrome [4];
+    logic syndrome_clk;
 
-    always_ff @(posedge clk) begin
-      if (sd_valid) begin
-        for (int j = 0; j < 4; j++) begin
-          syndrome[j] <= sd_syndrome[c][j];
-        end
+    mpa_clock_gate u_syndrome_gate (
+      .clk         (clk),
+      .enable      (sd_valid),
+      .test_enable (test_enable),
+      .gated_clk   (syndrome_clk)
+    );
+
+    always_ff @(posedge syndrome_clk) begin
+      for (int j = 0; j < 4; j++) begin
+        syndrome[j] <= sd_syndrome[c][j];
       end
     end
 
@@ -110,6 +117,7 @@ module fec_solver
     gf_t numerator_square;      // S2^2 + S1 S3
     logic syndrome_zero;
     logic first_syndrome_zero;
+    logic products_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -121,12 +129,17 @@ module fec_solver
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (at_products) begin
-        determinant <= gf_mul(syndrome[0], syndrome[2]) ^ gf_apply(SQUARE, syndrome[1]);
-        numerator_linear <= gf_mul(syndrome[0], syndrome[3]) ^ gf_mul(syndrome[1], syndrome[2]);
-        numerator_square <= gf_apply(SQUARE, syndrome[2]) ^ gf_mul(syndrome[1], syndrome[3]);
-      end
+    mpa_clock_gate u_products_gate (
+      .clk         (clk),
+      .enable      (at_products),
+      .test_enable (test_enable),
+      .gated_clk   (products_clk)
+    );
+
+    always_ff @(posedge products_clk) begin
+      determinant <= gf_mul(syndrome[0], syndrome[2]) ^ gf_apply(SQUARE, syndrome[1]);
+      numerator_linear <= gf_mul(syndrome[0], syndrome[3]) ^ gf_mul(syndrome[1], syndrome[2]);
+      numerator_square <= gf_apply(SQUARE, syndrome[2]) ^ gf_mul(syndrome[1], syndrome[3]);
     end
 
     // ERROR COUNT
@@ -137,6 +150,8 @@ module fec_solver
     gf_t  locator_numerator1;
     gf_t  locator_numerator2;
     gf_t  chain_input;
+    logic numerators_clk;
+    logic chain_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -150,11 +165,16 @@ module fec_solver
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (at_select) begin
-        locator_numerator1 <= (determinant != '0) ? numerator_linear : syndrome[1];
-        locator_numerator2 <= (determinant != '0) ? numerator_square : '0;
-      end
+    mpa_clock_gate u_numerators_gate (
+      .clk         (clk),
+      .enable      (at_select),
+      .test_enable (test_enable),
+      .gated_clk   (numerators_clk)
+    );
+
+    always_ff @(posedge numerators_clk) begin
+      locator_numerator1 <= (determinant != '0) ? numerator_linear : syndrome[1];
+      locator_numerator2 <= (determinant != '0) ? numerator_square : '0;
     end
 
     // INVERSE
@@ -167,11 +187,19 @@ module fec_solver
     gf_t inverse;
     gf_t locator1;
     gf_t locator2;
+    logic locator_clk;
 
-    always_ff @(posedge clk) begin
+    mpa_clock_gate u_chain_gate (
+      .clk         (clk),
+      .enable      (at_select || at_chien_load),
+      .test_enable (test_enable),
+      .gated_clk   (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk) begin
       if (at_select) begin
         chain_input <= (determinant != '0) ? determinant : syndrome[0];
-      end else if (at_chien_load) begin
+      end else begin
         chain_input <= locator1;
       end
     end
@@ -188,11 +216,16 @@ module fec_solver
     assign inverse = gf_apply(SQUARE, power_511);
 
     // LOCATOR
-    always_ff @(posedge clk) begin
-      if (at_locator) begin
-        locator1 <= gf_mul(locator_numerator1, inverse);
-        locator2 <= gf_mul(locator_numerator2, inverse);
-      end
+    mpa_clock_gate u_locator_gate (
+      .clk         (clk),
+      .enable      (at_locator),
+      .test_enable (test_enable),
+      .gated_clk   (locator_clk)
+    );
+
+    always_ff @(posedge locator_clk) begin
+      locator1 <= gf_mul(locator_numerator1, inverse);
+      locator2 <= gf_mul(locator_numerator2, inverse);
     end
 
     // CHIEN SEARCH
@@ -204,8 +237,14 @@ module fec_solver
     logic       root_even;
     logic       root_odd;
     logic [1:0] root_count;
-    gf_t        root_location [2];
-    logic [7:0] root_position [2];
+    gf_t [1:0]       root_location;
+    logic [1:0][7:0] root_position;
+    logic       first_root_load;
+    logic       first_root_even;
+    logic       second_root_load;
+    logic       second_root_even;
+    logic       first_root_clk;
+    logic       second_root_clk;
 
     assign root_even = (gf_t'(1) ^ term1 ^ term2) == '0;
     assign root_odd = (gf_t'(1) ^ gf_apply(DIVIDE_ALPHA, term1) ^ gf_apply(DIVIDE_ALPHA_2, term2)) == '0;
@@ -234,47 +273,90 @@ module fec_solver
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (chien_active) begin
-        if (root_even && root_count == 2'd0) begin
-          root_location[0] <= location;
-          root_position[0] <= position;
-        end else if (root_odd && root_count == 2'd0) begin
-          root_location[0] <= gf_apply(TIMES_ALPHA, location);
-          root_position[0] <= position - 8'd1;
-        end
+    // ROOTS
+    // The first root found goes to slot 0 and the second to slot 1, the even position first
+    // when both of a cycle's positions are roots.
+    assign first_root_even = root_even && root_count == 2'd0;
+    assign first_root_load = chien_active && (first_root_even || (root_odd && root_count == 2'd0));
+    assign second_root_even = root_even && root_count == 2'd1;
+    assign second_root_load = chien_active && (second_root_even || (root_odd && (root_count == 2'd1 || root_even)));
 
-        if (root_even && root_count == 2'd1) begin
-          root_location[1] <= location;
-          root_position[1] <= position;
-        end else if (root_odd && (root_count == 2'd1 || root_even)) begin
-          root_location[1] <= gf_apply(TIMES_ALPHA, location);
-          root_position[1] <= position - 8'd1;
-        end
+    mpa_clock_gate u_first_root_gate (
+      .clk         (clk),
+      .enable      (first_root_load),
+      .test_enable (test_enable),
+      .gated_clk   (first_root_clk)
+    );
+
+    always_ff @(posedge first_root_clk) begin
+      if (first_root_even) begin
+        root_location[0] <= location;
+        root_position[0] <= position;
+      end else begin
+        root_location[0] <= gf_apply(TIMES_ALPHA, location);
+        root_position[0] <= position - 8'd1;
+      end
+    end
+
+    mpa_clock_gate u_second_root_gate (
+      .clk         (clk),
+      .enable      (second_root_load),
+      .test_enable (test_enable),
+      .gated_clk   (second_root_clk)
+    );
+
+    always_ff @(posedge second_root_clk) begin
+      if (second_root_even) begin
+        root_location[1] <= location;
+        root_position[1] <= position;
+      end else begin
+        root_location[1] <= gf_apply(TIMES_ALPHA, location);
+        root_position[1] <= position - 8'd1;
       end
     end
 
     // ERROR VALUES
     // Y1 = (S1 + S0 X2) / (X1 + X2) and Y2 = S0 + Y1, or Y1 = S0 for one error.
-    gf_t value_numerator;
-    gf_t value_quotient;
-    gf_t value1;
-    gf_t value2;
+    gf_t  value_numerator;
+    gf_t  value_quotient;
+    gf_t  value1;
+    gf_t  value2;
+    logic numerator_clk;
+    logic quotient_clk;
+    logic values_clk;
 
-    always_ff @(posedge clk) begin
-      if (at_value_numerator) begin
-        value_numerator <= syndrome[1] ^ gf_mul(syndrome[0], root_location[1]);
-      end
-      if (at_value_quotient) begin
-        value_quotient <= gf_mul(value_numerator, inverse);
-      end
+    mpa_clock_gate u_numerator_gate (
+      .clk         (clk),
+      .enable      (at_value_numerator),
+      .test_enable (test_enable),
+      .gated_clk   (numerator_clk)
+    );
+
+    always_ff @(posedge numerator_clk) begin
+      value_numerator <= syndrome[1] ^ gf_mul(syndrome[0], root_location[1]);
     end
 
-    always_ff @(posedge clk) begin
-      if (at_values) begin
-        value1 <= two_errors ? value_quotient : syndrome[0];
-        value2 <= two_errors ? syndrome[0] ^ value_quotient : '0;
-      end
+    mpa_clock_gate u_quotient_gate (
+      .clk         (clk),
+      .enable      (at_value_quotient),
+      .test_enable (test_enable),
+      .gated_clk   (quotient_clk)
+    );
+
+    always_ff @(posedge quotient_clk) begin
+      value_quotient <= gf_mul(value_numerator, inverse);
+    end
+
+    mpa_clock_gate u_values_gate (
+      .clk         (clk),
+      .enable      (at_values),
+      .test_enable (test_enable),
+      .gated_clk   (values_clk)
+    );
+
+    always_ff @(posedge values_clk) begin
+      value1 <= two_errors ? value_quotient : syndrome[0];
+      value2 <= two_errors ? syndrome[0] ^ value_quotient : '0;
     end
 
     // SYNDROME REPRODUCTION
@@ -283,6 +365,7 @@ module fec_solver
     gf_t  term_second;
     gf_t  expected;
     logic reproduced;
+    logic terms_clk;
 
     always_comb begin
       expected = syndrome[0];
@@ -293,11 +376,18 @@ module fec_solver
       end
     end
 
-    always_ff @(posedge clk) begin
+    mpa_clock_gate u_terms_gate (
+      .clk         (clk),
+      .enable      (at_values || check_active),
+      .test_enable (test_enable),
+      .gated_clk   (terms_clk)
+    );
+
+    always_ff @(posedge terms_clk) begin
       if (at_values) begin
         term_first <= two_errors ? value_quotient : syndrome[0];
         term_second <= two_errors ? syndrome[0] ^ value_quotient : '0;
-      end else if (check_active) begin
+      end else begin
         term_first <= gf_mul(term_first, root_location[0]);
         term_second <= gf_mul(term_second, root_location[1]);
       end
@@ -316,6 +406,7 @@ module fec_solver
     logic roots_complete;
     logic values_nonzero;
     logic corrected;
+    logic result_clk;
 
     assign roots_complete = two_errors ? root_count == 2'd2 : root_count == 2'd1;
     assign values_nonzero = value1 != '0 && (!two_errors || value2 != '0);
@@ -325,11 +416,24 @@ module fec_solver
       if (!rst_n) begin
         sv_uncorrectable[c] <= 1'b0;
         sv_error_valid[c] <= '0;
-        sv_position[c] <= '0;
-        sv_value[c] <= '0;
       end else if (at_done) begin
         sv_uncorrectable[c] <= !clean && !corrected;
         sv_error_valid[c] <= corrected ? {two_errors, 1'b1} : 2'b00;
+      end
+    end
+
+    mpa_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (!rst_n || at_done),
+      .test_enable (test_enable),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      if (!rst_n) begin
+        sv_position[c] <= '0;
+        sv_value[c] <= '0;
+      end else begin
         sv_position[c][0] <= corrected ? root_position[0] : '0;
         sv_value[c][0] <= corrected ? value1 : '0;
         sv_position[c][1] <= (corrected && two_errors) ? root_position[1] : '0;

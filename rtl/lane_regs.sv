@@ -2,6 +2,7 @@
 module lane_regs (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        test_enable,
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
   output logic        ring_out_valid,
@@ -55,6 +56,7 @@ module lane_regs (
   logic [23:0] copy_data;
   logic        copy_ack_ring;
   logic        landed_ring;
+  logic        copy_data_clk;
 
   logic        snapshot_write;
   logic        snapshot_again;
@@ -66,6 +68,10 @@ module lane_regs (
   logic [31:0] drops_ring;
   logic        locked_ring;
   logic        ready_ring;
+  logic        snapshot_load;
+  logic        corrected_ring_clk;
+  logic        uncorrectable_ring_clk;
+  logic        drops_ring_clk;
 
   // RX SIDE
   logic        copy_request_rx;
@@ -82,6 +88,10 @@ module lane_regs (
   logic [31:0] corrected_hold;
   logic [31:0] uncorrectable_hold;
   logic [31:0] drops_hold;
+  logic        seed_clk;
+  logic        corrected_hold_clk;
+  logic        uncorrectable_hold_clk;
+  logic        drops_hold_clk;
 
   // NODE
   always_ff @(posedge ring_clk) begin
@@ -172,10 +182,15 @@ module lane_regs (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (copy_start) begin
-      copy_data <= {seed_value, control_enable};
-    end
+  mpa_clock_gate u_copy_data_gate (
+    .clk         (ring_clk),
+    .enable      (copy_start),
+    .test_enable (test_enable),
+    .gated_clk   (copy_data_clk)
+  );
+
+  always_ff @(posedge copy_data_clk) begin
+    copy_data <= {seed_value, control_enable};
   end
 
   // SNAPSHOT REQUEST
@@ -207,14 +222,49 @@ module lane_regs (
   end
 
   // The three registers change together, in the cycle that sees the acknowledgement.
-  always_ff @(posedge ring_clk) begin
+  assign snapshot_load = !ring_rst_n || (snapshot_request && snapshot_ack_ring);
+
+  mpa_clock_gate u_corrected_ring_gate (
+    .clk         (ring_clk),
+    .enable      (snapshot_load),
+    .test_enable (test_enable),
+    .gated_clk   (corrected_ring_clk)
+  );
+
+  always_ff @(posedge corrected_ring_clk) begin
     if (!ring_rst_n) begin
       corrected_ring <= 32'd0;
-      uncorrectable_ring <= 32'd0;
-      drops_ring <= 32'd0;
-    end else if (snapshot_request && snapshot_ack_ring) begin
+    end else begin
       corrected_ring <= corrected_hold;
+    end
+  end
+
+  mpa_clock_gate u_uncorrectable_ring_gate (
+    .clk         (ring_clk),
+    .enable      (snapshot_load),
+    .test_enable (test_enable),
+    .gated_clk   (uncorrectable_ring_clk)
+  );
+
+  always_ff @(posedge uncorrectable_ring_clk) begin
+    if (!ring_rst_n) begin
+      uncorrectable_ring <= 32'd0;
+    end else begin
       uncorrectable_ring <= uncorrectable_hold;
+    end
+  end
+
+  mpa_clock_gate u_drops_ring_gate (
+    .clk         (ring_clk),
+    .enable      (snapshot_load),
+    .test_enable (test_enable),
+    .gated_clk   (drops_ring_clk)
+  );
+
+  always_ff @(posedge drops_ring_clk) begin
+    if (!ring_rst_n) begin
+      drops_ring <= 32'd0;
+    end else begin
       drops_ring <= drops_hold;
     end
   end
@@ -256,10 +306,15 @@ module lane_regs (
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (copy_land) begin
-      seed <= copy_data[23:1];
-    end
+  mpa_clock_gate u_seed_gate (
+    .clk         (rx_clk),
+    .enable      (copy_land),
+    .test_enable (test_enable),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed <= copy_data[23:1];
   end
 
   // DROP COUNTERS
@@ -294,12 +349,37 @@ module lane_regs (
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (snapshot_take) begin
-      corrected_hold <= corrected_count;
-      uncorrectable_hold <= uncorrectable_count;
-      drops_hold <= {event_drops, overflows, lock_losses};
-    end
+  mpa_clock_gate u_corrected_hold_gate (
+    .clk         (rx_clk),
+    .enable      (snapshot_take),
+    .test_enable (test_enable),
+    .gated_clk   (corrected_hold_clk)
+  );
+
+  always_ff @(posedge corrected_hold_clk) begin
+    corrected_hold <= corrected_count;
+  end
+
+  mpa_clock_gate u_uncorrectable_hold_gate (
+    .clk         (rx_clk),
+    .enable      (snapshot_take),
+    .test_enable (test_enable),
+    .gated_clk   (uncorrectable_hold_clk)
+  );
+
+  always_ff @(posedge uncorrectable_hold_clk) begin
+    uncorrectable_hold <= uncorrectable_count;
+  end
+
+  mpa_clock_gate u_drops_hold_gate (
+    .clk         (rx_clk),
+    .enable      (snapshot_take),
+    .test_enable (test_enable),
+    .gated_clk   (drops_hold_clk)
+  );
+
+  always_ff @(posedge drops_hold_clk) begin
+    drops_hold <= {event_drops, overflows, lock_losses};
   end
 
 endmodule

@@ -21,9 +21,9 @@ module mpa_lane (
   output logic        ring_out_valid,
   output logic [7:0]  ring_out_data,
   input  logic [1:0]  lane_id,
+  input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,          // chains are stitched in the flow
-  input  logic [3:0]  scan_in,
+  input  logic [3:0]  scan_in,          // chains are stitched in the flow
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  scan_out
 );
@@ -191,6 +191,7 @@ module mpa_lane (
   fec_solver u_fec_solver (
     .clk              (rx_clk),
     .rst_n            (rx_reset_n),
+    .test_enable      (scan_en),
     .sd_valid         (sd_valid),
     .sd_syndrome      (sd_syndrome),
     .sd_break         (sd_break),
@@ -273,6 +274,7 @@ module mpa_lane (
     .wr_clk           (rx_clk),
     .wr_own_reset_n   (rx_own_reset_n),
     .wr_other_reset_n (rx_core_reset_n),
+    .test_enable      (scan_en),
     .push             (pk_valid),
     .push_enable      (config_valid),
     .push_data        ({pk_tag, pk_data}),
@@ -295,6 +297,7 @@ module mpa_lane (
     .wr_clk           (rx_clk),
     .wr_own_reset_n   (rx_own_reset_n),
     .wr_other_reset_n (rx_core_reset_n),
+    .test_enable      (scan_en),
     .evt_push         (config_valid ? evt_push : 2'b00),
     .evt_position     (evt_position),
     .dropped          (events_dropped),
@@ -356,6 +359,7 @@ module mpa_lane (
   lane_regs u_lane_regs (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_reset_n),
+    .test_enable         (scan_en),
     .ring_in_valid       (ring_in_valid),
     .ring_in_data        (ring_in_data),
     .ring_out_valid      (ring_out_valid),
