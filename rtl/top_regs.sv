@@ -110,6 +110,8 @@ module top_regs #(
   logic [NUM_TRIGGERS-1:0][5:0]   ring_trigger_vc;
   logic [NUM_TRIGGERS-1:0][3:0][31:0] ring_pattern_word;
   logic [NUM_TRIGGERS-1:0][3:0][31:0] ring_mask_word;
+  logic [NUM_TRIGGERS*128-1:0]       ring_pattern_flat;  // read-back view, one word at a time
+  logic [NUM_TRIGGERS*128-1:0]       ring_mask_flat;
   logic [NUM_TRIGGERS-1:0][127:0] ring_trigger_pattern;
   logic [NUM_TRIGGERS-1:0][127:0] ring_trigger_mask;
   logic [10:0]                    ring_post_trigger_count;
@@ -208,6 +210,7 @@ module top_regs #(
   logic                   hist_fire;
   logic [1:0]             hist_lane;
   logic [63:0]            hist_held;
+  logic [63:0]            hist_selected;
   logic [STATUS_BITS-1:0] status_now;
   logic [STATUS_BITS-1:0] status_held;
 
@@ -284,6 +287,9 @@ module top_regs #(
   end
 
   // READ DATA
+  assign ring_pattern_flat = ring_pattern_word;
+  assign ring_mask_flat = ring_mask_word;
+
   always_comb begin
     ring_read_data = '0;
     case (ring_read_address)
@@ -306,10 +312,10 @@ module top_regs #(
         for (int k = 0; k < NUM_TRIGGERS; k++) begin
           for (int i = 0; i < 4; i++) begin
             if (ring_read_address == 8'(16 * (k + 1) + 1 + i)) begin
-              ring_read_data = ring_pattern_word[k][i];
+              ring_read_data = ring_pattern_flat[128*k + 32*i +: 32];
             end
             if (ring_read_address == 8'(16 * (k + 1) + 5 + i)) begin
-              ring_read_data = ring_mask_word[k][i];
+              ring_read_data = ring_mask_flat[128*k + 32*i +: 32];
             end
           end
           if (ring_read_address == 8'(16 * (k + 1))) begin
@@ -841,6 +847,7 @@ module top_regs #(
   );
 
   assign hist_finish = hist_read_valid[hist_lane];
+  assign hist_selected = hist_read_data[hist_lane];
 
   handshake_sink u_hist_sink (
     .clk         (core_clk),
@@ -859,16 +866,23 @@ module top_regs #(
     end
   end
 
+  // The lane select is reset, because it picks hist_finish and an unknown select would
+  // leave the read handshake unknown after reset.
   mpa_clock_gate u_hist_request_gate (
     .clk         (core_clk),
-    .enable      (hist_start),
+    .enable      (!core_rst_n || hist_start),
     .test_enable (test_enable),
     .gated_clk   (hist_request_clk)
   );
 
   always_ff @(posedge hist_request_clk) begin
-    hist_lane <= hist_lane_args;
-    hist_read_word <= hist_word_args;
+    if (!core_rst_n) begin
+      hist_lane <= '0;
+      hist_read_word <= '0;
+    end else begin
+      hist_lane <= hist_lane_args;
+      hist_read_word <= hist_word_args;
+    end
   end
 
   always_comb begin
@@ -889,7 +903,7 @@ module top_regs #(
     );
 
     always_ff @(posedge held_slice_clk) begin
-      hist_held[32*s +: 32] <= hist_read_data[hist_lane][32*s +: 32];
+      hist_held[32*s +: 32] <= hist_selected[32*s +: 32];
     end
 
     mpa_clock_gate u_hist_data_gate (

@@ -36,6 +36,7 @@ module trace_write (
   logic [2:0]   bank_two;
   logic         read_three;
   logic [2:0]   bank_three;
+  logic [127:0] read_selected;
 
   // STAGE ONE
   always_ff @(posedge clk) begin
@@ -162,6 +163,8 @@ module trace_write (
     bank_three <= bank_two;
   end
 
+  assign read_selected = bank_data[bank_three];
+
   for (genvar s = 0; s < 4; s++) begin : read_data_slice
     logic slice_clk;
 
@@ -173,7 +176,7 @@ module trace_write (
     );
 
     always_ff @(posedge slice_clk) begin
-      read_data[32*s +: 32] <= bank_data[bank_three][32*s +: 32];
+      read_data[32*s +: 32] <= read_selected[32*s +: 32];
     end
   end
 

@@ -19,6 +19,27 @@ puts "RECORD design [llength [get_cells *]] [llength [get_ports *]] [llength [al
 # Every line between the two records is a finding.
 puts "RECORD check begin"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
+
+# check_setup counts a register as clocked when its clock pin sees either transition of a
+# clock. A clock gate whose ENA or SE is held at 1 can pass the falling edge alone, so every
+# register clock pin and gate output must see both.
+sta::worst_slack_cmd max
+set clock_sinks [all_registers -clock_pins]
+lappend clock_sinks {*}[get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter is_clock_gate *] -filter "direction == output"]
+foreach pin $clock_sinks {
+  set vertex [lindex [$pin vertices] 0]
+  set seen {}
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    if {[$paths has_next]} {
+      lappend seen $transition
+    }
+    $paths finish
+  }
+  if {[llength $seen] == 1} {
+    puts "Warning: clock pin [get_full_name $pin] sees only the $seen transition of its clock"
+  }
+}
 puts "RECORD check end"
 
 # OWN TIMING VIEW

@@ -21,6 +21,7 @@ CONTROL_OUTPUTS = TOP_OUTPUTS + ["u_lane%d.%s" % (lane, port) for lane in range(
 
 RESULT = re.compile(r"^FOURSTATE output (\S+) unknown (\d+) first (\S+) changes (\d+)$")
 PLAYED = re.compile(r"^FOURSTATE lane(\d) played (\d+) words$")
+GATE = re.compile(r"^FOURSTATE gate (.+?)\s+unknown (\S+)$")
 
 # CELL MODELS
 # The platform ships Verilog models for RVT only. LVT and SLVT cells have the same functions,
@@ -29,6 +30,21 @@ CELL_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 FLAVOURS = ["R", "L", "SL"]
 SEQUENTIAL_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
 CLOCK_TO_Q = "0.01"
+CLOCK_GATE_MODEL = re.compile(r"^(module ICG\w*_ASAP7_75t_R \(.*?)^(endmodule)", re.M | re.S)
+CLOCK_GATE_CELL = re.compile(r"^\s*ICG\w*_ASAP7_75t_S?[LR]\s", re.M)
+
+# A clock gate whose enable latch is still unknown at a rising clock after the resets gives
+# every flop behind it an unknown edge in each cycle, so its first such edge is reported.
+CLOCK_GATE_WATCH = """
+	// Four-state watch
+	reg fourstate_reported = 1'b0;
+	always @(posedge CLK) begin
+		if (fourstate_tb.u_watch.watching && int_fwire_IQ !== 1'b0 && int_fwire_IQ !== 1'b1 && !fourstate_reported) begin
+			fourstate_reported = 1'b1;
+			$display("FOURSTATE gate %m unknown %0.3f", $realtime);
+		end
+	end
+"""
 
 
 def fail(message):
@@ -82,6 +98,12 @@ def cell_models(out):
     text, count = SEQUENTIAL_OUTPUT.subn(r"\1buf #%s (\2, \3);" % CLOCK_TO_Q, text)
     if count == 0:
         fail("no flop or latch outputs found in the cell models of %s" % folder)
+    gates = [match.group(1) for match in CLOCK_GATE_MODEL.finditer(text)]
+    if not gates:
+        fail("no clock gate (ICG) cell models found in %s" % folder)
+    if any("altos_latch (int_fwire_IQ," not in body for body in gates):
+        fail("a clock gate model in %s has no enable latch int_fwire_IQ to watch" % folder)
+    text = CLOCK_GATE_MODEL.sub(lambda match: match.group(1) + CLOCK_GATE_WATCH + match.group(2), text)
     models = out / "cells.v"
     models.write_text("".join(text.replace("_ASAP7_75t_R", "_ASAP7_75t_%s" % flavour) for flavour in FLAVOURS))
     return models
@@ -136,8 +158,11 @@ def main():
     watch.write_text(watch_module(CONTROL_OUTPUTS))
 
     cells = []
+    gate_cells = 0
     if netlists:
         cells = [cell_models(options.out)] + [path.resolve() for path in netlists]
+        copies = {options.lane_netlist: 4, options.top_netlist: 1}
+        gate_cells = sum(copies[path] * len(CLOCK_GATE_CELL.findall(path.read_text())) for path in netlists)
 
     # COMPILE
     # Icarus 13 has no concurrent assertions, so -gsupported-assertions drops the RTL's
@@ -177,6 +202,7 @@ def main():
 
     results = {}
     played = {}
+    gates = {}
     for line in log.splitlines():
         match = RESULT.match(line.strip())
         if match:
@@ -184,6 +210,11 @@ def main():
         match = PLAYED.match(line.strip())
         if match:
             played[int(match.group(1))] = int(match.group(2))
+        match = GATE.match(line.strip())
+        if match:
+            gates[match.group(1)] = float(match.group(2))
+        if line.startswith("FOURSTATE ") and not any(pattern.match(line.strip()) for pattern in (RESULT, PLAYED, GATE)):
+            fail("unparsed simulation line: %s" % line.strip())
     absent = [name for name in CONTROL_OUTPUTS if name not in results]
     if absent:
         fail("no result for %s" % ", ".join(absent))
@@ -195,17 +226,25 @@ def main():
     for name in CONTROL_OUTPUTS:
         unknown, first, changes = results[name]
         rows.append("%-24s %10d %12s %8d" % (name, unknown, "%.3f" % first if unknown else "-", changes))
+    for name, first in sorted(gates.items(), key=lambda item: (item[1], item[0])):
+        rows.append("gate %s unknown from %.3f ns" % (name, first))
     (options.out / "report.txt").write_text("source: %s\n%s\n" % (level, "\n".join(rows)))
     print("four_state: %s" % level)
     print("\n".join(rows))
 
     unknown = [name for name in CONTROL_OUTPUTS if results[name][0]]
     moving = sum(1 for name in CONTROL_OUTPUTS if results[name][2])
-    figures = "%d of %d control outputs unknown in %.0f ns after reset, %d of them changed, case %s, %d to %d words a lane, %s" % (
-        len(unknown), len(CONTROL_OUTPUTS), options.run_ns, moving, options.case.name, min(played.values()), max(played.values()), level)
+    figures = "%d of %d control outputs unknown in %.0f ns after reset, %d of them changed, case %s, %d to %d words a lane" % (
+        len(unknown), len(CONTROL_OUTPUTS), options.run_ns, moving, options.case.name, min(played.values()), max(played.values()))
+    if netlists:
+        figures += ", %d of %d clock gate cells unknown after reset" % (len(gates), gate_cells)
+    figures += ", %s" % level
     if unknown:
         first = sorted(unknown, key=lambda name: results[name][1])
         fail("%s: %s" % (figures, ", ".join("%s from %.3f ns" % (name, results[name][1]) for name in first[:8])))
+    if gates:
+        first = sorted(gates, key=lambda name: (gates[name], name))
+        fail("%s: %s" % (figures, ", ".join("%s from %.3f ns" % (name, gates[name]) for name in first[:4])))
     print("four_state: PASS %s" % figures)
 
 

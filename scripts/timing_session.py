@@ -1,4 +1,5 @@
 import concurrent.futures
+import gzip
 import os
 import pathlib
 import re
@@ -25,22 +26,68 @@ LIBRARY_SETS = (
 MACRO_LIBRARIES = ("fakeregfile_128x64.lib", "fakeram_256x128.lib")
 RECORD = re.compile(r"^RECORD (\S+)(?: (.*))?$")
 
+# CLOCK GATE ARCS
+# OpenSTA disables an unconditional arc wherever a conditional arc between the same pins is
+# enabled. The kit's ICG cells have a falling CLK to GCLK arc under ENA | SE, so with scan_en
+# held at 1 (shift) the arc that carries the rising edge is disabled and the registers behind
+# every gate go unclocked. The sessions read copies of the SEQ Liberty without that condition,
+# as sign-off does, and a gate cell without it stops the check.
+GATE_CONDITION = re.compile(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
+CELL = re.compile(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', re.M)
+MENDED_LIBERTY = ROOT / "build" / "checks" / "liberty"
+
 
 class CheckError(Exception):
     pass
 
 
-def liberty_files(corner):
+def mend_liberty(source, folder=MENDED_LIBERTY):
+    """The path of a copy of a Liberty file with the clock gate condition removed from its
+    ICG cells, or the file itself if it has no ICG cell."""
+    source = pathlib.Path(source)
+    opener = gzip.open if source.suffix == ".gz" else open
+    with opener(source, "rt") as handle:
+        text = handle.read()
+    cells = list(CELL.finditer(text))
+    pieces = [text[:cells[0].start()]] if cells else [text]
+    unmended = []
+    gates = 0
+    for index, cell in enumerate(cells):
+        body = text[cell.start():cells[index + 1].start() if index + 1 < len(cells) else len(text)]
+        if cell.group(1).startswith("ICG"):
+            gates += 1
+            body, count = GATE_CONDITION.subn(r"\1", body)
+            if count != 1:
+                unmended.append("%s (%d)" % (cell.group(1), count))
+        pieces.append(body)
+    if not gates:
+        return str(source)
+    if unmended:
+        raise CheckError("%s: the clock gate arc condition to remove is not found exactly once in %s"
+                         % (source, ", ".join(unmended)))
+
+    # Sessions of other checks may read the copy while it is written, so it is replaced whole.
+    folder.mkdir(parents=True, exist_ok=True)
+    target = folder / (source.name[:-3] if source.suffix == ".gz" else source.name)
+    mended = "".join(pieces)
+    if not target.is_file() or target.read_text() != mended:
+        partial = folder / ("%s.%d.part" % (target.name, os.getpid()))
+        partial.write_text(mended)
+        os.replace(partial, target)
+    return str(target)
+
+
+def liberty_files(corner, folder=MENDED_LIBERTY):
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise CheckError("FLOW_HOME is not set, so the ASAP7 Liberty can't be found")
-    folder = pathlib.Path(flow_home) / "platforms" / "asap7" / "lib" / "NLDM"
+    library = pathlib.Path(flow_home) / "platforms" / "asap7" / "lib" / "NLDM"
     names = [name.format(vt=vt, corner=CORNERS[corner]) for vt in FLAVOURS for name in LIBRARY_SETS]
-    files = [folder / name for name in names + list(MACRO_LIBRARIES)]
+    files = [library / name for name in names + list(MACRO_LIBRARIES)]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         raise CheckError("missing Liberty: %s" % ", ".join(missing))
-    return [str(path) for path in files]
+    return [mend_liberty(path, folder) if "_SEQ_" in path.name else str(path) for path in files]
 
 
 def add_design_options(parser, flat=True):
@@ -215,6 +262,14 @@ class Verdicts:
         sys.exit(1 if self.failed else 0)
 
 
-# The Liberty of one corner, for sessions that make runs directly
+# The Liberty of one corner for sessions that make runs directly, or with --mend the given
+# Liberty files with mended copies in place of those that hold clock gates
 if __name__ == "__main__":
-    print(" ".join(liberty_files(sys.argv[1])))
+    try:
+        if sys.argv[1:2] == ["--mend"]:
+            print(" ".join(mend_liberty(path) for path in sys.argv[2:]))
+        else:
+            print(" ".join(liberty_files(sys.argv[1])))
+    except CheckError as error:
+        print("timing_session: %s" % error, file=sys.stderr)
+        sys.exit(1)

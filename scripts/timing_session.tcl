@@ -246,6 +246,29 @@ proc record {args} {
 
 sta::worst_slack_cmd max
 
+# CLOCK EDGES
+# A clock gate whose ENA or SE is held at 1 can pass the falling edge of its clock alone, and
+# the registers behind it then go untimed without a warning. Every register clock pin and
+# gate output must see both transitions.
+set clock_sinks [all_registers -clock_pins]
+lappend clock_sinks {*}[get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter is_clock_gate *] -filter "direction == output"]
+set one_edge {}
+foreach pin $clock_sinks {
+  set vertex [lindex [$pin vertices] 0]
+  set seen 0
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    incr seen [$paths has_next]
+    $paths finish
+  }
+  if {$seen == 1} {
+    lappend one_edge [get_full_name $pin]
+  }
+}
+if {[llength $one_edge]} {
+  error "[llength $one_edge] clock pins see only one transition of their clock, first [lrange $one_edge 0 4]"
+}
+
 # PARASITIC ANNOTATION
 # Drivers without a load (dummy clock loads, unused SRAM outputs) have no wire to annotate,
 # so they are counted apart.

@@ -53,6 +53,41 @@ class FourState(unittest.TestCase):
         self.assertIn("four_state: FAIL the simulation reported 1 errors, first: ERROR run_ns=500.0 ends before", result.stdout)
 
 
+# A lane netlist that only passes the ring through, with one gated flop. The gate's enable
+# comes from a flop that is reset with core_rst_n or, in place of ENABLE, from one without reset.
+GATED_LANE = """module mpa_lane (rx_clk, rx_rst_n, rxd, pay_valid, pay_data, pay_tag, pay_credit, evt_valid, evt_index,
+  evt_credit, lane_ready, lane_locked, core_clk, core_rst_n, ring_clk, ring_rst_n, ring_in_valid, ring_in_data,
+  ring_out_valid, ring_out_data, lane_id, scan_en, scan_in, scan_out);
+ input rx_clk, rx_rst_n, pay_credit, evt_credit, core_clk, core_rst_n, ring_clk, ring_rst_n, ring_in_valid, scan_en;
+ input [19:0] rxd;
+ input [7:0] ring_in_data;
+ input [1:0] lane_id;
+ input [3:0] scan_in;
+ output pay_valid, evt_valid, lane_ready, lane_locked, ring_out_valid;
+ output [31:0] pay_data;
+ output [1:0] pay_tag;
+ output [7:0] evt_index, ring_out_data;
+ output [3:0] scan_out;
+ wire reset_qn, free_qn, enable, gated, data_qn;
+ DFFHQNx1_ASAP7_75t_L reset_flop (.CLK(core_clk), .D(core_rst_n), .QN(reset_qn));
+ DFFHQNx1_ASAP7_75t_L free_flop (.CLK(core_clk), .D(free_qn), .QN(free_qn));
+ INVx1_ASAP7_75t_SL enable_inverter (.A(ENABLE), .Y(enable));
+ ICGx1_ASAP7_75t_L gate (.CLK(core_clk), .ENA(enable), .SE(scan_en), .GCLK(gated));
+ DFFHQNx1_ASAP7_75t_SL data_flop (.CLK(gated), .D(data_qn), .QN(data_qn));
+ assign ring_out_valid = ring_in_valid;
+ assign ring_out_data = ring_in_data;
+ assign pay_valid = 1'b0;
+ assign evt_valid = 1'b0;
+ assign lane_ready = 1'b0;
+ assign lane_locked = 1'b0;
+ assign pay_data = {31'd0, data_qn};
+ assign pay_tag = 2'd0;
+ assign evt_index = 8'd0;
+ assign scan_out = 4'd0;
+endmodule
+"""
+
+
 class FourStateNetlist(unittest.TestCase):
     def setUp(self):
         self.work = pathlib.Path(tempfile.mkdtemp(prefix="four_state_netlist_"))
@@ -126,6 +161,23 @@ class FourStateNetlist(unittest.TestCase):
         result = self.run_check("--lane-netlist", str(self.work / "absent.v"))
         self.assertNotEqual(result.returncode, 0, result.stdout)
         self.assertIn("four_state: FAIL no netlist", result.stdout)
+
+    def test_clock_gate_known_after_reset(self):
+        netlist = self.work / "mpa_lane.v"
+        netlist.write_text(GATED_LANE.replace("ENABLE", "reset_qn"))
+        result = self.run_check("--lane-netlist", str(netlist))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("0 of 4 clock gate cells unknown after reset", result.stdout)
+
+    def test_clock_gate_enabled_by_a_flop_without_reset(self):
+        # Every control output stays known, so only the gate's own latch shows the fault.
+        netlist = self.work / "mpa_lane.v"
+        netlist.write_text(GATED_LANE.replace("ENABLE", "free_qn"))
+        result = self.run_check("--lane-netlist", str(netlist))
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("four_state: FAIL 0 of 27 control outputs unknown", result.stdout)
+        self.assertIn("4 of 4 clock gate cells unknown after reset", result.stdout)
+        self.assertIn("u_lane0.gate", result.stdout)
 
     def test_netlist_with_unknown_cell(self):
         netlist = self.work / "mpa_lane.v"

@@ -94,6 +94,14 @@ class ScanShift(unittest.TestCase):
         result = self.run_check(tied)
         self.assertFailsWith(result, "chain 0: ")
 
+    def test_clock_gate_without_test_enable(self):
+        # With SE tied low the gate stays closed in shift, so f1 holds its value.
+        closed = LANE.replace(".ENA(1'b0), .SE(scan_en)", ".ENA(1'b0), .SE(1'b0)")
+        self.assertNotEqual(closed, LANE)
+        result = self.run_check(closed)
+        self.assertFailsWith(result, "chain 0: ")
+        self.assertRegex(result.stdout, r"\n1 +2 +no +\d+ +0 +0\n")
+
     def test_length_against_stitching_report(self):
         log = self.work / "place.log"
         log.write_text("stitch_scan_chains: chain 0 on rx_clk, 3 flops\nstitch_scan_chains: chain 1 on rx_clk, 3 flops\n")
