@@ -502,6 +502,143 @@ presentation. A ``trig_in`` pulse sampled at edge 0 marks the symbol
 presented at edge 0, and with ``trig_out_forward`` set it reaches
 ``trig_out`` at edge 4.
 
+Clock gating
+------------
+
+Release 1.1 adds clock gates to both levels. Function, ports, outlines,
+timing targets and the workload are those of release 1.0, and nothing
+visible at the ports changes by a cycle.
+
+Every gate is an instance of ``mpa_clock_gate`` (``clk``, ``enable``,
+``test_enable``, ``gated_clk``). In simulation it is a latch that is
+transparent while ``clk`` is low, followed by an AND. In synthesis the flow
+defines ``MPA_ICG_CELL`` and the wrapper becomes the kit's integrated clock
+gate (``ICGx2_ASAP7_75t_L``, which the resizer may size from ICGx1 to
+ICGx3). ``test_enable`` is ``scan_en`` at every gate, so in shift mode
+every gated flop is clocked and every scan chain keeps its release 1.0
+length.
+
+Memory clocks
+  Each SRAM clock pin has a gate of its own in the SRAM wrapper, enabled by
+  the strobe that drives that port's enable in the same cycle. A memory is
+  therefore clocked only in a cycle in which it is read or written, and a
+  wrong enable loses an access.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - memory
+       - clock pin
+       - gate enable
+       - gates
+     * - FEC buffer (lane)
+       - ``wclk``, ``rclk``
+       - ``wr_en``, ``rd_en`` of ``fec_buffer``
+       - 2 in each lane
+     * - histogram file (top)
+       - ``wclk``, ``rclk``
+       - ``write``, ``array_read`` of ``hist_update``
+       - 8
+     * - trace bank (top)
+       - ``clk``
+       - ``bank_enable`` bit of its ``trace_pair``
+       - 8
+
+Register gates
+  A gate serves one data register whose flops all load together on one
+  enable, at least 8 flops of one clock, and the enable is the register's
+  own load condition of the present cycle. Such a register has no hold
+  multiplexer, so its D input is the new value alone. A register with a
+  synchronous reset keeps being clocked in reset, because its gate enable
+  includes the reset term. A table written one row at a time (the MTP
+  pending table) keeps its row select and is gated on the table's write
+  strobe as a whole. Wide registers take one gate for about every 32 flops.
+
+  Valid, control and state flags are never gated, and neither are
+  synchronizer and reset synchronizer flops, Gray pointers, FIFO sequencer
+  flags, the rxd capture flops, the ring node's shift path, or a register
+  that another domain reads without a handshake. No function depends on a
+  gated flop being clocked in a cycle in which its enable is low.
+
+  .. list-table:: Lane register gates
+     :header-rows: 1
+
+     * - unit
+       - register
+       - gate enable
+     * - ``elastic_fifo``
+       - each of the 32 entries (34 bits)
+       - ``write`` and the entry's decode of ``wr_bin``
+     * - ``event_fifo``
+       - each of the 8 entries (8 bits)
+       - the entry's own write decode
+     * - ``fec_solver``
+       - syndromes, locator products and numerators, locator, roots,
+         error value numerator, quotient and values, check terms, result
+       - the solver step that loads each of them (``sd_valid``,
+         ``at_products``, ``at_select``, ``at_locator``, root loads,
+         ``at_value_numerator``, ``at_value_quotient``, ``at_values``,
+         reset or ``at_done``)
+     * - ``lane_regs``
+       - configuration copy on the ring side and in the rx domain,
+         counter holding registers and their ring copies
+       - ``copy_start``, ``copy_land``, ``snapshot_take``,
+         ``snapshot_load``
+
+  .. list-table:: Top register gates
+     :header-rows: 1
+
+     * - unit
+       - register
+       - gate enable
+     * - ``top_regs``
+       - trigger pattern, mask, kind, VC and post-trigger count (core side)
+       - ``config_copy`` (with reset for kind, VC and count)
+     * - ``top_regs``
+       - ring-side pattern and mask words, trigger kind and VC, write
+         registers and their held arguments, trace, histogram and status
+         results
+       - reset or the write of that register, or that channel's launch or
+         done
+     * - ``trace_write``
+       - stage-one address and data, read data
+       - ``load``, ``store``, ``read_three``
+     * - ``trace_pair``
+       - bank address and data
+       - ``selected``, ``selected && write``
+     * - ``mtp_track``
+       - pending table (row select kept), active table (loaded whole)
+       - reset or the allocation write, reset or ACT at the last slot
+     * - ``deskew``
+       - link symbol data and tag
+       - ``emit``
+     * - ``skid_buffer``
+       - each payload and event entry, and the head registers
+       - the entry's own write decode of the present cycle
+     * - ``hist_update``
+       - last written word, word address and counter select
+       - ``write``, ``issue_write || take_read``
+
+Enable timing
+  The latch checks its enable against the rising edge at its own clock
+  pin, which is ahead of its flops' clocks by the gate and its subtree, at
+  most 75 ps at SS. Every enable comes from a flop or a short decode. The
+  elastic FIFO's entry enable is the write decode of the present cycle (the
+  write pointer flops, the full compare and a 5-bit decode), about 800 ps
+  of the period. It is never registered a cycle ahead, since ``full`` would
+  then miss the write in flight and the next write would overwrite an
+  unread entry.
+
+Clock trees with gates
+  A register gate is placed among its flops and fed from the level above
+  the leaf buffers, and it drives its flops directly or through leaf
+  buffers. A memory gate is fed from the net above the leaf buffer of its
+  nearest registers and drives the memory pin through a strong buffer at
+  the pin, so the memory is clocked within about 10 ps of its registers.
+  The top drives every partition clock pin from a strong buffer placed at
+  the pin, so that the pin's transition stays within the 60 ps clock-pin
+  limit at SS.
+
 Sizes and margins
 -----------------
 
