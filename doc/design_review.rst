@@ -4,7 +4,11 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan later added
 four cases (R12 to R15), and R16 is a case that was considered and not
-taken. Each row gives the failing case, its severity, the fix now in the
+taken. Release 1.1 (clock gating) had the same kind of review against the
+requirements, the plan and release 1.0's measured results, which gave
+R17 to R24. In release 1.1 the testbench and the workload are those of
+release 1.0, so a case that needs a new test is covered by an RTL
+assertion, a formal proof or an own check. Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run or sign-off run that covers it. The
 bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
 
@@ -162,3 +166,88 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
        register at its pin.
      - Top trig_out port timing and port skew in sign-off (run T3: both
        pass)
+   * - R17
+     - Gating the histogram stages while no event is pending stops a ring
+       read of a histogram word (``word`` and ``readout`` never load), the
+       clear after a reset never runs, and the SRAM write strobe stays on
+       from the last event. Gating the trace stages while not storing
+       leaves ``one_write`` at 1, so a trace read never finishes.
+     - serious
+     - Valid, control and state flags are never gated, and each data
+       register's gate enable is its own load condition of the present
+       cycle (specification, Clock gating).
+     - ``clear``, ``burst`` and ``trigger`` on the gated RTL (histogram
+       read-out and clear, trace read), and sign-off's gate-level runs of
+       the whole bench on both netlists
+   * - R18
+     - The MTP pending table gated in groups of 8 rows with the hold
+       multiplexer removed writes VC 5 to slots 0 to 7 when slot 3 is
+       allocated, and unallocated slots then match SDP triggers after ACT.
+     - serious
+     - Only a register whose flops all load together loses its
+       multiplexer. The pending table keeps its row select and is gated on
+       the allocation write as a whole, and the active table, loaded whole
+       on ACT, loses its multiplexers.
+     - ``workload``, ``ppm_plus`` and ``trigger`` (MTP allocation and
+       trigger runs) on the gated RTL
+   * - R19
+     - An elastic FIFO entry enable registered a cycle ahead, with its data
+       and pointer, lets ``full`` miss the write in flight. With 31 of 32
+       entries held, two writes pass and entry 0 is overwritten unread, with
+       no overflow flag. The testbench never fills an elastic FIFO.
+     - serious
+     - The entry enable is the write decode of the present cycle, about
+       800 ps of the period, and no registered variant is used.
+     - ``make formal``: k-induction proves on the gated RTL, with both
+       clocks free, that no entry's clock rises while it holds an unread
+       word, and the same property fails on the registered-enable variant
+   * - R20
+     - 1.0 left about 97 ps of the 350 ps rx_clk insertion. A gate with two
+       buffer levels below it adds about 120 ps, which breaks insertion if
+       the ungated sinks are padded and the 80 ps skew if not. ICG cells
+       were also on the flow's don't-use list.
+     - serious
+     - Gates drive their flops or leaf buffers from the level above the
+       leaves, with at most 75 ps for a gate and its subtree at SS. ICGx1 to
+       ICGx3 are off the don't-use list. Insertion and skew are read after
+       the clock tree, before routing.
+     - The own clock report (``make check-clocks``) after the clock tree
+       (``CHECK_STAGE=4_cts``) and on the final databases
+   * - R21
+     - At SS the partitions' clock pins read 118 to 131 ps (core_clk) and up
+       to 171 ps (ring_clk), and the flow's slew repair skips block pins.
+     - minor
+     - A strong buffer at each partition clock pin, counted in the clock
+       budgets, and the own clock report holds every partition clock pin to
+       60 ps at SS.
+     - The own clock report on the final top
+   * - R22
+     - With the gate inside the SRAM wrapper, each memory clock net holds
+       only the memory pin, so both levels' clock scripts stop with
+       "shares its clock net with no register", and reattaching the pin
+       would bypass the gate.
+     - serious
+     - The clock scripts detach and reattach the gate's clock input and
+       take the register list from its input net. They expect 16 memory
+       gates at the top and 2 in the lane.
+     - The clock tree stage of both levels, and sign-off's equivalence of
+       the final netlists with the RTL
+   * - R23
+     - An ICGx3 on a 25 fF macro pin takes about 80 ps derated at SS, and
+       ICGx1 breaks the 320 ps slew limit. A memory clock that late costs
+       the paths out of the memories (the trace read-out closed at +46 ps
+       in 1.0).
+     - serious
+     - Each memory gate is fed from the net above its registers' leaf
+       buffer and drives the memory pin through a strong buffer, so the
+       memory clock lands within about 10 ps of its registers.
+     - Top setup at SS in sign-off, and the memory pin offsets in the own
+       clock report
+   * - R24
+     - With the memory clock about 40 ps later at FF, the lane's worst hold
+       (+11.4 ps into the FEC buffer's read enable) goes to about -27 ps,
+       and the top's 1,424 memory input pins would need about 4,300 hold
+       buffers.
+     - serious
+     - As R23.
+     - Hold at FF in sign-off, and the hold buffer count in the run record
