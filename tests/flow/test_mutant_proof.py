@@ -17,10 +17,10 @@ class MutantProof(unittest.TestCase):
     def tearDown(self):
         shutil.rmtree(self.work)
 
-    def patch(self, old, new):
-        path = self.work / "rtl" / "fec_solver.sv"
+    def patch(self, old, new, name="fec_solver.sv"):
+        path = self.work / "rtl" / name
         text = path.read_text()
-        self.assertEqual(text.count(old), 1, "patch of fec_solver.sv found no single match")
+        self.assertEqual(text.count(old), 1, "patch of %s found no single match" % name)
         path.write_text(text.replace(old, new))
 
     def run_proof(self):
@@ -40,6 +40,25 @@ class MutantProof(unittest.TestCase):
         result = self.run_proof()
         self.assertNotEqual(result.returncode, 0, result.stdout)
         self.assertIn("mutant_proof: FAIL one_error is also read in", result.stdout)
+
+    def test_latch_open_while_the_clock_is_high(self):
+        # A latch that opens in the high phase lets an enable change clock the register
+        # mid-cycle, so the gate is no longer an enable on the clock edge.
+        self.patch("if (!clk) begin", "if (clk) begin", name="mpa_clock_gate.sv")
+        result = self.run_proof()
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("mutant_proof: FAIL mpa_clock_gate is not the latch gate", result.stdout)
+
+    def test_gated_clock_read_as_data(self):
+        self.patch("reproduced <= (check_index == 2'd0 || reproduced)", "reproduced <= (terms_clk || reproduced)")
+        result = self.run_proof()
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("mutant_proof: FAIL terms_clk is used other than as one gated clock", result.stdout)
+
+    def test_design(self):
+        result = self.run_proof()
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("mutant_proof: PASS", result.stdout)
 
 
 if __name__ == "__main__":

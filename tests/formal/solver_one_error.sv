@@ -9,7 +9,8 @@ module solver_one_error (
 
   // SOLVER SIGNALS
   // The proof script exposes these internal signals as ports, and adds corrected_mutant beside
-  // corrected: the same expression with one_error read as 1.
+  // corrected: the same expression with one_error read as 1. It also reads every clock gate as
+  // an enable on clk, which is exact with test_enable low.
   wire        busy;
   wire [6:0]  step;
   wire        at_products;
@@ -38,6 +39,7 @@ module solver_one_error (
   fec_solver u_solver (
     .clk                                   (clk),
     .rst_n                                 (rst_n),
+    .test_enable                           (1'b0),
     .sd_valid                              (sd_valid),
     .sd_syndrome                           (sd_syndrome),
     .sd_break                              (sd_break),
