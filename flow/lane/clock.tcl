@@ -1,2 +1,5 @@
 # SRAM CLOCKS
-mpa::detach_macro_clocks
+mpa::detach_memory_gates 2
+
+# REGISTER CLOCK GATES
+mpa::detach_register_gates
