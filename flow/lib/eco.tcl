@@ -52,9 +52,10 @@ proc mpa::unchanged {inst} {
 # end of a long clock wire. Sign-off holds clock-pin slew to the limit at the typical corner,
 # where slews are lower, so the slow corner's reading is the safe side. Such pins get a leaf
 # buffer of their own, placed among them and driven from the net one level up the tree (the
-# input of their present driver), so that their clock arrives with a sharp edge and without
-# the long wire behind their present buffer. The net they leave loses its wires, since they
-# reach the moved pins. Returns the number of buffers added.
+# input of their present buffer, or the output of their clock gate), so that their clock
+# arrives with a sharp edge and without the long wire behind their present driver. The net
+# they leave loses its wires, since they reach the moved pins. Returns the number of buffers
+# added.
 proc mpa::repair_clock_sinks {limit_ps master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -87,14 +88,22 @@ proc mpa::repair_clock_sinks {limit_ps master_name} {
     if {$driver eq "NULL"} {
       error "repair_clock_sinks: net $name has no driving instance"
     }
-    set parent NULL
-    foreach candidate [$driver getITerms] {
-      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
-        set parent [$candidate getNet]
+    # A clock gate is a driver of the tree in its own right, and its enable and test enable
+    # are data. Pins that it drives get their leaf from its output, so that they stay gated.
+    set driver_master [[$driver getMaster] getName]
+    if {[string match ICG* $driver_master]} {
+      set parent $net
+    } else {
+      set inputs {}
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+          lappend inputs [$candidate getNet]
+        }
       }
-    }
-    if {$parent eq "NULL"} {
-      error "repair_clock_sinks: driver [$driver getName] of $name has no input net"
+      if {[llength $inputs] != 1} {
+        error "repair_clock_sinks: driver [$driver getName] ($driver_master) of $name is neither a buffer nor a clock gate"
+      }
+      set parent [lindex $inputs 0]
     }
     set sum_x 0
     set sum_y 0
@@ -121,7 +130,7 @@ proc mpa::repair_clock_sinks {limit_ps master_name} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "repair_clock_sinks: $n pins of $name on clkbuf_sink_$count, driven from [$parent getName] (input of [$driver getName])"
+    puts "repair_clock_sinks: $n pins of $name on clkbuf_sink_$count, driven from [$parent getName] ([expr {$parent eq $net ? "output" : "input"}] of [$driver getName])"
     incr count
   }
   return [dict size $groups]
