@@ -1,19 +1,19 @@
 name,figure,value
 lane,bench_pair_cycles,198
 lane,bench_trigger_cycles,6
-lane,cell_area_um2,4199.29
+lane,cell_area_um2,4028.19
 lane,core_area_um2,7249.9
 lane,die_area_um2,7645.9
 lane,excepted_endpoints,840
 lane,exceptions,14
-lane,hold_slack_ns,0.011406
+lane,hold_slack_ns,0.005281
 lane,max_delays_ns,1.7
 lane,period_ns,1
-lane,power_mw,18.2209
-lane,setup_slack_ns,0.162312
-lane,synth_cells,29473
-lane,timed_endpoints,17420
-lane,wire_length_um,113620
+lane,power_mw,9.74811
+lane,setup_slack_ns,0.212534
+lane,synth_cells,25432
+lane,timed_endpoints,17568
+lane,wire_length_um,100762
 top,bench_pair_cycles,198
 top,bench_trigger_cycles,6
 top,cell_area_um2,5060.31

@@ -41,8 +41,8 @@ reason = "each raw reset enters its own domain through a reset synchronizer and 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic_fifo.wr_gray", "u_elastic_fifo.wr_bin[5]", "u_elastic_fifo.rd_gray", "u_elastic_fifo.rd_bin[5]", "u_event_fifo.wr_gray", "u_event_fifo.rd_gray"]
-reason = "Gray pointers of the elastic and event FIFOs; synthesis shares each pointer's top bit with its binary count"
+from = ["u_elastic_fifo.wr_gray", "u_elastic_fifo.rd_gray", "u_event_fifo.wr_gray", "u_event_fifo.shown_bin[3]", "u_event_fifo.rd_gray"]
+reason = "Gray pointers of the elastic and event FIFOs; synthesis shares the event FIFO's write pointer top bit with its shown count"
 
 [[crossing]]
 scheme = "synchroniser"
