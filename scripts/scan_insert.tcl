@@ -98,6 +98,54 @@ proc mpa::serpentine {insts band} {
   return $ordered
 }
 
+# The flops behind one clock gate follow each other in the chain, entered where the
+# serpentine passes their centre. A link between flops of different gates crosses the skew
+# between their subtrees, and interleaved by location such links needed about 1,600 more
+# hold buffers in the lane.
+proc mpa::serpentine_by_gate {insts band} {
+  set groups {}
+  foreach inst $insts {
+    set driver ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    dict lappend groups $driver $inst
+  }
+
+  set keyed {}
+  dict for {driver members} $groups {
+    if {$driver eq ""} {
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        lappend keyed [mpa::serpentine_key $x $y $band [list $inst]]
+      }
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend keyed [mpa::serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band \
+      [mpa::serpentine $members $band]]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc mpa::serpentine_key {x y band members} {
+  set row [expr {-int($y / $band)}]
+  return [list $row [expr {($row % 2) ? -$x : $x}] $members]
+}
+
 # A chain must not end on the first stage of a two-flop synchronizer, whose output would
 # then reach a port with a metastable value in capture.
 proc mpa::is_sync_first_stage {inst} {
@@ -126,7 +174,7 @@ proc mpa::stitch_scan_chains {chains} {
     if {![dict exists $by_clock $clock]} {
       error "stitch_scan_chains: no scan flop on $clock"
     }
-    set ordered [mpa::serpentine [dict get $by_clock $clock] $band]
+    set ordered [mpa::serpentine_by_gate [dict get $by_clock $clock] $band]
     set count [llength $indices]
     set length [expr {([llength $ordered] + $count - 1) / $count}]
     set first 0

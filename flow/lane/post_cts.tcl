@@ -1,17 +1,17 @@
 # SRAM CLOCKS
-mpa::attach_memory_gates BUFx12_ASAP7_75t_L
+# Gate and buffer are SLVT. Even so the two take about 17 ps longer at SS than the leaf
+# buffers beside them, and the memory is clocked that much after its registers.
+mpa::attach_memory_gates ICGx2_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 
 # REGISTER CLOCK GATES
-mpa::attach_register_gates ICGx3_ASAP7_75t_L 16 BUFx12_ASAP7_75t_L
+# The gates are SLVT. Each elastic FIFO entry spans the whole FIFO, and in LVT its gate and
+# two leaf buffers took up to 80 ps at SS against a budget of 75.
+mpa::attach_register_gates ICGx3_ASAP7_75t_SL 17 BUFx12_ASAP7_75t_L
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 mpa::reload_constraints
 estimate_parasitics -placement
-
-# GATE BALANCE
-mpa::balance_memory_gates 10.0
-mpa::balance_register_gates 10.0
 mpa::report_memory_clocks
 
 # REPAIR

@@ -1,7 +1,6 @@
 namespace eval mpa {
   variable macro_clocks {}
   variable memory_gates {}
-  variable memory_leaves {}
   variable register_gates {}
 }
 
@@ -85,13 +84,12 @@ proc mpa::detach_memory_gates {expected} {
   }
 }
 
-# Feeds each memory gate from the net above the leaf buffer of the register nearest its
-# memory pin, and places it beside that pin. The gate drives the pin through a strong buffer
-# at the pin, since the macro pin loads 25 fF, which the gate alone drives too slowly.
-proc mpa::attach_memory_gates {buffer_master} {
+# Feeds each memory gate, as gate_master, from the net above the leaf buffer of the register
+# nearest its memory pin, and places it beside that pin. The gate drives the pin through a
+# strong buffer at the pin, since the macro pin loads 25 fF, which the gate alone drives too
+# slowly.
+proc mpa::attach_memory_gates {gate_master buffer_master} {
   variable memory_gates
-  variable memory_leaves
-  set memory_leaves {}
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   foreach entry $memory_gates {
@@ -115,8 +113,8 @@ proc mpa::attach_memory_gates {buffer_master} {
       error "attach_memory_gates: leaf net [$leaf getName] of $memory_name/$memory_pin has no buffer"
     }
     set parent [[$leaf_buffer findITerm A] getNet]
+    $gate swapMaster [[ord::get_db] findMaster $gate_master]
     [$gate findITerm $clock_pin] connect $parent
-    dict set memory_leaves $gate_name [$leaf getName]
 
     set gated [$pin getNet]
     $pin disconnect
@@ -141,7 +139,8 @@ proc mpa::attach_memory_gates {buffer_master} {
 
 # Each register gate's flops move onto the gate's input net before the tree is built, and the
 # gate comes off it, so that the tree builder builds one tree over all flops of a clock. Left
-# on, each gate got a macro tree of its own on the root and a child tree of its own below it.
+# on, the gates got a tree of their own from the root and one below each gate, whose subtrees
+# took up to 88 ps at SS.
 proc mpa::detach_register_gates {} {
   variable register_gates
   set register_gates {}
@@ -174,16 +173,17 @@ proc mpa::detach_register_gates {} {
   puts "detach_register_gates: [llength $register_gates] register clock gates with $flop_count flops taken off the tree"
 }
 
-# Puts each register gate back among its flops as gate_master, fed from the net above the leaf
-# buffers that the tree gave most of them. A gate drives up to direct_limit flops itself.
-# Above that it drives leaf buffers of its own, each for up to direct_limit flops, since an
-# ICGx3 at 34 flops reached 90 ps of slew at SS. Leaf buffers left without a register are
-# removed, with the tree's dummy loads on their nets.
+# Puts each register gate back among its flops as gate_master, fed from a net above the leaf
+# buffers that the tree gave them. A gate drives up to direct_limit flops itself, and above
+# that leaf buffers of its own for up to direct_limit flops each, since an ICGx3 at 34 flops
+# reached 90 ps of slew at SS. Leaf buffers left without a register are removed, with the
+# tree's dummy loads on their nets.
 proc mpa::attach_register_gates {gate_master direct_limit buffer_master} {
   variable register_gates
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set left {}
+  set fed {}
   foreach entry $register_gates {
     lassign $entry gate_name clock_pin output_name flops
     set gate [$block findInst $gate_name]
@@ -202,7 +202,19 @@ proc mpa::attach_register_gates {gate_master direct_limit buffer_master} {
       lassign [$sink getAvgXY] found x y
       lappend sinks [list $x $y $sink]
     }
-    set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]
+    # Of the nets above its leaves, a gate takes the one that feeds the fewest gates so far.
+    # The elastic FIFO's entries all span the same leaves, and 9 gates on one net slowed it
+    # by 15 ps.
+    set parent ""
+    dict for {name votes} $parents {
+      set load [expr {[dict exists $fed $name] ? [dict get $fed $name] : 0}]
+      if {$parent eq "" || $load < $least || ($load == $least && $votes > $most)} {
+        set parent $name
+        set least $load
+        set most $votes
+      }
+    }
+    dict incr fed $parent
     $gate swapMaster [[ord::get_db] findMaster $gate_master]
     $gate setLocation {*}[mpa::centre $sinks]
     $gate setPlacementStatus PLACED
@@ -297,133 +309,35 @@ proc mpa::arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-# Mean and range of the late clock arrivals at the registers of one net.
-proc mpa::register_arrivals {net} {
-  set arrivals {}
-  foreach sink [$net getITerms] {
-    if {[$sink isInputSignal] && [mpa::is_register_clock $sink]} {
-      lappend arrivals [mpa::arrival $sink]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
-}
-
-proc mpa::mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [mpa::arrival $iterm]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
-# Moves a gate's clock input up the tree one level at a time while the mean arrival at the
-# pins behind it lies more than limit_ps after the target, as long as each move brings them
-# closer. Returns the final offset.
-proc mpa::raise_gate {input sinks target limit_ps} {
-  set offset [expr {[mpa::mean_arrival $sinks] - $target}]
-  while {$offset > $limit_ps} {
-    set net [$input getNet]
-    set driver [mpa::net_driver $net]
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
-    $input connect [[$driver findITerm A] getNet]
-    estimate_parasitics -placement
-    set moved [expr {[mpa::mean_arrival $sinks] - $target}]
-    if {abs($moved) >= abs($offset)} {
-      $input connect $net
-      estimate_parasitics -placement
-      break
-    }
-    set offset $moved
-    puts "raise_gate: [[$input getInst] getName] moved up to [[$input getNet] getName]"
-  }
-  return $offset
-}
-
-# A memory gate and its buffer take longer than a leaf buffer (at SS about 61 ps against 34),
-# so each is raised until its pin lands within limit_ps of the registers of its leaf.
-proc mpa::balance_memory_gates {limit_ps} {
-  variable memory_gates
-  variable memory_leaves
-  set block [ord::get_db_block]
-  foreach entry $memory_gates {
-    lassign $entry gate_name clock_pin registers memory_name memory_pin
-    set input [[$block findInst $gate_name] findITerm $clock_pin]
-    set pin [[$block findInst $memory_name] findITerm $memory_pin]
-    set target [lindex [mpa::register_arrivals [$block findNet [dict get $memory_leaves $gate_name]]] 0]
-    mpa::raise_gate $input [list $pin] $target $limit_ps
-  }
-}
-
-# The clock net at the root of a tree net, and whether a clock gate lies on the way.
-proc mpa::tree_root {net} {
-  set gated 0
-  while {1} {
-    set driver [mpa::net_driver $net]
-    if {$driver eq ""} {
-      return [list [$net getName] $gated]
-    }
-    set input [mpa::gate_clock_input $driver]
-    if {$input ne ""} {
-      set gated 1
-    } else {
-      set input [$driver findITerm A]
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return [list [$net getName] $gated]
-    }
-    set net [$input getNet]
-  }
-}
-
-# Each register gate is raised until the mean arrival at its flops lies within limit_ps of
-# the mean over the ungated flops of its clock.
-proc mpa::balance_register_gates {limit_ps} {
-  variable register_gates
-  set block [ord::get_db_block]
-  set sums {}
-  set counts {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![mpa::is_register_clock $iterm]} continue
-      lassign [mpa::tree_root [$iterm getNet]] root gated
-      if {$gated} continue
-      if {![dict exists $sums $root]} {
-        dict set sums $root 0.0
-      }
-      dict set sums $root [expr {[dict get $sums $root] + [mpa::arrival $iterm]}]
-      dict incr counts $root
-    }
-  }
-  set worst 0.0
-  foreach entry $register_gates {
-    lassign $entry gate_name clock_pin output_name flops
-    set input [[$block findInst $gate_name] findITerm $clock_pin]
-    set root [lindex [mpa::tree_root [$input getNet]] 0]
-    set target [expr {[dict get $sums $root] / [dict get $counts $root]}]
-    set sinks {}
-    foreach {flop pin} $flops {
-      lappend sinks [[$block findInst $flop] findITerm $pin]
-    }
-    set offset [mpa::raise_gate $input $sinks $target $limit_ps]
-    set worst [expr {max($worst, abs($offset))}]
-  }
-  puts [format "balance_register_gates: gated flops within %.1f ps of their clock's ungated mean" $worst]
-}
-
-# Compares each memory pin's clock arrival with those of the registers of its leaf.
+# Compares each memory pin's clock arrival with those of the flops on the leaf buffers that
+# share its gate's input net.
 proc mpa::report_memory_clocks {} {
   variable memory_gates
-  variable memory_leaves
   set block [ord::get_db_block]
   foreach entry $memory_gates {
     lassign $entry gate_name clock_pin registers memory_name memory_pin
-    set leaf [$block findNet [dict get $memory_leaves $gate_name]]
-    lassign [mpa::register_arrivals $leaf] mean first last
+    set gate [$block findInst $gate_name]
+    set arrivals {}
+    foreach iterm [[[$gate findITerm $clock_pin] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $gate || [mpa::gate_clock_input $inst] ne ""} continue
+      set leaf [[$inst getFirstOutput] getNet]
+      if {$leaf eq "NULL"} continue
+      foreach sink [$leaf getITerms] {
+        if {[$sink isInputSignal] && [mpa::is_register_clock $sink]} {
+          lappend arrivals [mpa::arrival $sink]
+        }
+      }
+    }
     set arrival [mpa::arrival [[$block findInst $memory_name] findITerm $memory_pin]]
-    puts [format "memory clock: %s/%s at %.1f ps, %+.1f ps from the mean of its leaf's registers (%.1f to %.1f ps)" \
-      $memory_name $memory_pin $arrival [expr {$arrival - $mean}] $first $last]
+    if {![llength $arrivals]} {
+      puts [format "memory clock: %s/%s at %.1f ps, no flop on the leaf level beside its gate" $memory_name $memory_pin $arrival]
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "memory clock: %s/%s at %.1f ps, %+.1f ps from the mean of %d flops on its leaf level (%.1f to %.1f ps)" \
+      $memory_name $memory_pin $arrival [expr {$arrival - $mean}] [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
 }
 
