@@ -798,6 +798,15 @@ followed:
   test was the ``overlap`` run's hold of lane 0 alone, which stored 30 trace
   entries that joined two frames.
 
+Release 1.0 is commit ``2d61cb2``. Release 1.1 changes the RTL for clock
+gating alone (Clock gating). Its registers keep their functions and their
+cycle timing, and two changes ride with it. Arrays written under several
+gates are declared packed, because synthesis cannot map an unpacked array
+whose entries are clocked apart. The top's histogram lane select
+(``hist_lane`` and ``hist_read_word``) gains a reset, because it selects
+``hist_finish``, and in the four-state netlist run an unknown select left
+the histogram read handshake unknown after reset.
+
 At the frozen RTL the outlines are:
 
 .. list-table::
