@@ -6,9 +6,14 @@ import re
 import sys
 
 UTILIZATION_TARGET = 0.56
+# The outline is frozen at the size that release 1.0's synthesis gave, and release 1.1's clock
+# gates took about 8% of the cells out, so the placed lane now reads about 55%. The target
+# itself is judged on the final database (make check-utilization).
+PLACED_FLOOR = 0.50
 # Above this the tree, the hold buffers and the routing lose their room; the lane's own
 # placed figure is about 60% with scan and repair.
 UTILIZATION_CEILING = 0.70
+OUTLINE_SIZING = re.compile(r"^# cells ([0-9.]+) um2, macros ([0-9.]+) um2, (\d+)% utilization of the core$", re.M)
 CHAINS = {0: "rx_clk", 1: "rx_clk", 2: "core_clk", 3: "ring_clk"}
 WEST_PINS = ["rxd[%d]" % bit for bit in range(10)] + ["rx_clk"] + ["rxd[%d]" % bit for bit in range(10, 20)] + ["rx_rst_n"]
 SRAM = "fakeregfile_128x64"
@@ -169,7 +174,7 @@ def check_outline(design, settings, report):
                  "die equals the flow's DIE_AREA %s" % settings["DIE_AREA"])
 
 
-def check_utilization(design, settings, stat, report):
+def check_utilization(design, settings, stat, outline, report):
     core = [float(value) for value in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = 0.0
@@ -184,18 +189,25 @@ def check_utilization(design, settings, stat, report):
         else:
             cells += area
     placed = (cells + macros) / core_area
-    report.check(UTILIZATION_TARGET <= placed <= UTILIZATION_CEILING,
+    report.check(PLACED_FLOOR <= placed <= UTILIZATION_CEILING,
                  "placed utilization %.1f%% (cells %.0f um2, macros %.0f um2) lies between %.0f%% and %.0f%%"
-                 % (placed * 100, cells, macros, UTILIZATION_TARGET * 100, UTILIZATION_CEILING * 100))
+                 % (placed * 100, cells, macros, PLACED_FLOOR * 100, UTILIZATION_CEILING * 100))
+
+    # The frozen outline must still follow from the synthesized size that it was derived from.
+    sizing = OUTLINE_SIZING.search(pathlib.Path(outline).read_text())
+    report.check(sizing is not None, "%s records the size that the outline was derived from" % outline)
+    if sizing:
+        frozen = (float(sizing.group(1)) + float(sizing.group(2))) / core_area
+        report.check(abs(frozen - UTILIZATION_TARGET) <= 0.02,
+                     "frozen outline sized at %.1f%% of %s um2 of cells and the SRAM (target %.0f%%)"
+                     % (frozen * 100, sizing.group(1), UTILIZATION_TARGET * 100))
     if stat:
         text = pathlib.Path(stat).read_text()
         total = float(re.search(r"Chip area for module '\\?\S+':\s+([0-9.]+)", text).group(1))
         library_macros = sum(float(line.split()[1]) for line in text.splitlines()
                              if len(line.split()) == 3 and line.split()[2] == SRAM)
-        planned = (total - library_macros + macros) / core_area
-        report.check(abs(planned - UTILIZATION_TARGET) <= 0.02,
-                     "core sized at %.1f%% of the synthesized cells and the SRAM (target %.0f%%)"
-                     % (planned * 100, UTILIZATION_TARGET * 100))
+        print("NOTE  the present synthesis would fill %.1f%% of the core"
+              % ((total - library_macros + macros) / core_area * 100))
 
 
 def check_macro(design, settings, report):
@@ -369,7 +381,8 @@ def main():
     parser.add_argument("def_file", type=pathlib.Path, help="the placed design")
     parser.add_argument("--config", default="flow/lane/config.mk")
     parser.add_argument("--limits", default="signoff/lane.limits.toml")
-    parser.add_argument("--synth-stat", help="the synthesis area report, to check the outline's derivation")
+    parser.add_argument("--synth-stat", help="the synthesis area report, for a note of the present size")
+    parser.add_argument("--outline", default="flow/lane/outline.mk")
     options = parser.parse_args()
 
     lef_dir = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
@@ -386,7 +399,7 @@ def main():
 
     report = Report()
     check_outline(design, settings, report)
-    check_utilization(design, settings, options.synth_stat, report)
+    check_utilization(design, settings, options.synth_stat, options.outline, report)
     sram = check_macro(design, settings, report)
     if sram:
         check_keepout(design, settings, sram, report)
