@@ -106,7 +106,7 @@ reason = "acknowledge toggles of the same handshakes back into the ring domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_top_regs.ring_trigger_enable", "u_top_regs.ring_trigger_kind", "u_top_regs.ring_trigger_vc", "u_top_regs.ring_pattern_word", "u_top_regs.ring_mask_word", "u_top_regs.ring_post_trigger_count", "u_top_regs.ring_trig_in_enable", "u_top_regs.ring_trig_out_forward", "u_top_regs.command_args", "u_top_regs.alloc_slot_args", "u_top_regs.alloc_vc_args", "u_top_regs.trace_args", "u_top_regs.hist_word_args", "u_top_regs.hist_lane_args"]
+from = ["u_top_regs.ring_trigger_enable", "u_top_regs.ring_trigger_kind", "u_top_regs.ring_trigger_vc", "u_top_regs.ring_pattern_flat", "u_top_regs.ring_mask_flat", "u_top_regs.ring_post_trigger_count", "u_top_regs.ring_trig_in_enable", "u_top_regs.ring_trig_out_forward", "u_top_regs.command_args", "u_top_regs.alloc_slot_args", "u_top_regs.alloc_vc_args", "u_top_regs.trace_args", "u_top_regs.hist_word_args", "u_top_regs.hist_lane_args"]
 reason = "ring-side configuration and argument registers stay still from the request toggle until the acknowledgement returns, and the core side loads them only on the synchronized request"
 
 [[crossing]]
