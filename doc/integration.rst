@@ -9,9 +9,23 @@ notes give what an integrator needs beyond the views themselves. Ports and
 registers are specified in the Molerat-PA interface, and the behaviour behind
 them in the Molerat-PA specification.
 
-The figures below come from the release build, runs L6 (lane) and T8
+The figures below come from release 1.0's build, runs L6 (lane) and T8
 (top), which were built from an empty ``build/`` at commit ``f0368e7`` and
-signed off at both levels.
+signed off at both levels. Release 1.1 adds clock gates and is open (see
+the README and ``runs/L7_T9_release_1_1.rst``). For an integrator it
+changes the following, and no port, outline or budget:
+
+- ``scan_en`` now also opens every clock gate (the gates' test enable), so
+  it must be held low in functional operation, as the constraints already
+  state by case analysis. In shift every gated flop is clocked and every
+  chain keeps its length.
+- Static timing of shift mode in a stock OpenSTA session loses the gated
+  registers, because an ICG whose SE pin is held at 1 passes no rising
+  edge there. The project's own sessions read a copy of the kit's Liberty
+  with that arc's condition removed (``scripts/timing_session.py``), and
+  the sign-off command does the same.
+- Power on the release 1.0 workload falls to 9.75 mW a lane (run L7). The
+  memory figures rest on typical-only models and are estimates.
 
 Views
 -----
