@@ -178,3 +178,120 @@ clock report fails three ways, each listed in ``signoff/pending``:
 The skew and the gate subtrees are the same cause. The next attempt is a
 gate that drives its 34 flops directly, or a tree built on the gated nets
 with the gates as its roots. Neither was run.
+
+Top
+---
+
+T9 was built with ``make top-eco THREADS=8`` from the L7 abstract. The
+clock tree stage added 5,239 hold buffers (T5 of release 1.0: 4,121),
+global routing 508 and the ECO 37. Global routing had no overflow. The
+ECO's clock-sink repair gave two gated nets and two leaf nets a leaf
+buffer of its own, fed from the gate's output or from the old leaf's
+input. The ECO read::
+
+    ECO figures: routed 32.4 316.6 -14.4 -28.0 0 5 14 0 144777
+    ECO figures: extracted 32.3 317.7 0.6 7.6 0 0 0 0 144861
+
+and the second round found no hold miss. The whole sign-off run
+(``signoff run -j 4 signoff/top.toml --record``, at ``cce0be5``) gave::
+
+    fail port_skew/func/SS/core_clk: 0.06355 ns (at most 0.05), u_trace_write.u_pair0.bank_enable[1]$_SDFF_PN0_/CLK at 0.3942, mean 0.3307
+    fail read/func: constraints/top/crossings.sdc:22, constraints/top/crossings.sdc:24: instance 'u_top_regs.ring_pattern_word*' not found
+    fail unlisted/func: 512 crossings with no [[crossing]] entry: u_top_regs.ring_mask_flat[9] (ring_clk) to u_top_regs.trigger_mask[9] (core_clk), ...
+    SIGNOFF FAIL top (not signed off): 26 passed; failed: crossings, clocks, sdc
+
+The last two come from one cause. The Icarus-readable select added to
+``top_regs`` makes synthesis name the ring-side pattern and mask flops by
+their packed view (``ring_pattern_flat``, ``ring_mask_flat``), which the
+constraints and the crossing list did not name. Both were mended after the
+run. ``signoff run signoff/top.toml --only crossings`` on T9 then passed,
+and the whole run was not repeated. The port skew is the register that
+release 1.0's ECO also had to move, and the repair now made it later. It
+stays in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (T8)
+     - release 1.1 (T9)
+   * - power with four partitions (sign-off)
+     - 170.6 mW
+     - 87.0 mW (goal 130.0)
+   * - the top's own instances
+     - 57.7 mW
+     - 8.03 mW
+   * - synthesized cells
+     - 30,669
+     - 21,738
+   * - clock gates
+     - 0
+     - 201 (16 memory, 185 register)
+   * - setup, func, SS (sign-off)
+     - +46.0 ps
+     - +32.3 ps
+   * - hold, worst (sign-off)
+     - +5.4 ps
+     - +0.6 ps
+   * - partition clock pins, own clock report, SS
+     - 118 to 171 ps (T6)
+     - 14.8 to 21.1 ps
+   * - core_clk insertion and skew across the hierarchy (flat, SS)
+     - 369.1 ps, 67.9 ps
+     - 420.0 ps, 100.5 ps (limit 100, missed)
+
+``power_mw`` adds the four partitions at L7's 9.75 mW and the SRAMs' IR
+allowances (40 mW) to the top's own 8.03 mW. The top's own power by kind,
+from ``scripts/power_breakdown.py`` (release 1.0 from the rebuild named
+above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top's own
+     - total
+     - memories
+     - registers
+     - clock tree
+     - clock gates
+     - logic
+   * - release 1.0
+     - 57.7 mW
+     - 44.6
+     - 6.5
+     - 6.0
+     - 0
+     - 0.53
+   * - release 1.1 (T9)
+     - 8.03 mW
+     - 2.01
+     - 1.79
+     - 3.02
+     - 0.10
+     - 1.10
+
+Register power by unit in T9: ``header_match`` 0.75 mW (559 flops, its
+symbol pipeline loads every cycle and is not gated by the plan's rules),
+each lane strip 0.13 to 0.15, ``trace_write`` 0.14, ``deskew`` 0.08,
+``top_regs`` 0.07 (1,786 flops, 1.0's largest group), ``mtp_track`` 0.04.
+
+Own checks on T9 with L7: SLVT 6.0% (top), 6.2% overall, channels
+5.94 um, every partition clock pin within 60 ps (14.8 to 21.1 ps). The
+clock report fails on the lane items above in every copy, on core_clk skew
+across the hierarchy (100.5 ps), on 10 of the top's 201 gates (75.0 to
+125.9 ps) and on the memory offsets, which it does not read (each listed in
+``signoff/pending``). Flat timing, the spread report, the scan shift of the
+top, the four-state runs on the netlists and the views were not run on
+T9.
+
+Not done
+--------
+
+- No ``make signoff`` from an empty ``build/`` at one commit, and no
+  ``--release`` run at either level.
+- The lane's second clock-tree version (commit ``b6bee9b``: gates driving
+  up to 17 flops, scan chains stitched gate by gate) gave rx_clk skew
+  66.0 ps, a worst gate subtree of 73.1 ps and 1,256 hold buffers on a
+  trial build outside this record, with the own clock report passing on
+  it. It changes the top's scan stitching too, and neither level of this
+  record was built with it.

@@ -158,6 +158,24 @@ Runs
      - 0
      - 0
      - die 147.4 x 516.8 um, 27,927 cells, 64.7%
+   * - L7
+     - lane
+     - release 1.1, GDS and ECO, whole sign-off run
+     - +212
+     - 0
+     - +5
+     - 0
+     - 0
+     - die 61.8 x 123.7 um, 25,432 cells synthesized, 60.0%
+   * - T9
+     - top
+     - release 1.1, GDS and both ECO rounds, whole sign-off run (FAIL on clocks, sdc, crossings)
+     - +32
+     - 0
+     - +1
+     - 0
+     - 0
+     - die 147.4 x 516.8 um, 21,738 cells synthesized
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in

@@ -16,16 +16,16 @@ lane,timed_endpoints,17568
 lane,wire_length_um,100762
 top,bench_pair_cycles,198
 top,bench_trigger_cycles,6
-top,cell_area_um2,5060.31
+top,cell_area_um2,4354.17
 top,core_area_um2,74753.7
 top,die_area_um2,76183.7
-top,excepted_endpoints,3476
+top,excepted_endpoints,3492
 top,exceptions,10
-top,hold_slack_ns,0.005359
+top,hold_slack_ns,0.000596
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,170.596
-top,setup_slack_ns,0.045957
-top,synth_cells,30669
-top,timed_endpoints,27512
-top,wire_length_um,332733
+top,power_mw,87.0182
+top,setup_slack_ns,0.032329
+top,synth_cells,21738
+top,timed_endpoints,27914
+top,wire_length_um,309782
