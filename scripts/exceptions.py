@@ -119,7 +119,14 @@ proc count_disabled {args} {
 
 
 def count_script(database, sdc, exceptions):
-    lines = ["source $::env(SCRIPTS_DIR)/util.tcl", "source $::env(SCRIPTS_DIR)/read_liberty.tcl"]
+    # The kit's ICG cells pass no rising edge in OpenSTA where SE is held at 1 (shift mode), so
+    # the counts read the same mended Liberty as the own timing checks.
+    lines = ["source $::env(SCRIPTS_DIR)/util.tcl",
+             "foreach corner $::env(CORNERS) {",
+             "  set libraries [string toupper $corner]_LIB_FILES",
+             "  set ::env($libraries) [exec python3 scripts/timing_session.py --mend {*}$::env($libraries)]",
+             "}",
+             "source $::env(SCRIPTS_DIR)/read_liberty.tcl"]
     if database.suffix == ".odb":
         lines.append("read_db %s" % database)
     else:
