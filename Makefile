@@ -197,7 +197,7 @@ $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) top-final
 
 # A second round repairs hold on the first round's extraction, where a miss remains.
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/eco_hold.tcl flow/lib/eco.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/eco_hold.tcl flow/top/port_skew.tcl flow/lib/eco.tcl
 	mkdir -p $(@D)
 	$(TOP_FLOW) run RUN_SCRIPT=flow/top/eco.tcl MPA_ECO_OUT=$(abspath $(@D)) RUN_LOG_NAME_STEM=eco
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/top/eco_hold.tcl MPA_ECO_OUT=$(abspath $(@D)) RUN_LOG_NAME_STEM=eco_hold

@@ -199,12 +199,12 @@ def judge_gates(verdicts, level, gates, memories, groups):
             if memory["arrival"] is None:
                 verdicts.error("%s memory clock pin %s: no clock arrives" % (place, memory["pin"]))
             elif not memory["registers"]:
-                verdicts.error("%s memory clock pin %s: no flop on the leaf level beside %s"
+                verdicts.error("%s memory clock pin %s behind %s: no register exchanges data with its memory"
                                % (place, memory["pin"], memory["gate"]))
             else:
                 arrival = memory["arrival"]
-                verdicts.note("%s %s memory clock pin %s at %.1f ps, %+.1f ps from the mean of %d flops on its leaf level "
-                              "(%+.1f to %+.1f) (no limit)"
+                verdicts.note("%s %s memory clock pin %s at %.1f ps, %+.1f ps from the mean of the %d registers "
+                              "that its memory exchanges data with (%+.1f to %+.1f) (no limit)"
                               % (place, memory["clock"], memory["pin"], arrival, arrival - memory["mean"], memory["registers"],
                                  arrival - memory["latest"], arrival - memory["earliest"]))
 

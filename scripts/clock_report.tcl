@@ -160,8 +160,57 @@ foreach gate $gates {
 record gates [llength $gates]
 
 # MEMORY CLOCK PINS
-# A memory behind a gate is compared with the flops of the leaf buffers that share the
-# gate's input net, and with any flop on that net itself.
+# A memory's clock is compared with the registers that it exchanges data with: those that
+# start a timed path into any of its other inputs, and those that end a timed path out of
+# any of its outputs. These are the registers that the specification's offset of about
+# 10 ps is meant against, wherever the flow feeds the memory's gate from.
+proc register_clock_pin {instance} {
+  if {![standard_cell $instance]} {
+    return ""
+  }
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc memory_registers {instance} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    switch [get_property $pin direction] {
+      input { lappend inputs $pin }
+      output { lappend outputs $pin }
+    }
+  }
+  set registers [dict create]
+  if {[llength $inputs]} {
+    foreach path_end [find_timing_paths -to $inputs -path_delay max -group_path_count 1000000 \
+                        -endpoint_path_count 4 -unique_paths_to_endpoint] {
+      set clock_pin [register_clock_pin [[get_property $path_end startpoint] instance]]
+      if {$clock_pin ne ""} {
+        dict set registers [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  if {[llength $outputs]} {
+    foreach path_end [find_timing_paths -through $outputs -path_delay max -group_path_count 1000000 \
+                        -endpoint_path_count 1] {
+      set clock_pin [register_clock_pin [[$path_end pin] instance]]
+      if {$clock_pin ne ""} {
+        dict set registers [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+set memory_partners {}
 dict for {name pin} $memory_pins {
   set group [expr {[llength [lane_instances]] ? [instance_group $name] : "lane"}]
   set arrival [clock_arrival $pin]
@@ -173,26 +222,15 @@ dict for {name pin} $memory_pins {
   }
   set gate_input [dict get $gate_of $name]
   set gate [get_full_name [$gate_input instance]]
-  set neighbours {}
-  foreach load [net_loads $gate_input] {
-    set instance [$load instance]
-    if {[passes_clock $instance]} {
-      foreach driver [output_pins $instance] {
-        foreach leaf_load [net_loads $driver] {
-          if {[get_property $leaf_load is_register_clock] && [standard_cell [$leaf_load instance]]} {
-            lappend neighbours $leaf_load
-          }
-        }
-      }
-    } elseif {[get_property $load is_register_clock] && [standard_cell $instance]} {
-      lappend neighbours $load
-    }
+  set instance [get_full_name [$pin instance]]
+  if {![dict exists $memory_partners $instance]} {
+    dict set memory_partners $instance [memory_registers [$pin instance]]
   }
   set times {}
-  foreach neighbour $neighbours {
-    set neighbour_arrival [clock_arrival $neighbour]
-    if {[llength $neighbour_arrival]} {
-      lappend times [lindex $neighbour_arrival 1]
+  foreach register [dict get $memory_partners $instance] {
+    set register_arrival [clock_arrival $register]
+    if {[llength $register_arrival] && [lindex $register_arrival 0] eq $clock} {
+      lappend times [lindex $register_arrival 1]
     }
   }
   if {![llength $times]} {

@@ -88,7 +88,17 @@ def memory_clock(module, name, clock, gated):
     return buffered
 
 
-def gated_lane(subtree_depth=0, memory_gates=True, **options):
+def memory_data(module, prefix, clock, input_pin, output_pin):
+    """A register that drives one input of a memory and one that captures one of its outputs,
+    on the ungated clock: the registers that the memory exchanges data with."""
+    launched = module.wire()
+    module.cell(FLOP, prefix + ".launch$_DFF_P_", [("CLK", clock), ("D", "din"), ("QN", launched)])
+    read = module.wire()
+    module.cell(FLOP, prefix + ".capture$_DFF_P_", [("CLK", clock), ("D", read), ("QN", module.wire())])
+    return [(input_pin, launched), (output_pin, read)]
+
+
+def gated_lane(subtree_depth=0, memory_gates=True, memory_registers=True, **options):
     """The partition with a gated 8-bit register behind one leaf buffer and a memory whose two
     clock pins have a gate each. subtree_depth adds buffers below the register's gate."""
     module = lane_module(**options)
@@ -97,9 +107,10 @@ def gated_lane(subtree_depth=0, memory_gates=True, **options):
     leaf = module.chain(leaf, subtree_depth)
     for bit in range(8):
         module.cell(FLOP, "u_payload.word[%d]$_DFF_P_" % bit, [("CLK", leaf), ("D", "din"), ("QN", module.wire())])
+    data = memory_data(module, "u_fec_buffer", "rx_clk", "wen_in", "rdata_out[0]") if memory_registers else []
     module.cell("fakeregfile_128x64", "u_fec_buffer.u_sram.u_macro",
                 [("wclk", memory_clock(module, "u_fec_buffer.u_sram.u_wr_gate.u_cell", "rx_clk", memory_gates)),
-                 ("rclk", memory_clock(module, "u_fec_buffer.u_sram.u_rd_gate.u_cell", "rx_clk", memory_gates))])
+                 ("rclk", memory_clock(module, "u_fec_buffer.u_sram.u_rd_gate.u_cell", "rx_clk", memory_gates))] + data)
     return module
 
 
@@ -122,12 +133,14 @@ def gated_top(pin_driver=STRONG_BUFFER):
     for bank in range(8):
         prefix = "u_trace_write.u_pair%d.u_bank%d" % (bank // 2, bank % 2)
         module.cell("fakeram_256x128", prefix + ".u_macro",
-                    [("clk", memory_clock(module, prefix + ".u_gate.u_cell", "core_clk", True))])
+                    [("clk", memory_clock(module, prefix + ".u_gate.u_cell", "core_clk", True))]
+                    + memory_data(module, prefix, "core_clk", "we_in", "rd_out[0]"))
     for lane in range(4):
         prefix = "u_histogram[%d].u_sram" % lane
         module.cell("fakeregfile_128x64", prefix + ".u_macro",
                     [("wclk", memory_clock(module, prefix + ".u_wr_gate.u_cell", "core_clk", True)),
-                     ("rclk", memory_clock(module, prefix + ".u_rd_gate.u_cell", "core_clk", True))])
+                     ("rclk", memory_clock(module, prefix + ".u_rd_gate.u_cell", "core_clk", True))]
+                    + memory_data(module, prefix, "core_clk", "wen_in", "rdata_out[0]"))
     return module
 
 
@@ -260,7 +273,7 @@ class ClockReport(unittest.TestCase):
         self.assertIn("PASS  flat slow u_lane3 memory clock gates: 2 of 3 gates (at least 2)", result.stdout)
         self.assertRegex(result.stdout, r"PASS  flat slow u_lane2 gate subtrees: worst \d+\.\d ps")
         self.assertRegex(result.stdout, r"lane slow rx_clk memory clock pin u_fec_buffer\.u_sram\.u_macro/wclk at "
-                                        r"\d+\.\d ps, [+-]\d+\.\d ps from the mean of \d+ flops on its leaf level")
+                                        r"\d+\.\d ps, [+-]\d+\.\d ps from the mean of the \d+ registers that its memory exchanges data with")
         self.assertIn("PASS  top slow partition clock pins: 12 found, 12 expected", result.stdout)
         self.assertRegex(result.stdout, r"PASS  top slow u_lane1/ring_clk transition \d+\.\d ps on \d+\.\d fF of wire \(limit 60\)")
 
@@ -291,6 +304,12 @@ class ClockReport(unittest.TestCase):
         self.assertIn("FAIL  lane slow memory clock gates: 0 of 1 gates (at least 2)", result.stdout)
         self.assertIn("FAIL  lane slow every memory clock pin is behind a gate: 2 of 2 without", result.stdout)
 
+    def test_memory_without_registers_fails(self):
+        result = self.check_gated(memory_registers=False)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  lane slow memory clock pin u_fec_buffer.u_sram.u_macro/wclk behind "
+                      "u_fec_buffer.u_sram.u_wr_gate.u_cell: no register exchanges data with its memory", result.stdout)
+
     def test_top_without_tree_fails(self):
         result = self.check("--top-clocks", "ideal")
         self.assertNotEqual(result.returncode, 0)
@@ -316,7 +335,7 @@ class ClockReport(unittest.TestCase):
         self.assertIn("PASS  lane slow rx_clk insertion 240.0 ps at u_elastic_fifo.entry[0][3]$_DFF_P_/CLK over 4283 "
                       "flops, 544 behind gates (limit 350)", result.stdout)
         self.assertIn("lane slow rx_clk memory clock pin u_fec_buffer.u_sram.u_macro/rclk at 230.5 ps, +4.5 ps from "
-                      "the mean of 64 flops on its leaf level (-5.5 to +11.5) (no limit)", result.stdout)
+                      "the mean of the 64 registers that its memory exchanges data with (-5.5 to +11.5) (no limit)", result.stdout)
 
     def test_partition_pin_at_limit_passes(self):
         result = self.check_records(top=top_records("u_lane2/core_clk", 60.0))
