@@ -127,8 +127,9 @@ proc mpa::port_skew {clock pins} {
 }
 
 # Moves each port register of the clock that lies more than target_ps from the late mean
-# onto the nearest leaf net, within reach_um of its driver, that has the same clock source
-# and whose registers arrive within window_ps of that mean. A leaf buffer left without a
+# onto the leaf net, with its driver within reach_um, that has the same clock source and
+# whose registers arrive closest to that mean: within window_ps of it, and at most half as
+# far from it as the register. A leaf buffer left without a
 # load is removed. Returns the moved registers; the nets that they leave and join lose
 # their wires, so that the incremental routing takes them.
 proc mpa::repair_port_skew {clock pins target_ps window_ps reach_um} {
@@ -181,18 +182,22 @@ proc mpa::repair_port_skew {clock pins target_ps window_ps reach_um} {
       if {$net eq $old} continue
       lassign [[$driver getFirstOutput] getAvgXY] found dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$distance > $reach || ($best ne "" && $distance >= [lindex $best 1])} continue
+      if {$distance > $reach} continue
       set times {}
       foreach register $registers {
         lappend times [mpa::arrival $register]
       }
       set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      if {abs($leaf_mean - $mean) > $window_ps} continue
+      # The leaf must arrive within the window and at most half as far from the mean as the
+      # register does now; of those, the one closest to the mean wins.
+      set offset [expr {abs($leaf_mean - $mean)}]
+      if {$offset > $window_ps || $offset > abs($arrival - $mean) / 2.0} continue
+      if {$best ne "" && $offset >= abs([lindex $best 2] - $mean)} continue
       if {[mpa::clock_source $net] ne $source} continue
       set best [list $net $distance $leaf_mean $driver]
     }
     if {$best eq ""} {
-      puts [format "port skew: %s at %.1f ps (mean %.1f), no leaf of %s within %d um arrives within %.0f ps of the mean" \
+      puts [format "port skew: %s at %.1f ps (mean %.1f), no leaf of %s within %d um arrives within %.0f ps of the mean and nearer it" \
         $pin $arrival $mean $source $reach_um $window_ps]
       continue
     }
