@@ -4,12 +4,18 @@
 # input captured by a new clock leaf read -2.5 ps in the flow's view after rerouting, where
 # the repair had seen +5.1 ps. In run T9 the first round's clock leaves also moved one port
 # register 63.6 ps from the mean of core_clk's port registers, against sign-off's 50 ps.
-# This round reads the first round's database and extraction and, only if a hold miss
-# remains at either corner or a port register lies more than 35 ps from that mean, moves
-# such registers onto a nearby leaf that arrives within 12 ps of the mean, repairs hold on
-# the extracted parasitics and routes the changed nets again.
+# This round reads the latest database and extraction and, only if a hold miss remains at
+# either corner, a leaf buffer of the first round hangs on a gate more than 40 um away
+# (flow/top/gate_clone.tcl) or a port register lies more than 35 ps from that mean, copies
+# such gates beside their far leaf, moves such registers
+# onto a nearby leaf that arrives within 12 ps of the mean (or a late one onto the net above
+# its leaf), repairs hold on the extracted parasitics and routes the changed nets again. The
+# Makefile runs it up to three times, each in a session of its own; a pass that finds
+# nothing to mend leaves the database as it is. In run T10 one pass left a scan link 7.1 ps
+# short of hold at SS after rerouting.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/top/port_skew.tcl
+source flow/top/gate_clone.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 mpa::reload_constraints
 set_dont_use $::env(DONT_USE_CELLS)
@@ -22,9 +28,12 @@ mpa::eco_figures extracted
 set port_target 35
 set port_pins [mpa::port_registers core_clk]
 lassign [mpa::port_skew core_clk $port_pins] port_count port_worst
+set gate_reach 40
+set far_gated [expr {[llength [mpa::far_gated_buffers $gate_reach]] / 5}]
+puts "ECO: $far_gated leaf buffers more than $gate_reach um from their gate"
 if {[sta::worst_slack -min -scene fast] >= 0 && [sta::worst_slack -min -scene slow] >= 0 &&
-    $port_worst <= $port_target} {
-  puts "ECO: no hold miss and no port register off the mean after the first round; the database stands"
+    $port_worst <= $port_target && !$far_gated} {
+  puts "ECO: no hold miss, no port register off the mean and no far gated leaf; the database stands"
   mpa::write_eco_figures $::env(REPORTS_DIR)/eco_hold_figures.tsv
   exit
 }
@@ -33,6 +42,7 @@ mpa::record_instances
 # REPAIR
 remove_fillers
 global_route -start_incremental
+mpa::clone_far_gates $gate_reach 15
 mpa::repair_port_skew core_clk $port_pins $port_target 12 40
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 mpa::eco_figures repaired

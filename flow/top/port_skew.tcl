@@ -20,13 +20,20 @@ proc mpa::port_registers {clock} {
   set outputs [all_outputs]
   # A search frees the path ends of the one before, so each list is read at once.
   set found {}
+  # A path bounded by set_max_delay alone (the raw resets) has no port budget and does not
+  # count: in run T10 the two core_clk reset synchronizer flops were the only difference
+  # between this list and sign-off's 8 port registers.
   foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend found [$path_end pin]
+    if {![$path_end is_path_delay]} {
+      lappend found [$path_end pin]
+    }
   }
   foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
                       -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-    lappend found [get_property $path_end startpoint]
+    if {![$path_end is_path_delay]} {
+      lappend found [get_property $path_end startpoint]
+    }
   }
   foreach pin $found {
     if {[get_property $pin is_port]} continue
@@ -123,13 +130,18 @@ proc mpa::port_skew {clock pins} {
   }
   puts [format "port skew: %s, %d port registers, worst %.1f ps (%s), mean %.1f ps late, %.1f ps early" \
     $clock [llength $pins] $worst $worst_pin {*}$means]
+  foreach pin $pins {
+    puts [format "port skew:   %s %.1f ps late, %.1f ps early" [get_full_name $pin] \
+      [lindex [mpa::port_arrival $pin max] 1] [lindex [mpa::port_arrival $pin min] 1]]
+  }
   return [list [llength $pins] $worst $worst_pin {*}$means]
 }
 
 # Moves each port register of the clock that lies more than target_ps from the late mean
 # onto the leaf net, with its driver within reach_um, that has the same clock source and
 # whose registers arrive closest to that mean: within window_ps of it, and at most half as
-# far from it as the register. A leaf buffer left without a
+# far from it as the register. A late register with no such leaf goes onto the net above its
+# present leaf buffer, if that net arrives nearer the mean. A leaf buffer left without a
 # load is removed. Returns the moved registers; the nets that they leave and join lose
 # their wires, so that the incremental routing takes them.
 proc mpa::repair_port_skew {clock pins target_ps window_ps reach_um} {
@@ -196,8 +208,28 @@ proc mpa::repair_port_skew {clock pins target_ps window_ps reach_um} {
       if {[mpa::clock_source $net] ne $source} continue
       set best [list $net $distance $leaf_mean $driver]
     }
+    if {$best eq "" && $arrival > $mean} {
+      # A late register with no such leaf near it goes one level up the tree: onto the
+      # net that feeds its present leaf buffer, which is that buffer's delay earlier.
+      set leaf_driver ""
+      foreach other [$old getITerms] {
+        if {[$other isOutputSignal]} {
+          set leaf_driver [$other getInst]
+        }
+      }
+      if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+        set input [$leaf_driver findITerm A]
+        set net [$input getNet]
+        set input_arrival [mpa::arrival $input]
+        lassign [$input getAvgXY] found dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance <= $reach && abs($input_arrival - $mean) < abs($arrival - $mean)} {
+          set best [list $net $distance $input_arrival $leaf_driver]
+        }
+      }
+    }
     if {$best eq ""} {
-      puts [format "port skew: %s at %.1f ps (mean %.1f), no leaf of %s within %d um arrives within %.0f ps of the mean and nearer it" \
+      puts [format "port skew: %s at %.1f ps (mean %.1f), no leaf of %s within %d um arrives within %.0f ps of the mean and nearer it, nor the net above its leaf" \
         $pin $arrival $mean $source $reach_um $window_ps]
       continue
     }
