@@ -6,8 +6,9 @@
 # register 63.6 ps from the mean of core_clk's port registers, against sign-off's 50 ps.
 # This round reads the latest database and extraction and, only if a hold miss remains at
 # either corner, a leaf buffer of the first round hangs on a gate more than 40 um away
-# (flow/top/gate_clone.tcl) or a port register lies more than 35 ps from that mean, copies
-# such gates beside their far leaf, moves such registers
+# (flow/top/gate_clone.tcl), a gate and its subtree read more than 72 ps (the budget is
+# 75 ps) or a port register lies more than 35 ps from that mean, copies such gates beside
+# their far leaf, gives slow gates and their leaves the SLVT cells, moves such registers
 # onto a nearby leaf that arrives within 12 ps of the mean (or a late one onto the net above
 # its leaf), repairs hold on the extracted parasitics and routes the changed nets again. The
 # Makefile runs it up to three times, each in a session of its own; a pass that finds
@@ -61,9 +62,12 @@ lassign [mpa::port_skew core_clk $port_pins] port_count port_worst
 set gate_reach 40
 set far_gated [expr {[llength [mpa::far_gated_buffers $gate_reach]] / 5}]
 puts "ECO: $far_gated leaf buffers more than $gate_reach um from their gate"
+set gate_limit 72
+set slow_gates [expr {[llength [mpa::slow_gates $gate_limit]] / 2}]
+puts "ECO: $slow_gates gates whose subtree reads more than $gate_limit ps"
 if {[sta::worst_slack -min -scene fast] >= 0 && [sta::worst_slack -min -scene slow] >= 0 &&
-    $port_worst <= $port_target && !$far_gated} {
-  puts "ECO: no hold miss, no port register off the mean and no far gated leaf; the database stands"
+    $port_worst <= $port_target && !$far_gated && !$slow_gates} {
+  puts "ECO: no hold miss, no port register off the mean, no far gated leaf and no slow gate; the database stands"
   mpa::write_eco_figures $::env(REPORTS_DIR)/eco_hold_figures.tsv
   exit
 }
@@ -73,6 +77,7 @@ mpa::record_instances
 remove_fillers
 global_route -start_incremental
 mpa::clone_far_gates $gate_reach 15
+mpa::speed_slow_gates $gate_limit
 mpa::repair_port_skew core_clk $port_pins $port_target 12 40
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 mpa::eco_figures repaired

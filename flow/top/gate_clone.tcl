@@ -130,3 +130,78 @@ proc mpa::clone_far_gates {reach_um window_ps} {
   }
   return [expr {[llength $far] / 5}]
 }
+
+# SLOW GATE SUBTREES
+# The specification budgets 75 ps at SS for a gate and its subtree. In run T10 nine gates of
+# the skid buffer entries and the deskew read 75.4 to 77.8 ps in the own clock report (each
+# an ICG and one BUFx12 leaf for 32 to 34 flops). A gate whose subtree reads more than
+# limit_ps here, at the session's slow corner, gets the SLVT variant of itself and of the
+# buffers that it drives directly; the cells keep their footprint. Returns the gates sped up.
+proc mpa::gate_subtree {gate} {
+  set clock_input [mpa::gate_clock_input $gate]
+  set start [mpa::arrival $clock_input]
+  set latest $start
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {![[$inst getMaster] isBlock] && [mpa::is_register_clock $iterm]} {
+        set latest [expr {max($latest, [mpa::arrival $iterm])}]
+      }
+    }
+  }
+  return [expr {$latest - $start}]
+}
+
+proc mpa::slow_gates {limit_ps} {
+  set slow {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set subtree [mpa::gate_subtree $inst]
+    if {$subtree > $limit_ps} {
+      lappend slow $inst $subtree
+    }
+  }
+  return $slow
+}
+
+proc mpa::slvt_master {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} slvt_name]} {
+    return ""
+  }
+  set slvt [[ord::get_db] findMaster $slvt_name]
+  if {$slvt eq "NULL" || [$slvt getWidth] != [$master getWidth] || [$slvt getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $slvt
+}
+
+proc mpa::speed_slow_gates {limit_ps} {
+  set count 0
+  foreach {gate subtree} [mpa::slow_gates $limit_ps] {
+    set swapped {}
+    set cells [list $gate]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+    foreach inst $cells {
+      set slvt [mpa::slvt_master [$inst getMaster]]
+      if {$slvt ne ""} {
+        lappend swapped "[$inst getName] [[$inst getMaster] getName] to [$slvt getName]"
+        $inst swapMaster $slvt
+      }
+    }
+    puts [format "gate_clone: %s subtree %.1f ps; %s" [$gate getName] $subtree \
+      [expr {[llength $swapped] ? [join $swapped {, }] : "no cell to swap"}]]
+    incr count
+  }
+  return $count
+}
