@@ -12,7 +12,7 @@ them in the Molerat-PA specification.
 The figures below come from release 1.0's build, runs L6 (lane) and T8
 (top), which were built from an empty ``build/`` at commit ``f0368e7`` and
 signed off at both levels. Release 1.1 adds clock gates and is open (see
-the README and ``runs/L7_T9_release_1_1.rst``). For an integrator it
+the README and ``runs/L8_T10_release_1_1.rst``). For an integrator it
 changes the following, and no port, outline or budget:
 
 - ``scan_en`` now also opens every clock gate (the gates' test enable), so
@@ -24,8 +24,16 @@ changes the following, and no port, outline or budget:
   edge there. The project's own sessions read a copy of the kit's Liberty
   with that arc's condition removed (``scripts/timing_session.py``), and
   the sign-off command does the same.
-- Power on the release 1.0 workload falls to 9.75 mW a lane (run L7). The
-  memory figures rest on typical-only models and are estimates.
+- Power on the release 1.0 workload falls to 9.81 mW a lane (run L8) and
+  to 87.4 mW for the top with its four partitions (run T10). The memory
+  figures rest on typical-only models and are estimates.
+- The routed top's netlist may hold a copy of a clock gate (cells named
+  ``clkgate_clone_N``, two in run T10) with the same enable and test enable
+  as the gate it copies; the registers behind it keep the same function.
+- The trace banks' clock pins arrive up to 79 ps after the registers that
+  they exchange data with (run T10, trace pair 3), where the specification
+  aims at about 10 ps; sign-off's setup and hold at every corner pass with
+  it.
 
 Views
 -----

@@ -637,7 +637,11 @@ Clock trees with gates
   the pin, so the memory is clocked within about 10 ps of its registers.
   The top drives every partition clock pin from a strong buffer placed at
   the pin, so that the pin's transition stays within the 60 ps clock-pin
-  limit at SS.
+  limit at SS. On the routed top, a group of gated registers that lies more
+  than 40 um from its gate gets a copy of the gate beside it, with the same
+  enable and test enable, so the routed netlist may hold more gate cells
+  than the RTL has gate instances; a gate whose subtree exceeds its budget
+  takes the SLVT cell, as do its leaf buffers.
 
 Sizes and margins
 -----------------

@@ -176,6 +176,24 @@ Runs
      - 0
      - 0
      - die 147.4 x 516.8 um, 21,738 cells synthesized
+   * - L8
+     - lane
+     - release 1.1, from an empty build/, GDS and ECO, whole sign-off run
+     - +220
+     - 0
+     - +11
+     - 0
+     - 0
+     - die 61.8 x 123.7 um, 25,432 cells synthesized, 57.7%
+   * - T10
+     - top
+     - release 1.1, GDS, ECO first round and three passes of the second, whole sign-off run
+     - +8
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - die 147.4 x 516.8 um, 21,738 cells synthesized
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
@@ -195,7 +213,10 @@ build at the FIFO change, from an empty ``build/``, recorded in
 ``L5_T6_closure.rst``. T7 is T6's routed top through the ECO stage with the
 clock-sink repair and the second hold round, recorded in ``T7_clock_eco.rst``.
 L6 and T8 are the release build from an empty ``build/`` by one ``make -j3
-signoff``, recorded in ``L6_T8_release.rst``.
+signoff``, recorded in ``L6_T8_release.rst``. L7 and T9 are release 1.1's
+first build, recorded in ``L7_T9_release_1_1.rst``; L8 and T10 its build
+from an empty ``build/``, whose top's ECO second round was run twice more
+outside make, recorded in ``L8_T10_release_1_1.rst``.
 
 M1 is the bench, mutants and coverage at both levels after the tests for
 the surviving mutants, recorded in ``M1_mutants.rst``.
