@@ -222,14 +222,28 @@ The ECO step that gives a slow gate and its leaf buffers the SLVT cells
 brought 24 gates from up to 77.8 ps to under 72 ps in the flow's timing;
 T10 itself does not have it.
 
+Release runs
+------------
+
+``signoff run -j 4 signoff/lane.toml --release`` on L8 and then
+``signoff run -j 4 signoff/top.toml --release`` on T10, each with an
+``--out`` of its own, gave::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The rebuild's lane L9 (from an empty ``build/`` at ``1a5b821``) gave the
+same sign-off figures as L8, SIGNOFF PASS in the make run (28 checks) and
+in its ``--release`` run (29 checks). Its top T11 was still being built
+when this record was written.
+
 Not done
 --------
 
 - T10's top was not built by one ``make signoff`` from an empty
   ``build/`` at one commit (its ECO passes ran with three versions of the
-  code), and no ``--release`` run was made at either level. A rebuild of
-  both levels from an empty ``build/`` at ``1a5b821`` was started after
-  T10 (runs L9 and T11).
+  code). A rebuild of both levels from an empty ``build/`` at ``1a5b821``
+  was started after T10 (runs L9 and T11); T11 is not in this record.
 - Eco passes 2 and 3 ran outside make, each in a session of its own with
   the flow's ``run`` target and the same variables as the Makefile's
   recipe; their logs are not in ``runs/``.
