@@ -176,6 +176,24 @@ Runs
      - 0
      - 0
      - die 147.4 x 516.8 um, 21,738 cells synthesized
+   * - L9
+     - lane
+     - release 1.1, one make signoff from an empty build/ at 1a5b821, whole and release sign-off runs
+     - +220
+     - 0
+     - +11
+     - 0
+     - 0
+     - as L8
+   * - T11
+     - top
+     - release 1.1, the same make run, whole sign-off run and own checks
+     - +8
+     - 0
+     - +3
+     - 0
+     - 0
+     - die 147.4 x 516.8 um, 21,738 cells synthesized
    * - L8
      - lane
      - release 1.1, from an empty build/, GDS and ECO, whole sign-off run
@@ -216,7 +234,9 @@ L6 and T8 are the release build from an empty ``build/`` by one ``make -j3
 signoff``, recorded in ``L6_T8_release.rst``. L7 and T9 are release 1.1's
 first build, recorded in ``L7_T9_release_1_1.rst``; L8 and T10 its build
 from an empty ``build/``, whose top's ECO second round was run twice more
-outside make, recorded in ``L8_T10_release_1_1.rst``.
+outside make, recorded in ``L8_T10_release_1_1.rst``. L9 and T11 are
+release 1.1's build by one ``make signoff`` at ``1a5b821``, recorded in
+``L9_T11_release_1_1.rst``.
 
 M1 is the bench, mutants and coverage at both levels after the tests for
 the surviving mutants, recorded in ``M1_mutants.rst``.
