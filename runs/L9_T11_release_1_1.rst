@@ -89,7 +89,7 @@ Release runs
 ------------
 
 ``signoff run -j 4 signoff/lane.toml --release`` on L9 gave
-``SIGNOFF PASS lane: 29 passed``. The top's release run on T11 followed
+``SIGNOFF PASS lane: 29 passed``. The top's release run on T11 followed it:
 ``signoff run -j 4 signoff/top.toml --release``, with an ``--out`` of its own,
 gave ``SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna,
 rebuilt, faults``.
