@@ -90,3 +90,8 @@ max = 76184
 [[goal]]
 figure = "power_mw"
 max = 130.0
+
+# Release 1.2: the top's clock tree closed before routing (1.1: +7.9 ps; T9: +32.3 ps)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
