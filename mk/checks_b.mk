@@ -93,8 +93,11 @@ check-spread: $(CHECK_INPUTS)
 	$(PYTHON) scripts/spread_report.py $(CHECK_ARGS) --out $(TIMING_CHECKS_OUT)/spread_report
 
 # The partition clock pins are read at the top with the lane's view that the top was built
-# from. CLOCK_LEVELS=lane reads the lane alone, before the top has a tree.
+# from. CLOCK_LEVELS=lane reads the lane alone, before the top has a tree. The port register
+# limit of the tree stage is judged when CHECK_STAGE is 4_cts.
 CLOCK_LEVELS = lane flat top
+CLOCK_STAGE = $(if $(CHECK_STAGE),$(CHECK_STAGE),6_final)
 check-clocks: $(LANE_INPUTS) $(if $(filter flat top,$(CLOCK_LEVELS)),$(TOP_INPUTS))
-	$(PYTHON) scripts/clock_report.py $(CHECK_ARGS) --levels $(CLOCK_LEVELS) --lane-view $(LANE_ABSTRACT)/mpa_lane_slow.lib \
+	$(PYTHON) scripts/clock_report.py $(CHECK_ARGS) --levels $(CLOCK_LEVELS) --stage $(CLOCK_STAGE) \
+	  --lane-view $(LANE_ABSTRACT)/mpa_lane_slow.lib --lane-fast-view $(LANE_ABSTRACT)/mpa_lane_fast.lib \
 	  --out $(TIMING_CHECKS_OUT)/clock_report

@@ -15,7 +15,15 @@ GATE_SUBTREE_LIMIT = 75.0
 # Memory clock gates: the FEC buffer's two ports in a lane, and at the top the eight trace
 # banks' one port and the four histogram files' two
 MEMORY_GATES = {"lane": 2, "top": 16}
-LANE_VIEW = "build/lane/abstract/mpa_lane_slow.lib"
+# Each memory clock pin against the mean of the registers that write its memory, at SS and FF
+MEMORY_WINDOW = (-20.0, 5.0)
+# The lane's FEC buffer is reported against the window without a limit, because the lane's
+# tree is kept as it was built before the window was set.
+MEMORY_WINDOW_GROUPS = ("top",)
+PORT_CLOCKS = ("core_clk", "ring_clk")
+TREE_STAGE = "4_cts"
+TREE_PORT_LIMIT = 30.0
+LANE_VIEWS = {"slow": "build/lane/abstract/mpa_lane_slow.lib", "fast": "build/lane/abstract/mpa_lane_fast.lib"}
 
 
 def time(text, line):
@@ -59,11 +67,16 @@ def session_clocks(records, expected):
                           "others": others, "buffers": buffers, "unclocked": unclocked_sinks})
         elif kind == "gates" and len(fields) == 1:
             gate_total = count(fields[0], line)
-        elif kind == "memory" and len(fields) == 9:
-            group, clock, pin, gate, arrival, registers, mean, earliest, latest = fields
-            memories.append({"group": group, "clock": clock, "pin": pin, "gate": None if gate == "-" else gate,
-                             "arrival": time(arrival, line), "registers": count(registers, line),
-                             "mean": time(mean, line), "earliest": time(earliest, line), "latest": time(latest, line)})
+        elif kind == "memory" and len(fields) == 13:
+            group, clock, pin, gate, arrival = fields[:5]
+            memory = {"group": group, "clock": clock, "pin": pin, "gate": None if gate == "-" else gate,
+                      "arrival": time(arrival, line)}
+            for name, figures in (("writers", fields[5:9]), ("partners", fields[9:13])):
+                memory[name] = count(figures[0], line)
+                memory[name + "_mean"], memory[name + "_earliest"], memory[name + "_latest"] = [time(field, line) for field in figures[1:]]
+                if memory[name] and None in (memory[name + "_mean"], memory[name + "_earliest"], memory[name + "_latest"]):
+                    raise CheckError("unparsed report line: RECORD %s" % " ".join(line))
+            memories.append(memory)
         elif kind == "memories" and len(fields) == 1:
             memory_total = count(fields[0], line)
         else:
@@ -100,6 +113,31 @@ def session_pins(records):
     if total != len(pins):
         raise CheckError("the pin section lists %d partition clock pins of %d" % (len(pins), total))
     return pins
+
+
+def split_ports(records):
+    """The session's records without its port register records, and those as a list, or None
+    where the session has no port register section."""
+    kept = []
+    ports = []
+    total = None
+    for kind, fields in records:
+        line = [kind] + fields
+        if kind == "port" and len(fields) == 5:
+            group, clock, pin, late, early = fields
+            if clock == "-":
+                ports.append({"group": group, "clock": None, "pin": pin, "late": None, "early": None})
+            else:
+                ports.append({"group": group, "clock": clock, "pin": pin, "late": number(late, line), "early": number(early, line)})
+        elif kind == "ports" and len(fields) == 1:
+            total = count(fields[0], line)
+        else:
+            kept.append((kind, fields))
+    if total is None:
+        return kept, None
+    if total != len(ports):
+        raise CheckError("the port register section lists %d registers of %d" % (len(ports), total))
+    return kept, ports
 
 
 def insertion_limit(clock):
@@ -193,20 +231,62 @@ def judge_gates(verdicts, level, gates, memories, groups):
         ungated = [memory["pin"] for memory in pins if memory["gate"] is None]
         verdicts.judge(not ungated, "%s every memory clock pin is behind a gate: %d of %d without%s"
                        % (place, len(ungated), len(pins), (" (" + ", ".join(ungated[:3]) + ")") if ungated else ""))
-        for memory in pins:
-            if memory["gate"] is None:
-                continue
-            if memory["arrival"] is None:
+
+
+def judge_memories(verdicts, level, memories, groups):
+    """Each memory clock pin against the registers that write its memory, and as a note against
+    every register that its memory exchanges data with."""
+    low, high = MEMORY_WINDOW
+    for group in groups:
+        place = level if group in ("lane", "top") else "%s %s" % (level, group)
+        for memory in sorted((memory for memory in memories if memory["group"] == group), key=lambda memory: memory["pin"]):
+            arrival = memory["arrival"]
+            if arrival is None:
                 verdicts.error("%s memory clock pin %s: no clock arrives" % (place, memory["pin"]))
-            elif not memory["registers"]:
-                verdicts.error("%s memory clock pin %s behind %s: no register exchanges data with its memory"
-                               % (place, memory["pin"], memory["gate"]))
+                continue
+            if not memory["writers"]:
+                verdicts.error("%s memory clock pin %s: no register writes its memory" % (place, memory["pin"]))
             else:
-                arrival = memory["arrival"]
-                verdicts.note("%s %s memory clock pin %s at %.1f ps, %+.1f ps from the mean of the %d registers "
-                              "that its memory exchanges data with (%+.1f to %+.1f) (no limit)"
-                              % (place, memory["clock"], memory["pin"], arrival, arrival - memory["mean"], memory["registers"],
-                                 arrival - memory["latest"], arrival - memory["earliest"]))
+                offset = round(arrival - memory["writers_mean"], 2)
+                text = ("%s %s memory clock pin %s at %.1f ps, %+.1f ps from the mean of the registers that write its "
+                        "memory (%s, %+.1f to %+.1f)" % (place, memory["clock"], memory["pin"], arrival, offset,
+                                                         counted(memory["writers"], "register"),
+                                                         arrival - memory["writers_latest"], arrival - memory["writers_earliest"]))
+                if group in MEMORY_WINDOW_GROUPS:
+                    verdicts.judge(low <= offset <= high, text + " (limit %+.0f to %+.0f)" % MEMORY_WINDOW)
+                else:
+                    verdicts.note(text + " (no limit in the partition)")
+            if memory["partners"]:
+                verdicts.note("%s %s memory clock pin %s %+.1f ps from the mean of the registers that its memory "
+                              "exchanges data with (%s, %+.1f to %+.1f) (no limit)"
+                              % (place, memory["clock"], memory["pin"], arrival - memory["partners_mean"],
+                                 counted(memory["partners"], "register"),
+                                 arrival - memory["partners_latest"], arrival - memory["partners_earliest"]))
+
+
+def judge_ports(verdicts, level, ports, judged, tree_stage):
+    """Each clock's port registers about their mean, the late and early arrivals apart. The
+    clocks in judged must have a group, which is held to its limit at the tree stage alone."""
+    for port in ports:
+        if port["clock"] is None:
+            verdicts.error("%s port register %s: no single clock arrives" % (level, port["pin"]))
+    clocks = sorted({port["clock"] for port in ports if port["clock"]})
+    for clock in judged:
+        if clock not in clocks:
+            verdicts.error("%s %s port registers: none found" % (level, clock))
+    for clock in clocks:
+        members = [port for port in ports if port["clock"] == clock]
+        means = {side: sum(port[side] for port in members) / len(members) for side in ("late", "early")}
+        offsets = [(round(port[side] - means[side], 2), port["pin"], side) for port in members for side in ("late", "early")]
+        worst, worst_pin, worst_side = max(offsets, key=lambda offset: abs(offset[0]))
+        text = ("%s %s port registers: %d, mean %.1f ps late and %.1f ps early, worst %s %+.1f ps from the %s mean"
+                % (level, clock, len(members), means["late"], means["early"], worst_pin, worst, worst_side))
+        if clock not in judged:
+            verdicts.note(text + " (no limit)")
+        elif tree_stage:
+            verdicts.judge(abs(worst) <= TREE_PORT_LIMIT, text + " (limit %.0f at the tree stage)" % TREE_PORT_LIMIT)
+        else:
+            verdicts.note(text + " (limit %.0f at the tree stage alone)" % TREE_PORT_LIMIT)
 
 
 def judge_pins(verdicts, level, pins):
@@ -223,30 +303,46 @@ def judge_pins(verdicts, level, pins):
                        % (level, pin, slew, wire, PARTITION_PIN_SLEW_LIMIT))
 
 
-def judge_session(verdicts, level, records, estimate):
-    """Judges the records of one session at the slow corner. The level is lane, flat or top."""
-    label = level + " slow"
+def judge_session(verdicts, level, corner, records, estimate, tree_stage):
+    """Judges the records of one session. The level is lane, flat or top. Insertion, skew, gates
+    and partition clock pins are judged at the slow corner, memory clocks and port registers at
+    both."""
+    label = "%s %s" % (level, corner)
     try:
+        records, ports = split_ports(records)
+        if ports is None and level != "flat":
+            raise CheckError("no port register section")
         if level == "top":
-            judge_pins(verdicts, label, session_pins(records))
-            return
-        records, annotation = split_annotation(records)
-        judge_annotation(verdicts, label, annotation, estimate)
-        groups = ["lane"] if level == "lane" else ["top"] + LANES
-        figures = session_clocks(records, groups)
+            pins = session_pins(records)
+        else:
+            records, annotation = split_annotation(records)
+            judge_annotation(verdicts, label, annotation, estimate)
+            groups = ["lane"] if level == "lane" else ["top"] + LANES
+            figures = session_clocks(records, groups)
     except CheckError as error:
         verdicts.error("%s: %s" % (label, error))
         return
-    judge_flops(verdicts, label, figures["clocks"], figures["unclocked"], figures["examples"])
-    judge_gates(verdicts, label, figures["gates"], figures["memories"], groups)
+    if level == "top":
+        if corner == "slow":
+            judge_pins(verdicts, label, pins)
+        judge_ports(verdicts, label, ports, PORT_CLOCKS, tree_stage)
+        return
+    if corner == "slow":
+        judge_flops(verdicts, label, figures["clocks"], figures["unclocked"], figures["examples"])
+        judge_gates(verdicts, label, figures["gates"], figures["memories"], groups)
+    judge_memories(verdicts, label, figures["memories"], groups)
+    if level == "lane":
+        judge_ports(verdicts, label, ports, (), tree_stage)
 
 
 def main():
     parser = argparse.ArgumentParser()
     add_design_options(parser)
-    parser.set_defaults(corners=["slow"])
     parser.add_argument("--top-sdc", default="constraints/top/func.sdc")
-    parser.add_argument("--lane-view", default=LANE_VIEW, help="the partition's slow timing view, for the top level")
+    parser.add_argument("--lane-view", default=LANE_VIEWS["slow"], help="the partition's slow timing view, for the top level")
+    parser.add_argument("--lane-fast-view", default=LANE_VIEWS["fast"], help="the partition's fast timing view")
+    parser.add_argument("--stage", default="6_final",
+                        help="the flow stage that the databases come from; at %s the port registers are judged" % TREE_STAGE)
     parser.add_argument("--levels", nargs="+", choices=("lane", "flat", "top"), default=["lane", "flat", "top"],
                         help="top reads the top with the partitions as macros, for their clock pins")
     parser.add_argument("--out", default="build/checks/clock_report")
@@ -254,8 +350,10 @@ def main():
 
     out = ROOT / options.out
     verdicts = Verdicts(options.estimate, out / "summary.txt")
-    if options.corners != ["slow"]:
-        verdicts.error("the clock limits are judged at the slow corner alone")
+    corners = ["slow", "fast"]
+    if sorted(options.corners) != sorted(corners):
+        verdicts.error("the clock report reads the slow and fast corners, since memory clocks and port registers "
+                       "are judged at both")
         verdicts.finish()
     for level in ("flat", "top"):
         if level not in options.levels:
@@ -267,29 +365,33 @@ def main():
         if {"flat", "top"} & set(options.levels) and variables["CHECK_TOP_CLOCKS"] == "ideal":
             raise CheckError("the top has no clock tree, so insertion and skew across the hierarchy and the "
                              "partition clock pins can't be measured")
+        views = {"slow": options.lane_view, "fast": options.lane_fast_view}
         for level in options.levels:
-            libraries = liberty_files("slow")
-            if level == "top":
-                if not variables["CHECK_TOP_SPEF"]:
-                    raise CheckError("the partition clock pins can't be measured without the top's parasitics")
-                view = ROOT / options.lane_view
-                if not view.is_file():
-                    raise CheckError("no %s" % options.lane_view)
-                libraries.append(str(view))
-            sdc = sdc_path(options.lane_sdc if level == "lane" else options.top_sdc)
-            session = dict(variables, CHECK_DESIGN=level, CHECK_SDC=sdc, CHECK_LIBERTY=" ".join(libraries))
-            sessions[level] = (str(ROOT / "scripts" / "clock_report.tcl"), session, out / ("%s_slow.log" % level))
+            for corner in corners:
+                libraries = liberty_files(corner)
+                if level == "top":
+                    if not variables["CHECK_TOP_SPEF"]:
+                        raise CheckError("the partition clock pins can't be measured without the top's parasitics")
+                    view = ROOT / views[corner]
+                    if not view.is_file():
+                        raise CheckError("no %s" % views[corner])
+                    libraries.append(str(view))
+                sdc = sdc_path(options.lane_sdc if level == "lane" else options.top_sdc)
+                session = dict(variables, CHECK_DESIGN=level, CHECK_SDC=sdc, CHECK_LIBERTY=" ".join(libraries))
+                sessions[(level, corner)] = (str(ROOT / "scripts" / "clock_report.tcl"), session,
+                                             out / ("%s_%s.log" % (level, corner)))
     except CheckError as error:
         verdicts.error("clock report can't run: %s" % error)
         verdicts.finish()
     results = run_sessions(options.tool, options.jobs, sessions)
 
     for level in options.levels:
-        records = results.get(level)
-        if isinstance(records, CheckError) or records is None:
-            verdicts.error("%s slow: %s" % (level, records or "no session"))
-            continue
-        judge_session(verdicts, level, records, options.estimate)
+        for corner in corners:
+            records = results.get((level, corner))
+            if isinstance(records, CheckError) or records is None:
+                verdicts.error("%s %s: %s" % (level, corner, records or "no session"))
+                continue
+            judge_session(verdicts, level, corner, records, options.estimate, options.stage == TREE_STAGE)
     verdicts.finish()
 
 

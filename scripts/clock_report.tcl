@@ -2,6 +2,74 @@ proc record {args} {
   puts "RECORD [join $args { }]"
 }
 
+proc standard_cell {instance} {
+  regexp {_ASAP7_75t_(L|R|SL)$} [get_property $instance ref_name]
+}
+
+proc register_clock_pin {instance} {
+  if {![standard_cell $instance]} {
+    return ""
+  }
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# PORT REGISTERS
+# A port register has a timed path from an input port or to an output port. A path bounded
+# by set_max_delay alone (the raw resets) has no port budget and does not count. Each
+# register is recorded with the late and early arrival of its clock.
+proc port_registers {group} {
+  # The func constraints hold scan_en at 0, so the scan ports reach the chain ends alone. It
+  # is held here only where the constraints leave it free, because holding it a second time
+  # in one session has crashed OpenROAD.
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable] && [sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] ne "0"} {
+    set_case_analysis 0 $scan_enable
+  }
+
+  # A search frees the path ends of the one before, so each list is read at once.
+  set found {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {![$path_end is_path_delay]} {
+      lappend found [$path_end pin]
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    if {![$path_end is_path_delay]} {
+      lappend found [get_property $path_end startpoint]
+    }
+  }
+
+  set registers [dict create]
+  foreach pin $found {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set clock_pin [register_clock_pin [$pin instance]]
+    if {$clock_pin ne ""} {
+      dict set registers [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  dict for {name pin} $registers {
+    set clocks [get_property $pin clocks]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {[llength $clocks] != 1 || ![string is double -strict $late] || ![string is double -strict $early]} {
+      record port $group - $name - -
+      continue
+    }
+    record port $group [get_name [lindex $clocks 0]] $name \
+      [format %.2f [expr {[sta::time_ui_sta $late] * 1e12}]] [format %.2f [expr {[sta::time_ui_sta $early] * 1e12}]]
+  }
+  record ports [dict size $registers]
+}
+
 # PARTITION CLOCK PINS
 # The top is read with the partitions as macros from their timing view, as its own flow and
 # sign-off see them, so that each partition clock pin is a cell pin with a slew of its own.
@@ -34,15 +102,12 @@ if {$::env(CHECK_DESIGN) eq "top"} {
     }
   }
   record pins $count
+  port_registers top
   record end
   exit
 }
 
 source scripts/timing_session.tcl
-
-proc standard_cell {instance} {
-  regexp {_ASAP7_75t_(L|R|SL)$} [get_property $instance ref_name]
-}
 
 proc output_pins {instance} {
   set pins {}
@@ -160,34 +225,52 @@ foreach gate $gates {
 record gates [llength $gates]
 
 # MEMORY CLOCK PINS
-# A memory's clock is compared with the registers that it exchanges data with: those that
-# start a timed path into any of its other inputs, and those that end a timed path out of
-# any of its outputs. These are the registers that the specification's offset of about
-# 10 ps is meant against, wherever the flow feeds the memory's gate from.
-proc register_clock_pin {instance} {
-  if {![standard_cell $instance]} {
-    return ""
-  }
+# A memory clock pin is measured against the registers that write its memory: those in the
+# fan-in of every input pin whose setup and hold are checked against that clock pin, on the
+# pin's own clock. The fan-in is traced because a list of paths per input pin stops short of
+# the histogram's write data. The registers that the memory exchanges data with (those that
+# start a timed path into any of its inputs or end one out of any of its outputs) give a
+# second figure.
+proc data_pins {instance direction} {
+  set pins {}
   foreach pin [get_pins -of_objects $instance] {
-    if {[get_property $pin is_register_clock]} {
-      return $pin
+    if {![get_property $pin is_clock] && [get_property $pin direction] eq $direction} {
+      lappend pins $pin
     }
   }
-  return ""
+  return $pins
 }
 
-proc memory_registers {instance} {
-  set inputs {}
-  set outputs {}
-  foreach pin [get_pins -of_objects $instance] {
-    if {[get_property $pin is_clock]} {
-      continue
-    }
-    switch [get_property $pin direction] {
-      input { lappend inputs $pin }
-      output { lappend outputs $pin }
+proc memory_writers {instance} {
+  set checked [dict create]
+  set inputs [data_pins $instance input]
+  if {[llength $inputs]} {
+    foreach path_end [find_timing_paths -to $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      if {[$path_end is_check] && ![$path_end is_path_delay]} {
+        dict lappend checked [get_full_name [[$path_end target_clk_path] pin]] [$path_end pin]
+      }
     }
   }
+  set writers [dict create]
+  dict for {clock_pin pins} $checked {
+    set registers [dict create]
+    foreach startpoint [get_fanin -to $pins -startpoints_only -flat] {
+      if {[get_property $startpoint is_port]} {
+        continue
+      }
+      set register [register_clock_pin [$startpoint instance]]
+      if {$register ne ""} {
+        dict set registers [get_full_name $register] $register
+      }
+    }
+    dict set writers $clock_pin [dict values $registers]
+  }
+  return $writers
+}
+
+proc memory_partners {instance} {
+  set inputs [data_pins $instance input]
+  set outputs [data_pins $instance output]
   set registers [dict create]
   if {[llength $inputs]} {
     foreach path_end [find_timing_paths -to $inputs -path_delay max -group_path_count 1000000 \
@@ -210,36 +293,41 @@ proc memory_registers {instance} {
   return [dict values $registers]
 }
 
-set memory_partners {}
+# Count, mean, earliest and latest late arrival of those registers on the clock
+proc register_figures {registers clock} {
+  set times {}
+  foreach register $registers {
+    set arrival [clock_arrival $register]
+    if {[llength $arrival] && [lindex $arrival 0] eq $clock} {
+      lappend times [lindex $arrival 1]
+    }
+  }
+  if {![llength $times]} {
+    return {0 - - -}
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [llength $times] [ps $mean] [ps [tcl::mathfunc::min {*}$times]] [ps [tcl::mathfunc::max {*}$times]]]
+}
+
+set writers_of {}
+set partners_of {}
 dict for {name pin} $memory_pins {
   set group [expr {[llength [lane_instances]] ? [instance_group $name] : "lane"}]
   set arrival [clock_arrival $pin]
   set clock [expr {[llength $arrival] ? [lindex $arrival 0] : "-"}]
   set time [expr {[llength $arrival] ? [ps [lindex $arrival 1]] : "-"}]
-  if {![dict exists $gate_of $name]} {
-    record memory $group $clock $name - $time 0 - - -
-    continue
-  }
-  set gate_input [dict get $gate_of $name]
-  set gate [get_full_name [$gate_input instance]]
+  set gate [expr {[dict exists $gate_of $name] ? [get_full_name [[dict get $gate_of $name] instance]] : "-"}]
   set instance [get_full_name [$pin instance]]
-  if {![dict exists $memory_partners $instance]} {
-    dict set memory_partners $instance [memory_registers [$pin instance]]
+  if {![dict exists $writers_of $instance]} {
+    dict set writers_of $instance [memory_writers [$pin instance]]
+    dict set partners_of $instance [memory_partners [$pin instance]]
   }
-  set times {}
-  foreach register [dict get $memory_partners $instance] {
-    set register_arrival [clock_arrival $register]
-    if {[llength $register_arrival] && [lindex $register_arrival 0] eq $clock} {
-      lappend times [lindex $register_arrival 1]
-    }
+  set writers {}
+  if {[dict exists $writers_of $instance $name]} {
+    set writers [dict get $writers_of $instance $name]
   }
-  if {![llength $times]} {
-    record memory $group $clock $name $gate $time 0 - - -
-    continue
-  }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  record memory $group $clock $name $gate $time [llength $times] [ps $mean] \
-    [ps [tcl::mathfunc::min {*}$times]] [ps [tcl::mathfunc::max {*}$times]]
+  record memory $group $clock $name $gate $time {*}[register_figures $writers $clock] \
+    {*}[register_figures [dict get $partners_of $instance] $clock]
 }
 record memories [dict size $memory_pins]
 
@@ -290,5 +378,10 @@ foreach key [lsort [array names count]] {
   lassign $last($key) last_time last_pin
   lassign $first($key) first_time first_pin
   record clock $group $clock $count($key) $gated_count($key) [ps $last_time] $last_pin [ps $first_time] $first_pin
+}
+
+# The flat design's ports are the top's, whose registers the top session lists.
+if {$::env(CHECK_DESIGN) eq "lane"} {
+  port_registers lane
 }
 record end
