@@ -251,6 +251,184 @@ M4 is the bench, mutants and coverage at both levels after a hold of lane 1
 alone was added to the ``overlap`` run for the top's ``rx_ready``
 survivor, recorded in ``M4_mutant19.rst``.
 
+Before release 1.0: flat checks and netlist runs on L3 and T4
+-------------------------------------------------------------
+
+Before the SPEF files were joined at the partition pins, flat timing on T4
+read 377 boundary drivers with only one level's half of their wire
+(`run record T4 with L3 <T4_flat_checks.rst>`_). Flat figures of T3 and
+earlier in these records rest on that reading.
+
+On the final netlists (``6_final.v`` of L3 and T4) the first four-state
+netlist runs found ``scan_out`` unknown. With ``scan_en`` low each scan
+output shows the last flop of its chain, and seven chains end in data flops
+without a reset. These are ``u_elastic_fifo.entry[22][20]`` at the end of
+every lane's chain 1 (3,236 to 3,247 of 8,000 samples unknown), and at the
+top ``u_trace_write.one_data[101]`` (chain 17, 3,226 samples),
+``u_top_regs.status_held[12]`` (chain 16, 38) and ``u_hist3.last_write[4]``
+(chain 18, 4). Every control output stayed known. The check no longer
+watches ``scan_out``, and ``checks-a`` has since run the netlist check on
+both the synthesized and the final netlists (``check-four-state-final``).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``2d61cb2`` and stays buildable from it. It is
+signed off at both levels. Its databases were built from an empty
+``build/`` at commit ``f0368e7`` by
+``make -j3 -k signoff THREADS=8 SIGNOFF_FLAGS=--record`` in 3 h 00 min
+(runs L6 and T8, `run record L6 and T8 <L6_T8_release.rst>`_), and
+``2d61cb2`` adds only the record and the spread report that this run
+wrote. The whole runs
+of that build give SIGNOFF PASS for the lane (28 checks) and the top (29
+checks), and the release runs at ``2d61cb2`` give SIGNOFF PASS at both
+levels.
+
+Release 1.0's runs caught 28 of 30 lane mutants and 29 of 30 top mutants.
+After the release the ``overlap`` run gained a hold of lane 1 alone, which
+catches the last top survivor (run M4, 30 of 30). That change touches only
+the bench, the reference model, the test cases and the specification's
+text, so the release's databases stand, but its whole runs have not been
+repeated on it.
+
+The RTL was frozen at commit ``9b260d4``. Two changes followed, each named
+in the specification (RTL freeze): every assertion skips time zero, and
+the lane FIFOs take nothing until the configuration copy has landed, which
+the ``overlap`` run's hold of lane 0 alone failed without.
+
+Use case 1 of the specification (Use cases and acceptance), a link offset
+by plus or minus 300 ppm from core_clk with 16 words of lane skew that
+crosses into the core without loss, is accepted when both of these pass:
+
+- the bench runs ``ppm_plus`` and ``ppm_minus`` (cases in ``tests/cases``),
+  whose check ``link_trigger_trace`` compares the trace with the reference
+  model while the four lane clocks run 300 ppm fast or slow;
+- the spread report on the routed databases
+  (`spread report <spread_report.rst>`_, ``make spread-report``), for
+  every Gray bus in all four placements at SS and FF.
+
+On T8 with L6 both pass. The bench runs of T8's whole sign-off run pass on
+the RTL and, in its gate-level check, on the final netlist from four
+start-up states each, and the spread report gives a worst bit of 116.9 ps
+and a widest spread of 106.9 ps.
+
+.. list-table:: Release 1.0 targets against results (release build, commit ``f0368e7``)
+   :header-rows: 1
+
+   * - target
+     - specification
+     - result
+     - run
+   * - lane setup slack, func, SS
+     - >= 0 ps
+     - +162.3 ps (extracted, sign-off)
+     - L6
+   * - lane hold slack, worst corner
+     - >= 0 ps
+     - +11.4 ps at FF (extracted, sign-off)
+     - L6
+   * - lane clock insertion, rx_clk / core_clk
+     - 350 / 595 ps
+     - 221.2 / 102.1 ps (own clock report, SS, derated)
+     - L6
+   * - lane clock skew in a domain
+     - 80 ps
+     - 18.6 ps rx_clk, 9.8 ps core_clk, 37.7 ps ring_clk (own clock report)
+     - L6
+   * - Gray pointer bits and spread, all four placements
+     - 700 ps per bit, 200 ps spread
+     - 116.9 ps worst bit, 106.9 ps widest spread, both at SS (own spread report, flat)
+     - T8 with L6
+   * - lane utilization
+     - 56%
+     - 62.4% on the final database (sized at 56% of the synthesized area)
+     - L6
+   * - lane static IR drop
+     - 1.0% in a partition
+     - 0.65%
+     - L6
+   * - codeword pairs accepted
+     - one per 198 rx cycles
+     - 198 (bench figure ``bench_pair_cycles``)
+     - L6, T8
+   * - trigger match to trace write
+     - <= 9 core cycles
+     - 6 (bench figure ``bench_trigger_cycles``)
+     - L6, T8
+   * - cells, lane and top
+     - 22,000 and 15,000
+     - 26,741 and 27,927 (``NUM_TRIGGERS`` = 2), buffers and ties aside
+     - L6, T8
+   * - top setup slack, func, SS
+     - >= 0 ps
+     - +46.0 ps (T4: +16.7 ps)
+     - T8
+   * - top hold slack, worst
+     - >= 0 ps
+     - +5.4 ps at FF, func and shift (T4: -12.9 ps in shift)
+     - T8
+   * - top clock-pin slew at TT and port-register skew
+     - 60 ps, 50 ps
+     - 51.6 ps, 35.1 ps at SS (T6: 157.2 ps and 54.0 ps)
+     - T8
+   * - top static IR drop
+     - 1.5% in the top
+     - 0.89%
+     - T8
+   * - core_clk insertion and skew across the hierarchy
+     - 595 ps, 100 ps
+     - 369.1 ps, 67.9 ps (own clock report, flat, SS, derated)
+     - T8 with L6
+   * - flat timing, both levels, func and shift
+     - no miss
+     - setup +46.0 ps (func, SS), hold +2.4 ps (FF, across the boundary), rxd capture hold +99.8 ps or more, every loaded driver annotated
+     - T8 with L6
+   * - channels between partitions
+     - 12 um or less
+     - 5.94 um
+     - T8
+   * - SLVT share overall
+     - <= 25% of cells
+     - 6.4% (lane 5.6%, top 8.9%)
+     - L6, T8
+   * - die area, lane and top
+     - 7,646 and 76,184 um2
+     - 7,645.9 and 76,183.7 um2
+     - L6, T8
+
+Figures through the FEC SRAM and the other SRAMs rest on typical-only
+timing views and are estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 adds clock gates at both levels on release 1.0's workload.
+Its first build, L7 and T9, was not made by one ``make signoff``, and T9
+failed sign-off on clocks, sdc and crossings. In the build from an empty
+``build/``, L8 gave SIGNOFF PASS, and T10 reached SIGNOFF PASS only after
+the ECO's second round was mended and run twice more on its routed
+database outside make. Its own clock report then found 9 of its 203 gates
+0.4 to 2.8 ps over the 75 ps budget for a gate and its subtree. L9 and
+T11, one ``make signoff`` at ``1a5b821``, pass every check and are the
+release.
+
+Against release 1.0 (L6 and T8) the lane falls from 18.2 mW to 9.81 mW and
+from 29,473 to 25,432 synthesized cells (L9), and the top with its four
+partitions from 170.6 mW to 87.4 mW (T11). The memory figures rest on
+typical-only SRAM models, so the saving is an estimate. The other figures
+against release 1.0 are in the run records L7 and T9, L8 and T10, and L9
+and T11.
+
+Release 1.2
+-----------
+
+Release 1.2 closes the top's clock tree before routing. Before the change
+we read the top of run T11 again, without rebuilding it: its worst setup
+paths at SS by class, the trace bank clock offsets, the register clock
+pins over 60 ps, and the hold buffers of the tree stage and of global
+routing (`T11 read again before release 1.2 <T11_reading_1_2.rst>`_). The figures of
+release 1.2 will be given in its run record.
+
 L1: lane through clock tree synthesis
 -------------------------------------
 

@@ -1,0 +1,237 @@
+Molerat-PA open items
+=====================
+
+Release 1.1 is signed off at both levels by runs L9 and T11, with every own
+check passing. The items below stay open after it. None of them fails a
+check, but each limits what a passing check shows, or needs care when the
+design or the tools change. Where an item has a figure, it names the run
+that measured it. The bench is locked for release 1.1, so the items that
+need a bench change stay open in this release.
+
+Bench and mutants
+-----------------
+
+- Release 1.1's mutant draw catches 26 of 30 lane mutants, which meets the
+  bar, and 19 of 20 in the lane's control logic (run L8). At the top it
+  catches 29 of 30 and 18 of 20 (runs T10 and T11). The survivors stand in
+  ``signoff/pending``, and no RTL assertion was added for them:
+
+  - the event FIFO's entry 6 second-write decode, a real fault that needs
+    two events in one cycle at that pointer phase;
+  - ``ring_node.synced`` without its reset, which needs a packet across a
+    ring reset release at the lane's own pins;
+  - the FEC buffer's ``wen_in`` stuck at 1, which is redundant behind the
+    gated write clock;
+  - a bit of the MTP pending table's row 55;
+  - lane 2's ``rx_ready`` held high;
+  - ``u_hist2``'s ``take_read`` taken while the file is being cleared, new
+    in T10's draw, because the bench never reads a histogram word during
+    the clear.
+
+  The lane's list in ``signoff/pending`` also carries release 1.0's two
+  lane survivors, described next.
+
+- In run M4 the bench caught 28 of 30 lane mutants and 20 of 20 in the
+  lane's control logic, and 30 of 30 and 20 of 20 at the top. One lane
+  survivor, ``one_error`` of ``fec_solver`` held at 1, gives the same
+  outputs as the design. ``make mutant-proofs`` shows this by induction
+  over every input sequence in which a new pair of syndromes arrives only
+  while the solver is idle. With both error flags clear S0 is zero, so the
+  first error value is zero and no correction is taken. The sign-off
+  command's own proof ends undecided, so it still counts the mutant as a
+  survivor.
+
+- The other lane survivor holds the DONE condition of the elastic FIFO's
+  rx sequencer true. The rx side would then go from FREEZE to RUN without
+  clearing if the core side were still in RUN when the rx side leaves
+  reset. After a reset of the specified four cycles the core side has left
+  RUN by then, by about one cycle. Bench runs with lane 0's rx reset cut to
+  4, 3 and 2 ns at four phases of rx_clk, a probe outside the committed
+  bench, changed no check, so no test within the specification reaches it.
+
+- The top mutant that holds lane 1's ``rx_ready`` high out of rx reset is
+  caught only by the ``overlap`` run's hold of lane 1 alone (run M4). Its
+  copy lands 6 rx cycles after lane 0 writes the AM of the aimed frame, and
+  the mutant then aligns on that frame instead of the next. A probe caught
+  it for landings from 2 to 16 rx cycles after lane 0's AM. A shift of the
+  lane's AM latency or of the ready path by more than about 4 rx cycles
+  therefore loses the kill or fails the check on the design. The bench
+  cannot see the early ``lane_ready`` itself, because the sign-off's design
+  check forbids reading the lane's ports, and ``READ_STATUS`` gives its
+  first sample after a ring reset only once the copy has landed.
+
+- The rx sequencer's done flag held at 1 in lane 1 is caught by a core
+  reset behind lane 1's AM in the ``core_reset`` run. That check depends on
+  the AM latency of the specification's lane timing, so it stops catching
+  the mutant if that latency moves by more than about 15 rx cycles.
+
+- The ``overlap`` run aims four of its five ring releases from the cycle
+  counts in the specification's lane timing, and the generator picks the
+  frames of the holds of one lane from the landing phase of the
+  testbench's clocks. If the lane's latency or those phases change, the
+  aimed holds fail (``overlap_aim`` or a resume check) until the figures
+  are measured again.
+
+- An rx reset that ended during a ring reset used to leave the lane's first
+  32 words to be delivered late, where deskew could join them with later
+  frames of the lanes that kept running. The lane FIFOs now take nothing
+  until the configuration copy lands (Molerat-PA specification, RTL
+  freeze). The ``overlap`` run holds lane 0 alone twice, with the copy
+  landing 18 and 2 rx cycles ahead of lane 0's AM, and on the RTL before
+  the change it stores 60 trace entries that match no frame. A probe
+  outside the committed bench moved that landing over four frames and six
+  ring edges each. The earlier RTL joined frames for every landing from 26
+  cycles ahead of lane 0's AM to 8 after it, and the present RTL stored no
+  wrong entry at any of the 24. Only lanes 0 and 1 are held alone, at
+  1.0 ns clocks, and lane 1 only once.
+
+- No run overflows an elastic FIFO or saturates a drop count any more, so
+  the overflow counter in ``lane_regs`` and deskew's return to SEARCH on a
+  gap word or on tags that differ are not reached (coverage in run M2).
+  The event FIFO's drops are reached by the ``clear`` run's train of clear
+  commands.
+
+- The bench never loads the top's ``held_address`` and ``held_data``, so
+  that clock gate is not exercised.
+
+- The stability of the top's held handshake arguments and results, on
+  which their crossing bounds rest, is argued from the RTL and not asserted
+  in the bench.
+
+- Use case 1 is checked by ``ppm_plus`` and ``ppm_minus``, which carry 27
+  words of skew between the lanes, 16 of them payload words. The bench has
+  no separate deskew run, so the skew is exercised only inside these two
+  runs.
+
+Four-state simulation
+---------------------
+
+- The four-state simulation of the RTL misses a lost reset that an ``if``
+  hides, since an unknown condition takes the else branch. With the reset
+  of ``blk_locked`` in ``block_sync`` removed it still passes. The netlist
+  runs (``make check-four-state-netlist``) have no such masking. On a lane
+  with that reset removed and synthesized by a plain Yosys script to the
+  RVT cells (not by the flow), ``lane_locked`` is unknown in all four lanes
+  from 7 to 21 ns after the resets end (unit test in ``tests/flow``). On
+  the synthesized netlists of lane L3 and top T4 both netlist runs pass,
+  and the same outputs change as in the RTL run.
+
+- The runs watch only the control outputs, for 8,000 ns of the workload
+  case, so an unknown that stays in the data path or needs other traffic is
+  not seen. ``scan_out`` is not watched either, because it is a test output
+  that carries no defined value in func mode (Molerat-PA interface, Top
+  ports). In the RTL and the synthesized netlists it is tied low, and on
+  the final netlists with ``scan_en`` low it shows the last flop of its
+  chain.
+
+- Gate-level X handling is pessimistic where the RTL is optimistic, so a
+  netlist failure must be traced to its flop before it is taken as a lost
+  reset.
+
+- The netlist runs have no delays except 10 ps on every flop and latch
+  output, so they say nothing about timing. Crossings are sampled up to
+  10 ps later than in the RTL, and ``pay_valid`` changes a few times more
+  or fewer over the run (lane 0: 1,494 against 1,490).
+
+- Icarus 13 reads a package constant used only in a port connection
+  (``node_id`` of the top's ring node) as a new one-bit net. The four-state
+  simulation compiles with ```default_nettype none`` first, which avoids
+  it.
+
+- Verilator 5.046 folded a counter changed inside a nested loop of the
+  bench to a constant in one draft (its ``V3Life`` pass). The bench as
+  committed gives the same logs with that pass off, but the hazard stands
+  for new bench code.
+
+Timing views and extraction
+---------------------------
+
+- Each level is extracted alone, so coupling between a partition's wires
+  and the top's wires over it is in neither SPEF file, and the flat checks
+  do not see it.
+
+- The kit has one set of extraction rules, so each level's three SPEF
+  files are one extraction under three names.
+
+- The shift constraints take the rxd input delay from the mean rx_clk
+  arrival at the registers behind the port. Flat, that is the partitions'
+  own registers (109.0 ps at FF), while the top's sign-off, which sees the
+  partition only through its timing view, starts the same input delay at
+  0 ps. On T4 with L3 the same path read +84.0 ps flat and -12.9 ps in
+  sign-off. On T8 with L6 both pass (+148.8 ps flat, and sign-off's hold is
+  +5.4 ps overall), but the two readings still differ by the reference.
+
+- The Liberty views of both levels are written in the func mode. In shift
+  the lane's capture flops take their scan input, which the view cannot
+  show. The lane therefore repairs rxd hold against the shift mode's
+  earliest arrival of 0 ps as well, so that its one view holds in both
+  modes (T6 to T8: shift hold passes at the top).
+
+- The delivered constraints take each reference pin of a mean-arrival
+  budget from a session with all three corners loaded, where sign-off
+  picks one pin for each corner. In the views of L3 and T4 every chosen pin
+  arrives within 0.2 ps of the sign-off's mean at each corner, read once in
+  ``sta``, but no check bounds the difference.
+
+- ``make views-check`` requires the GDS and LEF to exist but reads
+  neither.
+
+- Figures of a path through an SRAM, memory power and static IR drop rest
+  on typical-only SRAM views and the specification's assumed SRAM power,
+  and are estimates (Molerat-PA integration notes, Estimates).
+
+Clock tree and ECO
+------------------
+
+- The memory clocks arrive up to 79 ps away from the registers that each
+  memory exchanges data with, where the specification aims at about 10 ps.
+  On T11 with L9 the FEC buffer reads +20.5 and +20.9 ps, the histogram files -6.1
+  to +8.6 ps and the trace banks +0.9 to +79.1 ps (pair 3 at +78.8 and
+  +79.1 ps, pair 0 at +31.2 and +31.5 ps). No limit was held on these
+  offsets in release 1.1, and sign-off's setup and hold at every corner
+  pass with them.
+
+- Sign-off's clock-pin slew item counts register clock pins. Read in an
+  OpenROAD session on T6 at SS with extracted parasitics, the partitions'
+  clock pins took 118 to 131 ps (core_clk) and up to 171 ps (ring_clk),
+  and the inputs of the two leaf buffers that the top's ECO adds took 97
+  and 132 ps on T7. The own clock report now holds the partition clock pins
+  to 60 ps (14.7 to 20.5 ps on T11). The lane's timing view models its
+  clock pin's slew, and every cell pin stays under the 320 ps electrical
+  limit, but no check holds the inputs of the ECO's leaf buffers to 60 ps.
+
+- The top's ECO repairs hold with estimated parasitics on the nets it
+  builds. On T7 its first round read -2.5 ps after rerouting where the
+  repair had read +5.1 ps (sign-off +0.3 ps), and a second round on the
+  extraction was added for that. Top hold is +3.4 ps in T11's sign-off
+  (+5.4 ps at FF in T8), so a change that moves the top's clock tree or
+  scan stitching needs the second round to run again.
+
+- The top's ECO met DRT-1231 (a pin without access point) on T5, and it
+  releases the nets of that pin's instance and its neighbours before each
+  new attempt. On T5 the third attempt passed pin access but was stopped
+  during routing, so the retry has not been seen to finish. The ECO rounds
+  of T6, T7 and T8 did not need it.
+
+Spread report
+-------------
+
+- The spread report finds Gray synchronizers by name (``u_sync_*gray``).
+  A Gray bus under another name would be missed.
+
+- The FIFO sequencers' two-bit flag pairs also change one bit at a time,
+  but they are bounded as single-bit synchronizers and are not in the
+  report.
+
+Run time
+--------
+
+- CI aims at 20 minutes. The last two measured CI runs took 35 min 40 s
+  (commit ``5551d94``, with other runs sharing the machine) and 2,018 s
+  (33.6 min).
+
+- The bench's runs take 28 s together at each level on an idle machine,
+  and 38 to 68 s when other runs share the machine (run M4), mostly over
+  the 40 s that the sign-off tool asks for. Most of it is the build. The
+  simulation itself took 4.7 s and 5.6 s in run M4, of which 0.3 s to
+  0.6 s is the ``overlap`` run.
