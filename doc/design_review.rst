@@ -6,9 +6,11 @@ working concrete cases through it. A second reading of the plan later added
 four cases (R12 to R15), and R16 is a case that was considered and not
 taken. Release 1.1 (clock gating) had the same kind of review against the
 requirements, the plan and release 1.0's measured results, which gave
-R17 to R24. In release 1.1 the testbench and the workload are those of
-release 1.0, so a case that needs a new test is covered by an RTL
-assertion, a formal proof or an own check. Each row gives the failing case, its severity, the fix now in the
+R17 to R24. Release 1.2 (the top's clock tree closed before routing) was
+read against release 1.1's top, which gave R25 to R28. In releases 1.1 and
+1.2 the testbench and the workload are those of release 1.0, so a case that
+needs a new test is covered by an RTL assertion, a formal proof or an own
+check. Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run or sign-off run that covers it. The
 bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
 
@@ -251,3 +253,53 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
      - serious
      - As R23.
      - Hold at FF in sign-off, and the hold buffer count in the run record
+   * - R25
+     - Sign-off's core_clk port registers include the first and last flops
+       of chains 16 to 18. Stitched cluster by cluster, a chain ends on the
+       last flop of some cluster, which can be gated: on T10 a gated tail
+       flop arrived 54.7 ps after its group's mean against 50 ps, and was
+       only mended after routing.
+     - serious
+     - Chains 16 to 19 start and end on free flops of the clock leaves
+       nearest their scan ports. The port register group of each clock is
+       found from the constraints after the chains are final and held to
+       30 ps of its mean at the tree stage.
+     - The port register figures at the end of the tree stage, the own
+       clock report at ``4_cts``, and sign-off's port skew item
+   * - R26
+     - Two trace pairs' bank clocks land 31 and 79 ps after their writers.
+       The banks were fed from their writers' own net, but the clock pins of
+       the end pairs stand 100 to 140 um from every writer, so the wire from
+       that net to the pin adds the delay. Feeding from the gated net of the
+       writers instead would stop the clock for read-out.
+     - serious
+     - Each memory gate is tried on the ungated nets that feed its writers'
+       gates and steps and on the nets up to two levels above, keeps the one
+       that lands its pin nearest 12 ps before the writers, and is then
+       trimmed by delay cells or a stronger gate. The own clock report holds
+       each memory clock to -20 to +5 ps of its writers at SS and FF.
+     - The own clock report, the trace read-out setup of each pair in the
+       run record, and the locked bench's trace read-out runs on the final
+       netlist in sign-off
+   * - R27
+     - Clusters sized to sign-off's limits (60 ps at TT, 75 ps at SS) set off
+       the ECO's leaf repair at 60 ps of slew at SS and its SLVT swap at
+       72 ps once routed: on T11, 26 gates were swapped at a worst of
+       74.0 ps.
+     - serious
+     - Clusters of at most 30 um and 20 registers, held at SS on the
+       placement estimate to 55 ps of clock-pin slew and 65 ps from the
+       gate to its latest register. Registers that capture a partition
+       output get 20 ps of hold uncertainty at the tree stage, as in the
+       ECO.
+     - The printed counts of both ECO rounds (slow clock pins, far leaves,
+       slow gates, port register moves), which must all be zero
+   * - R28
+     - A small cluster driven by its gate alone arrives about 25 ps before
+       a free leaf with its step buffer, and a heavy one about 80 ps at SS.
+       Such offsets put hold buffers on the scan links between them.
+     - moderate
+     - Every gate or copy drives exactly one BUFx12 leaf at its cluster's
+       centre, and free leaves keep their BUFx4 step.
+     - Hold buffers of the tree stage and global routing by class in the
+       run record

@@ -18,8 +18,9 @@ proc register_clock {iterm} {
 }
 
 # MEMORY REGISTERS
-# A memory's own registers are those on its paths, found while every gate still passes the
-# clock.
+# A memory's registers are those that write it, found while every gate still passes the
+# clock. The memory is clocked with them, since a late memory clock costs hold at its input
+# pins and an early one only setup into it.
 set path_registers {}
 foreach inst $memories {
   set name [$inst getName]
@@ -27,10 +28,6 @@ foreach inst $memories {
   foreach path [find_timing_paths -to [get_pins $name/* -filter "direction==input"] \
     -path_delay max -group_path_count 5000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
     lappend points [get_full_name [get_property $path startpoint]]
-  }
-  foreach path [find_timing_paths -from [get_cells $name] -path_delay max \
-    -group_path_count 5000 -endpoint_path_count 1] {
-    lappend points [get_full_name [get_property $path endpoint]]
   }
   set names {}
   foreach point $points {

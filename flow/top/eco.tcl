@@ -1,4 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/top/port_skew.tcl
+source flow/top/gate_clone.tcl
 load_design 6_final.odb 6_final.sdc
 mpa::reload_constraints
 set_dont_use $::env(DONT_USE_CELLS)
@@ -13,13 +15,22 @@ foreach corner {slow fast} {
 mpa::eco_figures routed
 mpa::record_instances
 
+# CLOCK STEPS
+# The tree stage sizes clusters and port groups so that none of the ECO's clock steps has
+# work here. Each prints what it finds.
+set port_pins [mpa::port_registers core_clk]
+lassign [mpa::port_skew core_clk $port_pins] port_count port_worst
+puts [format "ECO: core_clk port registers within %.1f ps of their mean (the second round moves one over 35 ps)" $port_worst]
+puts "ECO: [expr {[llength [mpa::slow_gates 72]] / 2}] gates whose subtree reads more than 72 ps (the second round swaps them to SLVT)"
+
 # REPAIR
 # With the extracted parasitics the flow's slack falls within a few picoseconds of sign-off's,
 # so the margins are small. Hold is repaired last, since setup repair can shorten paths.
 remove_fillers
 global_route -start_incremental
 # Sign-off's clock-pin slew limit (60 ps at the typical corner), read at the slow corner.
-mpa::repair_clock_sinks 60 BUFx12_ASAP7_75t_L
+set slow_pins [mpa::repair_clock_sinks 60 BUFx12_ASAP7_75t_L]
+puts "ECO: $slow_pins clock nets with pins over 60 ps given a leaf of their own"
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -allow_setup_violations

@@ -17,6 +17,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/top/port_skew.tcl
 source flow/top/gate_clone.tcl
+source flow/top/partition_hold.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 mpa::reload_constraints
 set_dont_use $::env(DONT_USE_CELLS)
@@ -26,35 +27,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/eco.spef
 }
 
-# PARTITION OUTPUTS
-# Flat timing of run T10 read one hold check from a partition output 0.2 ps short at FF
-# (lane 1's elastic FIFO output into u_strip1's payload register), where the flow, with the
-# partition's timing view, read +3.2 ps with 6 ps more uncertainty: the view gives that
-# output 8.9 ps later than the flat netlist does. The registers that capture a partition
-# output therefore get 12 ps more hold uncertainty here (20 ps), as the partitions' inputs
-# get 6 ps more in flow/top/hold.sdc.
-set partition_outputs {}
-foreach lane [get_cells -filter "ref_name == mpa_lane" *] {
-  lappend partition_outputs {*}[get_pins -of_objects $lane -filter "direction == output"]
-}
-set capture_clocks [dict create]
-set captures {}
-foreach path_end [find_timing_paths -through $partition_outputs -path_delay min \
-                    -group_path_count 1000000 -endpoint_path_count 1] {
-  lappend captures [$path_end pin]
-}
-foreach pin $captures {
-  if {[get_property $pin is_port]} continue
-  set clock_pin [mpa::clock_pin_of [$pin instance]]
-  if {$clock_pin ne ""} {
-    dict set capture_clocks [get_full_name $clock_pin] $clock_pin
-  }
-}
-if {![dict size $capture_clocks]} {
-  error "ECO: no register captures a partition output"
-}
-puts "ECO: [dict size $capture_clocks] registers capture a partition output"
-set_clock_uncertainty -hold 20 [dict values $capture_clocks]
+mpa::hold_partition_captures 20
 mpa::eco_figures extracted
 set port_target 35
 set port_pins [mpa::port_registers core_clk]

@@ -14,7 +14,15 @@ namespace eval mpa {}
 # held at 0 while the paths are listed and released after. Holding it a second time in one
 # session crashed OpenROAD, so a session lists the registers once.
 proc mpa::port_registers {clock} {
-  set registers [dict create]
+  return [dict get [mpa::port_register_groups [list $clock]] $clock]
+}
+
+# The same for several clocks with one case analysis, as {clock pins ...}.
+proc mpa::port_register_groups {clocks} {
+  set groups [dict create]
+  foreach clock $clocks {
+    dict set groups $clock [dict create]
+  }
   set_case_analysis 0 [get_ports scan_en]
   set inputs [all_inputs -no_clocks]
   set outputs [all_outputs]
@@ -40,12 +48,17 @@ proc mpa::port_registers {clock} {
     set instance [$pin instance]
     if {![regexp {_ASAP7_75t_} [get_property $instance ref_name]]} continue
     set clock_pin [mpa::clock_pin_of $instance]
-    if {$clock_pin eq "" || [dict exists $registers [get_full_name $clock_pin]]} continue
-    if {[lindex [mpa::port_arrival $clock_pin max] 0] ne $clock} continue
-    dict set registers [get_full_name $clock_pin] $clock_pin
+    if {$clock_pin eq ""} continue
+    set clock [lindex [mpa::port_arrival $clock_pin max] 0]
+    if {![dict exists $groups $clock]} continue
+    dict set groups $clock [get_full_name $clock_pin] $clock_pin
   }
   unset_case_analysis [get_ports scan_en]
-  return [dict values $registers]
+  set result {}
+  dict for {clock pins} $groups {
+    lappend result $clock [dict values $pins]
+  }
+  return $result
 }
 
 # The register clock pin of an instance, or "" for a cell that is no register.

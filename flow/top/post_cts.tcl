@@ -1,4 +1,6 @@
 set block [ord::get_db_block]
+source flow/top/port_skew.tcl
+source flow/top/partition_hold.tcl
 
 # Cells added here beside a macro pin sit on the side of the macro that the pin faces.
 proc beside_pin {inst iterm} {
@@ -37,51 +39,134 @@ proc nearest {candidates x y} {
 }
 
 # REGISTER CLOCK GATES
-# Each gate's registers go back behind it. The gate is placed among them, fed from the nearest
-# of the nets above the leaf buffers that took them, and drives them through one leaf buffer
-# of its own, so that the gate and its leaf take the place of those leaves. Two leaves for
-# registers that spread over 40 um took 80 to 124 ps at SS, one leaf 62 to 86 ps.
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach entry $::mpa::top_register_gates {
-  lassign $entry gate_name root_name registers
-  set gate [$block findInst $gate_name]
-  set gated [[$gate findITerm GCLK] getNet]
-  $gated setSigType CLOCK
-  set votes {}
-  set sinks {}
+# Each gate's registers are cut into clusters of at most 30 um and 20 registers by halving
+# across the longer side. A gate with more than one cluster gets a copy with the same enable
+# and test enable for each further cluster. Every gate or copy stands at its cluster's
+# centre and drives it through one BUFx12 leaf, and is fed from the least loaded net above
+# the tree leaves that took its registers. In run T11 single leaves over 40 um of registers
+# left 71 clock pins over the slew limit after routing.
+set ::mpa::leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set cluster_span [ord::microns_to_dbu 30.0]
+set cluster_size 20
+set ::mpa::cluster_feeds {}
+set ::mpa::top_clusters {}
+
+proc cluster_sinks {sinks span size} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && max($width, $height) <= $span} {
+    return [list $sinks]
+  }
+  lassign [mpa::split_sinks $sinks 2] first second
+  return [concat [cluster_sinks $first $span $size] [cluster_sinks $second $span $size]]
+}
+
+proc sink_centre {sinks} {
   set sum_x 0
   set sum_y 0
-  foreach {register register_pin} $registers {
-    set iterm [[$block findInst $register] findITerm $register_pin]
-    set above [[[driver_of [$iterm getNet]] findITerm A] getNet]
-    lassign [[[driver_of $above] getFirstOutput] getAvgXY] found above_x above_y
-    dict set votes [$above getName] [list $above_x $above_y]
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks $iterm
-    incr sum_x $x
-    incr sum_y $y
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 0]
+    incr sum_y [lindex $sink 1]
   }
-  set x [expr {$sum_x / [llength $sinks]}]
-  set y [expr {$sum_y / [llength $sinks]}]
-  lassign [nearest $votes $x $y] parent distance
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
 
-  set suffix [string map {. _ \\ {} [ _ ] _} $gate_name]
-  set buffer [odb::dbInst_create $block $leaf_master clkbuf_gate_$suffix]
+# A copy of a gate with its enable and test enable, clocked from nothing yet.
+proc gate_copy {gate} {
+  set block [ord::get_db_block]
+  set index [llength $::mpa::top_clusters]
+  while {[$block findInst clkgate_cluster_$index] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$gate getMaster] clkgate_cluster_$index]
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block clknet_cluster_$index]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  return $copy
+}
+
+# Hangs {x y iterm} sinks on a new leaf behind the gate, both at the sinks' centre, and feeds
+# the gate from the least loaded of the nets above the sinks' present leaves.
+proc build_cluster {gate sinks} {
+  set block [ord::get_db_block]
+  lassign [sink_centre $sinks] x y
+  set parents {}
+  foreach sink $sinks {
+    set leaf_buffer [driver_of [[lindex $sink 2] getNet]]
+    if {[$leaf_buffer findITerm A] eq "NULL"} {
+      error "post_cts: [[[lindex $sink 2] getInst] getName] has no tree leaf"
+    }
+    set above [[$leaf_buffer findITerm A] getNet]
+    lassign [[$leaf_buffer findITerm A] getAvgXY] found above_x above_y
+    set distance [expr {abs($above_x - $x) + abs($above_y - $y)}]
+    if {![dict exists $parents [$above getName]] || $distance < [dict get $parents [$above getName]]} {
+      dict set parents [$above getName] $distance
+    }
+  }
+  set parent ""
+  dict for {name distance} $parents {
+    set load [expr {[dict exists $::mpa::cluster_feeds $name] ? [dict get $::mpa::cluster_feeds $name] : 0}]
+    if {$parent eq "" || $load < $least || ($load == $least && $distance < $nearest)} {
+      set parent $name
+      set least $load
+      set nearest $distance
+    }
+  }
+  dict incr ::mpa::cluster_feeds $parent
+
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set suffix [string map {. _ \\ {} [ _ ] _} [$gate getName]]
+  set buffer [odb::dbInst_create $block $::mpa::leaf_master clkbuf_gate_$suffix]
   set net [odb::dbNet_create $block clknet_gate_$suffix]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
-  foreach iterm $sinks {
+  foreach sink $sinks {
+    set iterm [lindex $sink 2]
     $iterm disconnect
     $iterm connect $net
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $gate setLocation $x $y
-  [$gate findITerm CLK] connect [$block findNet $parent]
-  puts [format "post_cts: %s on %s, %.1f um away, %d registers" $gate_name $parent \
-    [ord::dbu_to_microns $distance] [llength $sinks]]
+  $gate setPlacementStatus PLACED
+  set clock [$gate findITerm CLK]
+  if {[$clock getNet] ne "NULL"} {
+    $clock disconnect
+  }
+  $clock connect [$block findNet $parent]
+  lappend ::mpa::top_clusters [list [$gate getName] [$buffer getName]]
+  return [list $parent $nearest]
 }
+
+set copies 0
+foreach entry $::mpa::top_register_gates {
+  lassign $entry gate_name root_name registers
+  set gate [$block findInst $gate_name]
+  set sinks {}
+  foreach {register register_pin} $registers {
+    set iterm [[$block findInst $register] findITerm $register_pin]
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set clusters [cluster_sinks $sinks $cluster_span $cluster_size]
+  set index 0
+  foreach members $clusters {
+    set target [expr {$index ? [gate_copy $gate] : $gate}]
+    lassign [build_cluster $target $members] parent distance
+    puts [format "post_cts: %s on %s, %.1f um away, %d registers" [$target getName] $parent \
+      [ord::dbu_to_microns $distance] [llength $members]]
+    incr index
+  }
+  incr copies [expr {$index - 1}]
+}
+puts "post_cts: [llength $::mpa::top_register_gates] register gates in [llength $::mpa::top_clusters] clusters, $copies gate copies"
 
 # Tree buffers left without a load go, with the balancing loads that the tree builder hung
 # on their nets.
@@ -167,13 +252,14 @@ foreach root [dict keys $roots] {
 puts "post_cts: $stepped leaves of free registers stepped"
 
 # MEMORY CLOCK GATES
-# Each memory gate is fed from the net that feeds the gate or the leaf step of the memory's
-# own registers, the one whose driver stands nearest the memory's clock pin, so that the gate
-# adds little wire to that net. The gate is placed at the pin and drives it through a BUFx12
-# of its own, so that the gate and that buffer match a register gate and its leaf. Driven by
-# the gate alone, the 25 fF pin took about 80 ps at SS.
+# Each memory gate is fed from the net that feeds the gate or leaf step of the nearest
+# register that writes the memory, so that the memory is clocked with its writers, and is
+# placed at the pin, where it drives the pin through a BUFx12 of its own. Fed from the net
+# nearest the pin by its driver, the trace banks of pairs 0 and 3 were clocked 31 and 79 ps
+# after their writers in run T11.
 set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set memory_registers {}
+set memory_feeds {}
 foreach entry $::mpa::top_memory_gates {
   lassign $entry gate_name name pin registers
   set gate [$block findInst $gate_name]
@@ -181,21 +267,24 @@ foreach entry $::mpa::top_memory_gates {
   lassign [$iterm getAvgXY] found x y
   set feeds {}
   foreach {register register_pin} $registers {
-    set above [[[driver_of [[[$block findInst $register] findITerm $register_pin] getNet]] findITerm A] getNet]
-    set feeder [driver_of $above]
+    set entry_pin [[driver_of [[[$block findInst $register] findITerm $register_pin] getNet]] findITerm A]
+    set feeder [driver_of [$entry_pin getNet]]
     if {[string match ICG* [[$feeder getMaster] getName]]} {
-      set above [[$feeder findITerm CLK] getNet]
-      set feeder [driver_of $above]
+      set entry_pin [$feeder findITerm CLK]
     } elseif {[string match clkstep_* [$feeder getName]]} {
-      set above [[$feeder findITerm A] getNet]
-      set feeder [driver_of $above]
+      set entry_pin [$feeder findITerm A]
     }
-    lassign [[$feeder getFirstOutput] getAvgXY] found feed_x feed_y
-    dict set feeds [$above getName] [list $feed_x $feed_y]
+    lassign [$entry_pin getAvgXY] found feed_x feed_y
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    set feed [[$entry_pin getNet] getName]
+    if {![dict exists $feeds $feed] || $distance < [lindex [dict get $feeds $feed] 2]} {
+      dict set feeds $feed [list $feed_x $feed_y $distance]
+    }
   }
   lassign [nearest $feeds $x $y] parent distance
   [$gate findITerm CLK] connect [$block findNet $parent]
   beside_pin $gate $iterm
+  dict set memory_feeds $gate_name [dict keys $feeds]
 
   set gated [$iterm getNet]
   $gated setSigType CLOCK
@@ -209,14 +298,214 @@ foreach entry $::mpa::top_memory_gates {
   $iterm connect $net
   beside_pin $buffer $iterm
   lappend memory_registers $name/$pin $registers
-  puts [format "post_cts: %s on %s, %.1f um away" $gate_name $parent [ord::dbu_to_microns $distance]]
+  puts [format "post_cts: %s on %s, whose nearest writer's gate or step is %.1f um away" $gate_name $parent \
+    [ord::dbu_to_microns $distance]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+mpa::reload_constraints
+estimate_parasitics -placement
+
+# CLUSTER SIZE
+# Clusters are held at SS on the placement estimate to 55 ps of clock-pin slew and 65 ps from
+# the gate's clock pin to its latest register, below the 60 ps and 72 ps at which the routed
+# top's ECO acts. A cluster over either is halved, the second half behind a further copy fed
+# from the gate's own net.
+proc cluster_figures {gate_name leaf_name} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $leaf_name] findITerm Y] getNet]
+  set latest 0.0
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  set start [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+  return [list [expr {$latest - $start}] $slew]
+}
+
+proc split_cluster {gate_name leaf_name} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  set leaf [$block findInst $leaf_name]
+  set sinks {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  lassign [mpa::split_sinks $sinks 2] kept moved
+  lassign [sink_centre $kept] x y
+  $gate setLocation $x $y
+  $leaf setLocation $x $y
+
+  set copy [gate_copy $gate]
+  [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+  set suffix [string map {. _} [$copy getName]]
+  set buffer [odb::dbInst_create $block $::mpa::leaf_master clkbuf_gate_$suffix]
+  set net [odb::dbNet_create $block clknet_gate_$suffix]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$copy findITerm GCLK] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach sink $moved {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [sink_centre $moved] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::mpa::top_clusters [list [$copy getName] [$buffer getName]]
+  return [$copy getName]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set split 0
+  foreach cluster $::mpa::top_clusters {
+    lassign $cluster gate_name leaf_name
+    lassign [cluster_figures $gate_name $leaf_name] subtree slew
+    if {$subtree <= 65.0 && $slew <= 55.0} continue
+    set copy [split_cluster $gate_name $leaf_name]
+    puts [format "post_cts: %s took %.1f ps at %.1f ps slew, halved with %s" $gate_name $subtree $slew $copy]
+    incr split
+  }
+  puts "post_cts: cluster round $round, $split clusters halved"
+  if {!$split} break
+  estimate_parasitics -placement
+}
+
+# MEMORY CLOCK FEEDS
+# A memory whose writers stand far from its clock pin gets that much clock wire ahead of its
+# gate, and lands late: the writers of every trace pair stand between y = 177 and 396 um,
+# and the clock pins of pairs 0 and 3 at y = 494 and 105 um. Such a gate is tried on each
+# net that feeds its writers' gates and steps and on the nets up to two levels above those,
+# and keeps the one that puts its pin nearest 12 ps before the writers' mean, preferring an
+# early one. A pin still more than 18 ps early gets BUFx4 delay cells in front of its gate.
+# An early memory clock costs only setup into the memory, where the paths have room, and
+# spares hold buffers at its input pins. Gates share nets, so the memories are read again
+# after each round.
+proc memory_offset {pin registers} {
+  set sum 0.0
+  foreach {register register_pin} $registers {
+    set sum [expr {$sum + [get_property [get_pins $register/$register_pin] arrival_max_rise]}]
+  }
+  return [expr {[get_property [get_pins $pin] arrival_max_rise] - $sum / ([llength $registers] / 2)}]
+}
+
+proc offset_cost {offset} {
+  return [expr {$offset > -4.0 ? abs($offset + 12.0) + 20.0 : abs($offset + 12.0)}]
+}
+
+set memory_delays 0
+for {set round 1} {$round <= 2} {incr round} {
+  set tuned 0
+  foreach entry $::mpa::top_memory_gates {
+    lassign $entry gate_name name pin registers
+    set offset [memory_offset $name/$pin $registers]
+    if {$offset >= -18.0 && $offset <= -4.0} continue
+    incr tuned
+    set gate [$block findInst $gate_name]
+    set clock [$gate findITerm CLK]
+    # Delay cells from an earlier round stay, and the input net of the first is the feed.
+    set entry_pin $clock
+    set feed [$clock getNet]
+    set feeder [driver_of $feed]
+    while {[string match clkdelay_memory* [$feeder getName]]} {
+      set entry_pin [$feeder findITerm A]
+      set feed [$entry_pin getNet]
+      set feeder [driver_of $feed]
+    }
+    set candidates [dict get $memory_feeds $gate_name]
+    set level $candidates
+    foreach step {1 2} {
+      set above {}
+      foreach net_name $level {
+        if {[catch {driver_of [$block findNet $net_name]} upper]} continue
+        set input [$upper findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set net [[$input getNet] getName]
+        if {$net ni $candidates && $net ni $above} {
+          lappend above $net
+        }
+      }
+      lappend candidates {*}$above
+      set level $above
+    }
+    set best [$feed getName]
+    set best_offset $offset
+    foreach candidate $candidates {
+      if {$candidate eq [$feed getName]} continue
+      $entry_pin disconnect
+      $entry_pin connect [$block findNet $candidate]
+      estimate_parasitics -placement
+      set trial [memory_offset $name/$pin $registers]
+      if {[offset_cost $trial] < [offset_cost $best_offset]} {
+        set best $candidate
+        set best_offset $trial
+      }
+    }
+    $entry_pin disconnect
+    $entry_pin connect [$block findNet $best]
+    estimate_parasitics -placement
+    set added 0
+    while {[memory_offset $name/$pin $registers] < -18.0 && $added < 4} {
+      lassign [[$gate findITerm CLK] getAvgXY] found x y
+      set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins $gate_name/CLK]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkdelay_memory_$memory_delays -net_name clknet_delay_memory_$memory_delays]
+      [[[$block findInst [get_full_name $delay]] findITerm Y] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      incr memory_delays
+      incr added
+    }
+    puts [format "post_cts: %s/%s at %+.1f ps from its writers, on %s at %+.1f ps of %d nets tried, %d delay cells, now %+.1f ps" \
+      $name $pin $offset $best $best_offset [llength $candidates] $added [memory_offset $name/$pin $registers]]
+  }
+  puts "post_cts: memory clock round $round, $tuned memory clocks outside -18 to -4 ps"
+}
+
+# A memory clock still late gets ICGx3 for its gate, then the SLVT gate and buffer.
+foreach entry $::mpa::top_memory_gates {
+  lassign $entry gate_name name pin registers
+  set offset [memory_offset $name/$pin $registers]
+  set gate [$block findInst $gate_name]
+  set buffer [driver_of [[[$block findInst $name] findITerm $pin] getNet]]
+  foreach step {size flavour} {
+    if {[memory_offset $name/$pin $registers] <= -4.0} break
+    if {$step eq "size"} {
+      $gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+    } else {
+      $gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+      $buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+    }
+    estimate_parasitics -placement
+  }
+  if {[[$gate getMaster] getName] ne "ICGx2_ASAP7_75t_L"} {
+    puts [format "post_cts: %s/%s at %+.1f ps, with %s and %s %+.1f ps" $name $pin $offset \
+      [[$gate getMaster] getName] [[$buffer getMaster] getName] [memory_offset $name/$pin $registers]]
+  }
 }
 
 # SCAN ORDER
-# The top's chains were stitched by place before the tree was built. Within each chain the
-# flops of one clock leaf now follow one another, leaves in the order in which the chain
-# first reached them, so that most scan links join two flops clocked together. In the order
-# of placement, links between gated and free leaves took about 3,700 hold buffers.
+# The top's chains were stitched by place before the tree was built. Each chain now starts
+# and ends on free flops of the leaves nearest its clock's scan ports, since those flops are
+# port registers in the func mode and must be clocked with the trigger and ring registers.
+# Between its ends a chain takes its flops cluster by cluster, in the order in which it first
+# reached each cluster, so that a scan link crosses between clusters only at a cluster's end.
+# In the order of placement, links between gated and free leaves took about 3,700 hold
+# buffers, and with chain ends where the clusters fell, a gated tail flop lay 54.7 ps from
+# its port group's mean in run T10.
+proc free_flop {inst} {
+  set leaf_buffer [driver_of [[$inst findITerm CLK] getNet]]
+  set input [$leaf_buffer findITerm A]
+  return [expr {$input ne "NULL" && [string match clkstep_* [[driver_of [$input getNet]] getName]]}]
+}
+
+set chains {}
 foreach index {16 17 18 19} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set members {}
@@ -243,34 +532,77 @@ foreach index {16 17 18 19} {
     lappend members $next
     set net [[$next findITerm QN] getNet]
   }
-  set head [$block findNet [lindex $links 0]]
-  set scan_out [$block findInst "scan_out_buffer_$index"]
-  if {![llength $members] || $scan_out eq "NULL"} {
+  if {![llength $members] || [$block findInst "scan_out_buffer_$index"] eq "NULL"} {
     error "post_cts: chain $index not found"
   }
+  dict set chains $index [list [lindex $links 0] $members $links]
+}
 
-  set leaves {}
+set ends {}
+foreach {clock indices} {core_clk {16 17 18} ring_clk {19}} {
+  set port_x 0
+  set port_y 0
+  set pool {}
+  foreach index $indices {
+    foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+      lassign [mpa::port_location [$block findBTerm $name]] x y
+      incr port_x $x
+      incr port_y $y
+    }
+    lappend pool {*}[lindex [dict get $chains $index] 1]
+  }
+  set port_x [expr {$port_x / (2 * [llength $indices])}]
+  set port_y [expr {$port_y / (2 * [llength $indices])}]
+  set keyed {}
+  foreach inst $pool {
+    if {![free_flop $inst] || [mpa::is_sync_first_stage $inst]} continue
+    lassign [$inst getLocation] x y
+    lappend keyed [list [expr {abs($x - $port_x) + abs($y - $port_y)}] $inst]
+  }
+  set chosen [lmap item [lrange [lsort -integer -index 0 $keyed] 0 [expr {2 * [llength $indices] - 1}]] {lindex $item 1}]
+  if {[llength $chosen] < 2 * [llength $indices]} {
+    error "post_cts: $clock has [llength $chosen] free flops for its chain ends"
+  }
+  foreach index $indices {
+    dict set ends $index [lrange $chosen 0 1]
+    set chosen [lrange $chosen 2 end]
+  }
+}
+set end_flops [concat {*}[dict values $ends]]
+
+set unloaded 0
+dict for {index chain} $chains {
+  lassign $chain head_name members links
+  lassign [dict get $ends $index] first last
+  set clusters {}
   foreach inst $members {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    if {$inst in $end_flops} continue
+    dict lappend clusters [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set ordered [concat {*}[dict values $leaves]]
-  set last [lindex $ordered end]
-  if {[mpa::is_sync_first_stage $last]} {
-    set ordered [lreplace $ordered end-1 end $last [lindex $ordered end-1]]
-  }
+  set ordered [concat [list $first] {*}[dict values $clusters] [list $last]]
 
-  set previous $head
+  set previous [$block findNet $head_name]
   foreach inst $ordered {
     set input [$inst findITerm SI]
     $input disconnect
     $input connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  set scan_out [$block findInst "scan_out_buffer_$index"]
   [$scan_out findITerm A] disconnect
   [$scan_out findITerm A] connect $previous
+  dict set chains $index [list $head_name $ordered $links]
+  lassign [$first getLocation] first_x first_y
+  lassign [$last getLocation] last_x last_y
+  puts [format "post_cts: chain %d of %d flops in %d clusters, from %s (%.1f, %.1f) to %s (%.1f, %.1f)" \
+    $index [llength $ordered] [expr {[dict size $clusters] + 2}] [$first getName] \
+    [ord::dbu_to_microns $first_x] [ord::dbu_to_microns $first_y] [$last getName] \
+    [ord::dbu_to_microns $last_x] [ord::dbu_to_microns $last_y]]
+}
 
-  # Repair buffers that served only the old links go.
-  set unloaded 0
+# Repair buffers that served only the old links go.
+dict for {index chain} $chains {
+  set links [lindex $chain 2]
   while {[llength $links]} {
     set net [$block findNet [lindex $links 0]]
     set links [lrange $links 1 end]
@@ -290,13 +622,10 @@ foreach index {16 17 18 19} {
     odb::dbNet_destroy $net
     incr unloaded
   }
-  puts "post_cts: chain $index of [llength $ordered] flops in [dict size $leaves] leaf groups, $unloaded buffers removed"
 }
+puts "post_cts: $unloaded scan link buffers removed"
 
 detailed_placement
-
-# CONSTRAINTS AFTER THE TREE
-mpa::reload_constraints
 estimate_parasitics -placement
 
 # PARTITION CLOCK PINS
@@ -386,7 +715,7 @@ foreach pin [get_pins {u_lane*/core_clk u_lane*/ring_clk u_lane*/rx_clk}] {
     [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
 }
 
-# Each memory clock pin against the mean of its own registers
+# MEMORY CLOCK OFFSETS
 foreach {pin registers} $memory_registers {
   set sum 0.0
   foreach {register register_pin} $registers {
@@ -394,26 +723,44 @@ foreach {pin registers} $memory_registers {
   }
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   set count [expr {[llength $registers] / 2}]
-  puts [format "post_cts: %s at %.1f ps, %+.1f ps from its %d registers" $pin $arrival [expr {$arrival - $sum / $count}] $count]
+  set offset [expr {$arrival - $sum / $count}]
+  puts [format "post_cts: %s at %.1f ps, %+.1f ps from the %d registers that write it%s" $pin $arrival \
+    $offset $count [expr {$offset > 5.0 || $offset < -20.0 ? " (outside -20 to +5 ps)" : ""}]]
 }
 
-# Each register gate and its leaf, from the gate's clock pin to its latest register
+# CLUSTERS
 set slowest 0.0
+set slew_worst 0.0
 set over 0
-foreach entry $::mpa::top_register_gates {
-  lassign $entry gate_name root_name registers
-  set latest 0.0
-  foreach {register register_pin} $registers {
-    set latest [expr {max($latest, [get_property [get_pins $register/$register_pin] arrival_max_rise])}]
-  }
-  set delay [expr {$latest - [get_property [get_pins $gate_name/CLK] arrival_max_rise]}]
-  if {$delay > 75.0} {
+foreach cluster $::mpa::top_clusters {
+  lassign $cluster gate_name leaf_name
+  lassign [cluster_figures $gate_name $leaf_name] subtree slew
+  if {$subtree > 65.0 || $slew > 55.0} {
     incr over
-    puts [format "post_cts: %s and its leaf take %.1f ps" $gate_name $delay]
+    puts [format "post_cts: %s and its leaf take %.1f ps, clock pins at %.1f ps slew" $gate_name $subtree $slew]
   }
-  set slowest [expr {max($slowest, $delay)}]
+  set slowest [expr {max($slowest, $subtree)}]
+  set slew_worst [expr {max($slew_worst, $slew)}]
 }
-puts [format "post_cts: %d register gates, %d over 75 ps, slowest %.1f ps" [llength $::mpa::top_register_gates] $over $slowest]
+puts [format "post_cts: %d clusters, %d over 65 ps or 55 ps slew, slowest %.1f ps, worst slew %.1f ps" \
+  [llength $::mpa::top_clusters] $over $slowest $slew_worst]
+
+# PORT REGISTERS
+# Sign-off's port registers of each clock, found from the constraints now that the chains
+# end where they will stay, are held to 30 ps of their mean, well inside sign-off's 50 ps.
+set port_groups [mpa::port_register_groups {core_clk ring_clk}]
+dict for {clock pins} $port_groups {
+  if {[llength [mpa::repair_port_skew $clock $pins 30 12 40]]} {
+    estimate_parasitics -placement
+  }
+  lassign [mpa::port_skew $clock $pins] count worst
+  if {$worst > 30.0} {
+    puts [format "post_cts: %s port register %.1f ps from the mean of %d, over 30 ps" $clock $worst $count]
+  }
+}
+
+# HOLD MARGIN
+mpa::hold_partition_captures 20
 
 # REPAIR
 repair_timing_helper
