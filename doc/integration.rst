@@ -11,8 +11,8 @@ them in the Molerat-PA specification.
 
 The figures below come from release 1.0's build, runs L6 (lane) and T8
 (top), which were built from an empty ``build/`` at commit ``f0368e7`` and
-signed off at both levels. Release 1.1 adds clock gates and is open (see
-the README and ``runs/L8_T10_release_1_1.rst``). For an integrator it
+signed off at both levels. Release 1.1 adds clock gates and is signed off
+at commit ``1a5b821`` by runs L9 and T11. For an integrator it
 changes the following, and no port, outline or budget:
 
 - ``scan_en`` now also opens every clock gate (the gates' test enable), so

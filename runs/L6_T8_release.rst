@@ -118,4 +118,4 @@ Every own check in ``make signoff`` printed PASS on these databases:
 ``make signoff``. Both were run afterwards on this build's databases: the
 exception register came out the same as the committed one (44 exceptions,
 the same path counts) apart from the database paths it names, and the
-picture in the README is this build's.
+picture then in the README was this build's.

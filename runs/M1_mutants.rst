@@ -49,7 +49,7 @@ words 1 to 30 of its first frame. The mutants were killed as follows:
      - ``rx_resets``: lane 3 never realigns after its clock stop
 
 ``make mutant-proofs`` shows the lane's ``one_error`` mutant equivalent
-(README, Known weaknesses), and the DONE condition of the rx sequencer is
+(Molerat-PA open items, Bench and mutants), and the DONE condition of the rx sequencer is
 not reached by any reset of the specified length.
 
 Results

@@ -113,8 +113,8 @@ Results
      - 4.0 s
 
 The lane's survivors are the two of run M1. The top's two survivors in lane
-1 were killed in run M1 by the kept words and have no new test (README,
-Known weaknesses). Coverage fell where only the old behaviour reached: the
+1 were killed in run M1 by the kept words and have no new test (Molerat-PA
+open items, Bench and mutants). Coverage fell where only the old behaviour reached: the
 elastic FIFO's overflow count and deskew's return to SEARCH on a gap word.
 The machine was shared with other runs, so the times vary by about a
 third between runs.

@@ -89,8 +89,8 @@ lane's timing view, with the input delay starting at 0 ps::
 
 Flat, the shift constraints' rxd input delay is taken from the mean rx_clk
 arrival at the partition's registers, 109.0 ps at FF, which the sign-off
-cannot see, so the flat figure is +84.0 ps. The README lists this among the
-known weaknesses.
+cannot see, so the flat figure is +84.0 ps. Molerat-PA open items lists this
+under Timing views and extraction.
 
 The clock report gives core_clk 372.8 ps insertion and 77.5 ps skew across
 the hierarchy at SS, and rx_clk 219.3 ps in every copy. The spread report
@@ -108,6 +108,6 @@ driver with a load, and its spreads of up to 724 ps at FF show only that a
 lane without its clock tree can't be judged this way.
 
 Not run here: the TT corner, and the rxd hold in shift with the input delay
-taken at the pin, whose figure in the README is arithmetic. The SRAM views are typical only, so the
+taken at the pin, whose figure in the README of that release was arithmetic. The SRAM views are typical only, so the
 hold figures whose worst path passes an SRAM (7.1 ps inside the top and
 11.3 ps inside each copy, at FF) are estimates.
