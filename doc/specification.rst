@@ -630,18 +630,62 @@ Enable timing
   unread entry.
 
 Clock trees with gates
-  A register gate is placed among its flops and fed from the level above
-  the leaf buffers, and it drives its flops directly or through leaf
-  buffers. A memory gate is fed from the net above the leaf buffer of its
-  nearest registers and drives the memory pin through a strong buffer at
-  the pin, so the memory is clocked within about 10 ps of its registers.
+  At both levels the tree builder sees every register on its gate's input
+  net, so that one tree reaches all registers of a clock. In the lane a
+  gate (ICGx3, SLVT) then stands among its flops, fed from the least loaded
+  net above their leaves, and drives up to 17 flops itself or leaf buffers
+  of up to 17 flops each. Its memory gate is fed from the net above the
+  leaf of the register nearest the memory pin and drives the pin through a
+  BUFx12 there.
+
+  At the top, each register
+  gate's registers are cut into clusters by place, halving across the
+  longer side until a cluster spans at most 30 um and holds at most 20
+  registers, which is one BUFx12 leaf's load. Every cluster has its own
+  gate: the first keeps the RTL's gate instance and each further one gets
+  a copy with the same enable and test enable (``clkgate_cluster_N``), so
+  the netlist holds more gate cells than the RTL has gate instances. Each
+  gate stands at its cluster's centre, drives it through exactly one BUFx12
+  leaf, and is fed from the least loaded ungated net above the leaves that
+  the tree gave its registers. Free leaves keep a BUFx4 step in front, which
+  takes about as long as a gate, so free and gated registers are clocked
+  together.
+
+  Clusters are sized at SS on placement-estimated parasitics to 55 ps of
+  clock-pin slew and 65 ps from the gate's clock pin to its latest
+  register. That leaves room for routing below sign-off's 60 ps clock-pin
+  limit and the 75 ps budget of a gate and its subtree, and below the
+  60 ps and 72 ps at which the routed top's ECO adds leaves or swaps gates
+  to SLVT. A cluster over either figure is halved with a further copy.
+
+  A memory gate drives its pin through a BUFx12 at the pin and is fed so
+  that the memory clock lands within -20 to +5 ps of the mean of the
+  registers that write the memory, at SS and at FF. A late memory clock
+  costs hold at the memory's input pins, whose hold time is 50 ps, and an
+  early one only setup into the memory. The gate is tried on the nets that
+  feed its writers' gates and steps and on the nets up to two levels above
+  them, and keeps the one that lands nearest 12 ps early. A clock still
+  more than 18 ps early gets BUFx4 delay cells ahead of its gate, and one
+  still later than 4 ps early gets an ICGx3 gate, then the SLVT gate and
+  buffer. The end trace pairs need this, because their clock pins stand
+  100 to 140 um from every writer.
+
   The top drives every partition clock pin from a strong buffer placed at
   the pin, so that the pin's transition stays within the 60 ps clock-pin
-  limit at SS. On the routed top, a group of gated registers that lies more
-  than 40 um from its gate gets a copy of the gate beside it, with the same
-  enable and test enable, so the routed netlist may hold more gate cells
-  than the RTL has gate instances; a gate whose subtree exceeds its budget
-  takes the SLVT cell, as do its leaf buffers.
+  limit at SS. Chains 16 to 19 start and end on free flops of the leaves
+  nearest their scan ports, since those flops are port registers in the
+  func mode, and take their flops cluster by cluster in between. The port
+  registers of core_clk and ring_clk are held to 30 ps of their group's
+  mean at the tree stage, within sign-off's 50 ps. Hold is repaired at the
+  tree stage with the ECO's margin of 5 ps, and registers that capture a
+  partition output carry 20 ps of hold uncertainty there and in the ECO.
+
+  On the routed top the ECO still checks each of its clock steps: a
+  register clock pin over 60 ps gets a leaf of its own, a leaf more than
+  40 um from its gate gets a gate copy, a gate whose subtree reads over
+  72 ps takes the SLVT cell with its leaves, and a port register more than
+  35 ps from its group's mean moves to another leaf. Each prints what it
+  found in both ECO rounds.
 
 Sizes and margins
 -----------------
