@@ -198,7 +198,7 @@ $(TOP_RESULTS)/6_final.odb:
 
 # A second round repairs hold and port-register skew on the latest extraction, where a miss
 # remains, in up to three passes.
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/eco_hold.tcl flow/top/port_skew.tcl flow/top/gate_clone.tcl flow/top/partition_hold.tcl flow/lib/eco.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/eco_hold.tcl flow/top/port_skew.tcl flow/top/gate_clone.tcl flow/top/partition_hold.tcl flow/top/memory_trim.tcl flow/lib/eco.tcl
 	mkdir -p $(@D)
 	$(TOP_FLOW) run RUN_SCRIPT=flow/top/eco.tcl MPA_ECO_OUT=$(abspath $(@D)) RUN_LOG_NAME_STEM=eco
 	for pass in 1 2 3; do \

@@ -18,24 +18,29 @@ proc register_clock {iterm} {
 }
 
 # MEMORY REGISTERS
-# A memory's registers are those that write it, found while every gate still passes the
-# clock. The memory is clocked with them, since a late memory clock costs hold at its input
-# pins and an early one only setup into it.
+# A memory clock pin's registers are those that write the memory through the input pins
+# checked against it, found in the fan-in of those pins while every gate still passes the
+# clock, as the own clock report counts them. A list of paths per pin stops short of the
+# histogram's write data. The memory is clocked with them, since a late memory clock costs
+# hold at its input pins and an early one only setup into it.
 set path_registers {}
 foreach inst $memories {
   set name [$inst getName]
-  set points {}
-  foreach path [find_timing_paths -to [get_pins $name/* -filter "direction==input"] \
-    -path_delay max -group_path_count 5000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
-    lappend points [get_full_name [get_property $path startpoint]]
-  }
-  set names {}
-  foreach point $points {
-    if {[string first / $point] > 0} {
-      dict set names [string map {\\ {}} [string range $point 0 [expr {[string last / $point] - 1}]]] 1
+  set checked {}
+  foreach path_end [find_timing_paths -to [get_pins $name/* -filter "direction==input"] \
+    -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$path_end is_check] && ![$path_end is_path_delay]} {
+      dict lappend checked [get_full_name [[$path_end target_clk_path] pin]] [$path_end pin]
     }
   }
-  dict set path_registers $name $names
+  dict for {clock_pin pins} $checked {
+    set names {}
+    foreach startpoint [get_fanin -to $pins -startpoints_only -flat] {
+      if {[get_property $startpoint is_port]} continue
+      dict set names [string map {\\ {}} [get_full_name [$startpoint instance]]] 1
+    }
+    dict set path_registers [string map {\\ {}} $clock_pin] $names
+  }
 }
 
 # MEMORY CLOCK GATES
@@ -81,7 +86,7 @@ foreach inst $memories {
     }
     set registers {}
     foreach sink $sinks {
-      if {[dict exists [dict get $path_registers [$inst getName]] [string map {\\ {}} [[$sink getInst] getName]]]} {
+      if {[dict exists $path_registers [$inst getName]/$pin] && [dict exists [dict get $path_registers [$inst getName]/$pin] [string map {\\ {}} [[$sink getInst] getName]]]} {
         lappend registers [[$sink getInst] getName] [[$sink getMTerm] getName]
       }
     }

@@ -215,6 +215,7 @@ foreach entry $::mpa::top_register_gates {
   dict set roots [lindex $entry 1] 1
 }
 set stepped 0
+set free_cuts 0
 foreach root [dict keys $roots] {
   set nets [list [$block findNet $root]]
   set leaves {}
@@ -232,7 +233,40 @@ foreach root [dict keys $roots] {
       }
     }
   }
+  # A tree leaf whose registers spread further than a cluster is cut the same way, each
+  # further part on a BUFx12 of its own from the same net. In run T11 a leaf of 6 port
+  # registers over 113 um read 90.8 ps of clock-pin slew, and 463 ps of insertion at the
+  # tree stage, 101.6 ps after the earliest core_clk register.
+  set split_leaves {}
   foreach name [dict keys $leaves] {
+    set leaf [$block findInst $name]
+    set sinks {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![register_clock $iterm]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+    set clusters [cluster_sinks $sinks $cluster_span $cluster_size]
+    lappend split_leaves $name
+    $leaf setLocation {*}[sink_centre [lindex $clusters 0]]
+    foreach members [lrange $clusters 1 end] {
+      set buffer [odb::dbInst_create $block $::mpa::leaf_master clkbuf_free_$free_cuts]
+      set net [odb::dbNet_create $block clknet_free_$free_cuts]
+      incr free_cuts
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+      [$buffer findITerm Y] connect $net
+      foreach sink $members {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation {*}[sink_centre $members]
+      $buffer setPlacementStatus PLACED
+      lappend split_leaves [$buffer getName]
+    }
+  }
+  foreach name $split_leaves {
     set leaf [$block findInst $name]
     set input [$leaf findITerm A]
     set parent [$input getNet]
@@ -249,7 +283,7 @@ foreach root [dict keys $roots] {
     incr stepped
   }
 }
-puts "post_cts: $stepped leaves of free registers stepped"
+puts "post_cts: $stepped leaves of free registers stepped, $free_cuts of them cut from wider leaves"
 
 # MEMORY CLOCK GATES
 # Each memory gate is fed from the net that feeds the gate or leaf step of the nearest
@@ -282,9 +316,23 @@ foreach entry $::mpa::top_memory_gates {
     }
   }
   lassign [nearest $feeds $x $y] parent distance
-  [$gate findITerm CLK] connect [$block findNet $parent]
   beside_pin $gate $iterm
   dict set memory_feeds $gate_name [dict keys $feeds]
+  # A pin far from every writer is reached through a BUFx12 at the nearest writer, so that a
+  # strong edge drives the long wire, whose delay does not shrink at FF as the cells' does.
+  if {$distance > [ord::microns_to_dbu 40.0]} {
+    set suffix [string map {. _} $name]_$pin
+    set feeder [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkfeed_memory_$suffix]
+    set long [odb::dbNet_create $block clknet_feed_memory_$suffix]
+    $long setSigType CLOCK
+    [$feeder findITerm A] connect [$block findNet $parent]
+    [$feeder findITerm Y] connect $long
+    [$gate findITerm CLK] connect $long
+    $feeder setLocation {*}[lrange [dict get $feeds $parent] 0 1]
+    $feeder setPlacementStatus PLACED
+  } else {
+    [$gate findITerm CLK] connect [$block findNet $parent]
+  }
 
   set gated [$iterm getNet]
   $gated setSigType CLOCK
@@ -378,26 +426,220 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# LEAF BALANCE
+# A gate or step fed high in the tree, or beside a short branch, clocks its leaf well ahead
+# of the clock's other registers. Each leaf of core_clk or ring_clk more than 25 ps ahead of
+# its clock's mean at SS gets a BUFx4 ahead of its gate or step, up to two, and a leaf more
+# than 25 ps behind gets the stronger gate or step. In run T12 before this step, the gated
+# read_data registers of the trace read-out were clocked 80 ps before the free bank select
+# that launches into them, with the derates, and the read-out missed setup by 3.2 ps once
+# routed.
+proc leaf_table {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_gate_* $name] && ![string match clkstep_* $name]} continue
+    set entry [expr {[string match clkstep_* $name] ? [$inst findITerm A] : ""}]
+    set leaf $inst
+    if {$entry eq ""} {
+      set gate [driver_of [[$inst findITerm A] getNet]]
+      set entry [$gate findITerm CLK]
+    } else {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set leaf [$iterm getInst]
+        }
+      }
+    }
+    set sum 0.0
+    set count 0
+    set clock ""
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![register_clock $iterm]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      incr count
+    }
+    if {!$count || $clock ni {core_clk ring_clk}} continue
+    lappend leaves [list $entry $clock [expr {$sum / $count}] $count [expr {[string match clkstep_* $name] ? "free" : "gated"}]]
+  }
+  return $leaves
+}
+
+proc leaf_means {leaves} {
+  set means {}
+  foreach clock {core_clk ring_clk} {
+    foreach kind {all free gated} {
+      set sum 0.0
+      set count 0
+      foreach leaf $leaves {
+        lassign $leaf entry leaf_clock mean registers leaf_kind
+        if {$leaf_clock ne $clock || ($kind ne "all" && $kind ne $leaf_kind)} continue
+        set sum [expr {$sum + $mean * $registers}]
+        incr count $registers
+      }
+      dict set means $clock $kind [expr {$count ? $sum / $count : 0.0}]
+    }
+  }
+  return $means
+}
+
+estimate_parasitics -placement
+set balance_delays 0
+set balance_upsized 0
+for {set round 1} {$round <= 2} {incr round} {
+  set leaves [leaf_table]
+  set means [leaf_means $leaves]
+  dict for {clock kinds} $means {
+    puts [format "post_cts: %s leaves at %.1f ps on average, free %.1f ps, gated %.1f ps (SS)" $clock \
+      [dict get $kinds all] [dict get $kinds free] [dict get $kinds gated]]
+  }
+  set changed 0
+  foreach leaf $leaves {
+    lassign $leaf entry clock mean registers kind
+    set offset [expr {$mean - [dict get $means $clock all]}]
+    set inst [$entry getInst]
+    if {$offset < -25.0} {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkdelay_leaf_$balance_delays]
+      set net [odb::dbNet_create $block clknet_delay_leaf_$balance_delays]
+      $net setSigType CLOCK
+      set feed [$entry getNet]
+      $entry disconnect
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $net
+      $entry connect $net
+      $delay setLocation {*}[$inst getLocation]
+      $delay setPlacementStatus PLACED
+      incr balance_delays
+      incr changed
+    } elseif {$offset > 25.0 && $round == 1} {
+      set master [[$inst getMaster] getName]
+      set stronger [string map {ICGx1_ ICGx3_ ICGx2_ ICGx3_ BUFx4_ BUFx12_} $master]
+      if {$stronger ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        incr balance_upsized
+        incr changed
+      }
+    }
+  }
+  puts "post_cts: leaf balance round $round, $changed leaves changed"
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+set means [leaf_means [leaf_table]]
+dict for {clock kinds} $means {
+  puts [format "post_cts: %s leaves at %.1f ps on average, free %.1f ps, gated %.1f ps (SS), after %d delay cells and %d stronger gates or steps" \
+    $clock [dict get $kinds all] [dict get $kinds free] [dict get $kinds gated] $balance_delays $balance_upsized]
+}
+
+# TRACE READ-OUT
+# One read_data register takes the read-out of all eight banks, selected by the free
+# bank_three flops, and that select path is the top's longest (run T12: +12.7 ps at SS in
+# sign-off, with read_data clocked 45 ps before the select). The read_data leaves are clocked
+# at least 25 ps after core_clk's mean, by BUFx4 delay cells ahead of their gates, so that
+# the read-out of each pair has the setup margin of the rest. The paths out of read_data and
+# into its data pins have hundreds of picoseconds of room.
+set core_mean [dict get $means core_clk all]
+set readout_delays 0
+for {set round 1} {$round <= 3} {incr round} {
+  set early {}
+  foreach leaf [leaf_table] {
+    lassign $leaf entry clock mean registers kind
+    set inst [$entry getInst]
+    if {$clock ne "core_clk" || $mean >= $core_mean + 25.0} continue
+    set leaf_buffer ""
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    set readout 0
+    foreach iterm [[[$leaf_buffer getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match {u_trace_write.read_data*} [[$iterm getInst] getName]]} {
+        set readout 1
+      }
+    }
+    if {$readout} {
+      lappend early $entry
+    }
+  }
+  if {![llength $early]} break
+  foreach entry $early {
+    set inst [$entry getInst]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkdelay_readout_$readout_delays]
+    set net [odb::dbNet_create $block clknet_delay_readout_$readout_delays]
+    $net setSigType CLOCK
+    set feed [$entry getNet]
+    $entry disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $entry connect $net
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    incr readout_delays
+  }
+  estimate_parasitics -placement
+}
+puts [format "post_cts: trace read-out leaves delayed by %d cells, core_clk mean %.1f ps" $readout_delays $core_mean]
+
 # MEMORY CLOCK FEEDS
 # A memory whose writers stand far from its clock pin gets that much clock wire ahead of its
 # gate, and lands late: the writers of every trace pair stand between y = 177 and 396 um,
 # and the clock pins of pairs 0 and 3 at y = 494 and 105 um. Such a gate is tried on each
 # net that feeds its writers' gates and steps and on the nets up to two levels above those,
-# and keeps the one that puts its pin nearest 12 ps before the writers' mean, preferring an
-# early one. A pin still more than 18 ps early gets BUFx4 delay cells in front of its gate.
+# and keeps the one that puts its pin nearest 10 ps before the writers' mean at SS,
+# preferring an early one, since a feed's wire does not speed up at FF as its cells do and
+# the routed top of run T12 read the memory clocks 4 to 20 ps later against their writers at
+# FF than at SS. A pin still more than 16 ps early gets BUFx4 delay cells ahead of its gate.
 # An early memory clock costs only setup into the memory, where the paths have room, and
 # spares hold buffers at its input pins. Gates share nets, so the memories are read again
 # after each round.
+# {SS FF} offsets of a memory clock from its writers' mean. The session holds both corners,
+# and its earliest arrivals are FF's with the early derate, so FF's late offset is the
+# early one scaled by the two derates.
 proc memory_offset {pin registers} {
-  set sum 0.0
+  set late 0.0
+  set early 0.0
   foreach {register register_pin} $registers {
-    set sum [expr {$sum + [get_property [get_pins $register/$register_pin] arrival_max_rise]}]
+    set register_pin [get_pins $register/$register_pin]
+    set late [expr {$late + [get_property $register_pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $register_pin arrival_min_rise]}]
   }
-  return [expr {[get_property [get_pins $pin] arrival_max_rise] - $sum / ([llength $registers] / 2)}]
+  set count [expr {[llength $registers] / 2}]
+  set pin [get_pins $pin]
+  return [list [expr {[get_property $pin arrival_max_rise] - $late / $count}] \
+    [expr {([get_property $pin arrival_min_rise] - $early / $count) * 1.05 / 0.95}]]
 }
 
-proc offset_cost {offset} {
-  return [expr {$offset > -4.0 ? abs($offset + 12.0) + 20.0 : abs($offset + 12.0)}]
+proc offset_cost {offsets} {
+  set offset [lindex $offsets 0]
+  return [expr {$offset > -4.0 ? abs($offset + 10.0) + 20.0 : abs($offset + 10.0)}]
+}
+
+proc within {offsets low high} {
+  foreach offset $offsets {
+    if {$offset < $low || $offset > $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Location of the load of a net nearest a point, the given instance aside.
+proc nearest_load {net x y skip} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $skip} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set location [list $load_x $load_y]
+    }
+  }
+  return $location
 }
 
 set memory_delays 0
@@ -406,19 +648,25 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach entry $::mpa::top_memory_gates {
     lassign $entry gate_name name pin registers
     set offset [memory_offset $name/$pin $registers]
-    if {$offset >= -18.0 && $offset <= -4.0} continue
+    if {[within [lindex $offset 0] -15.0 -5.0]} continue
     incr tuned
     set gate [$block findInst $gate_name]
     set clock [$gate findITerm CLK]
-    # Delay cells from an earlier round stay, and the input net of the first is the feed.
+    # Delay cells from an earlier round and the feed buffer stay, and the input net of the
+    # first is the feed. The feed buffer moves with the feed to its load nearest the pin.
     set entry_pin $clock
     set feed [$clock getNet]
     set feeder [driver_of $feed]
-    while {[string match clkdelay_memory* [$feeder getName]]} {
+    set feed_buffer ""
+    while {[string match clkdelay_memory* [$feeder getName]] || [string match clkfeed_memory* [$feeder getName]]} {
+      if {[string match clkfeed_memory* [$feeder getName]]} {
+        set feed_buffer $feeder
+      }
       set entry_pin [$feeder findITerm A]
       set feed [$entry_pin getNet]
       set feeder [driver_of $feed]
     }
+    lassign [[[$block findInst $name] findITerm $pin] getAvgXY] found pin_x pin_y
     set candidates [dict get $memory_feeds $gate_name]
     set level $candidates
     foreach step {1 2} {
@@ -441,6 +689,9 @@ for {set round 1} {$round <= 2} {incr round} {
       if {$candidate eq [$feed getName]} continue
       $entry_pin disconnect
       $entry_pin connect [$block findNet $candidate]
+      if {$feed_buffer ne ""} {
+        $feed_buffer setLocation {*}[nearest_load [$block findNet $candidate] $pin_x $pin_y $feed_buffer]
+      }
       estimate_parasitics -placement
       set trial [memory_offset $name/$pin $registers]
       if {[offset_cost $trial] < [offset_cost $best_offset]} {
@@ -450,9 +701,12 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     $entry_pin disconnect
     $entry_pin connect [$block findNet $best]
+    if {$feed_buffer ne ""} {
+      $feed_buffer setLocation {*}[nearest_load [$block findNet $best] $pin_x $pin_y $feed_buffer]
+    }
     estimate_parasitics -placement
     set added 0
-    while {[memory_offset $name/$pin $registers] < -18.0 && $added < 4} {
+    while {[lindex [memory_offset $name/$pin $registers] 0] < -16.0 && $added < 4} {
       lassign [[$gate findITerm CLK] getAvgXY] found x y
       set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins $gate_name/CLK]] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -462,20 +716,21 @@ for {set round 1} {$round <= 2} {incr round} {
       incr memory_delays
       incr added
     }
-    puts [format "post_cts: %s/%s at %+.1f ps from its writers, on %s at %+.1f ps of %d nets tried, %d delay cells, now %+.1f ps" \
-      $name $pin $offset $best $best_offset [llength $candidates] $added [memory_offset $name/$pin $registers]]
+    puts [format "post_cts: %s/%s at %+.1f/%+.1f ps (SS/FF) from its writers, on %s at %+.1f/%+.1f ps of %d nets tried, %d delay cells, now %+.1f/%+.1f ps" \
+      $name $pin {*}$offset $best {*}$best_offset [llength $candidates] $added {*}[memory_offset $name/$pin $registers]]
   }
-  puts "post_cts: memory clock round $round, $tuned memory clocks outside -18 to -4 ps"
+  puts "post_cts: memory clock round $round, $tuned memory clocks outside -15 to -5 ps at SS"
 }
 
-# A memory clock still late gets ICGx3 for its gate, then the SLVT gate and buffer.
+# A memory clock still later than 6 ps before its writers at SS gets ICGx3 for its gate,
+# then the SLVT gate and buffer.
 foreach entry $::mpa::top_memory_gates {
   lassign $entry gate_name name pin registers
   set offset [memory_offset $name/$pin $registers]
   set gate [$block findInst $gate_name]
   set buffer [driver_of [[[$block findInst $name] findITerm $pin] getNet]]
   foreach step {size flavour} {
-    if {[memory_offset $name/$pin $registers] <= -4.0} break
+    if {[lindex [memory_offset $name/$pin $registers] 0] <= -6.0} break
     if {$step eq "size"} {
       $gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
     } else {
@@ -485,8 +740,8 @@ foreach entry $::mpa::top_memory_gates {
     estimate_parasitics -placement
   }
   if {[[$gate getMaster] getName] ne "ICGx2_ASAP7_75t_L"} {
-    puts [format "post_cts: %s/%s at %+.1f ps, with %s and %s %+.1f ps" $name $pin $offset \
-      [[$gate getMaster] getName] [[$buffer getMaster] getName] [memory_offset $name/$pin $registers]]
+    puts [format "post_cts: %s/%s at %+.1f/%+.1f ps (SS/FF), with %s and %s %+.1f/%+.1f ps" $name $pin {*}$offset \
+      [[$gate getMaster] getName] [[$buffer getMaster] getName] {*}[memory_offset $name/$pin $registers]]
   }
 }
 
@@ -717,15 +972,9 @@ foreach pin [get_pins {u_lane*/core_clk u_lane*/ring_clk u_lane*/rx_clk}] {
 
 # MEMORY CLOCK OFFSETS
 foreach {pin registers} $memory_registers {
-  set sum 0.0
-  foreach {register register_pin} $registers {
-    set sum [expr {$sum + [get_property [get_pins $register/$register_pin] arrival_max_rise]}]
-  }
-  set arrival [get_property [get_pins $pin] arrival_max_rise]
-  set count [expr {[llength $registers] / 2}]
-  set offset [expr {$arrival - $sum / $count}]
-  puts [format "post_cts: %s at %.1f ps, %+.1f ps from the %d registers that write it%s" $pin $arrival \
-    $offset $count [expr {$offset > 5.0 || $offset < -20.0 ? " (outside -20 to +5 ps)" : ""}]]
+  set offset [memory_offset $pin $registers]
+  puts [format "post_cts: %s %+.1f/%+.1f ps (SS/FF) from the %d registers that write it%s" $pin {*}$offset \
+    [expr {[llength $registers] / 2}] [expr {[within $offset -20.0 5.0] ? "" : " (outside -20 to +5 ps)"}]]
 }
 
 # CLUSTERS

@@ -1,0 +1,97 @@
+# MEMORY CLOCK TRIM
+# The tree stage places each memory clock on placement estimates, and routing moves the
+# far trace banks by up to 20 ps against their writers (run T12). On the routed database, a
+# memory clock outside -18 to +3 ps of its writers' mean, at SS or FF, has the cells between
+# its feed and its pin swapped to a faster or slower flavour of the same footprint, one at a
+# time, which needs no new routing. The session's earliest arrivals are FF's with the early
+# derate, so FF's late offset is the early one scaled by the two derates.
+
+namespace eval mpa {}
+
+proc mpa::memory_writers {instance} {
+  set checked [dict create]
+  foreach path_end [find_timing_paths -to [get_pins -of_objects $instance -filter "direction == input"] \
+                      -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$path_end is_check] && ![$path_end is_path_delay]} {
+      dict lappend checked [get_full_name [[$path_end target_clk_path] pin]] [$path_end pin]
+    }
+  }
+  set writers [dict create]
+  dict for {clock_pin pins} $checked {
+    set registers [dict create]
+    foreach startpoint [get_fanin -to $pins -startpoints_only -flat] {
+      if {[get_property $startpoint is_port]} continue
+      set register [mpa::clock_pin_of [$startpoint instance]]
+      if {$register ne ""} {
+        dict set registers [get_full_name $register] $register
+      }
+    }
+    dict set writers $clock_pin [dict values $registers]
+  }
+  return $writers
+}
+
+proc mpa::memory_offsets {clock_pin registers} {
+  set late 0.0
+  set early 0.0
+  foreach register $registers {
+    set late [expr {$late + [get_property $register arrival_max_rise]}]
+    set early [expr {$early + [get_property $register arrival_min_rise]}]
+  }
+  set count [llength $registers]
+  set pin [get_pins $clock_pin]
+  return [list [expr {[get_property $pin arrival_max_rise] - $late / $count}] \
+    [expr {([get_property $pin arrival_min_rise] - $early / $count) * 1.05 / 0.95}]]
+}
+
+# The memory buffer, gate, delay cells and feed buffer ahead of a memory clock pin.
+proc mpa::memory_clock_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [mpa::driver_inst $net]
+    if {$driver eq ""} break
+    set name [$driver getName]
+    set master [[$driver getMaster] getName]
+    if {![string match clkbuf_memory_* $name] && ![string match clkdelay_memory* $name] &&
+        ![string match clkfeed_memory_* $name] && ![string match ICG* $master]} break
+    lappend cells $driver
+    set input [expr {[string match ICG* $master] ? [$driver findITerm CLK] : [$driver findITerm A]}]
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+proc mpa::trim_memory_clocks {low high} {
+  set block [ord::get_db_block]
+  set trimmed 0
+  foreach memory [concat [get_cells -filter "ref_name == fakeram_256x128" *] [get_cells -filter "ref_name == fakeregfile_128x64" *]] {
+    dict for {clock_pin registers} [mpa::memory_writers $memory] {
+      lassign [mpa::memory_offsets $clock_pin $registers] ss ff
+      set before [format "%+.1f/%+.1f" $ss $ff]
+      set iterm [sta::sta_to_db_pin [get_pins $clock_pin]]
+      set swaps {}
+      foreach cell [mpa::memory_clock_cells $iterm] {
+        lassign [mpa::memory_offsets $clock_pin $registers] ss ff
+        if {max($ss, $ff) > $high} {
+          set flavour SL
+        } elseif {min($ss, $ff) < $low} {
+          set flavour R
+        } else {
+          break
+        }
+        set master [[$cell getMaster] getName]
+        set swapped [[ord::get_db] findMaster [regsub {_[A-Z]+$} $master _$flavour]]
+        if {$swapped eq "NULL" || [$swapped getName] eq $master} continue
+        $cell swapMaster $swapped
+        lappend swaps "[$cell getName] [$swapped getName]"
+      }
+      if {[llength $swaps]} {
+        incr trimmed
+        lassign [mpa::memory_offsets $clock_pin $registers] ss ff
+        puts [format "memory_trim: %s at %s ps (SS/FF), now %+.1f/%+.1f ps after %s" $clock_pin $before $ss $ff [join $swaps {, }]]
+      }
+    }
+  }
+  return $trimmed
+}
