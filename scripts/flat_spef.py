@@ -173,16 +173,19 @@ def merge(top_path, lane_path, out_path, cell):
             if fields[0] == "*P":
                 port_nets[fields[1]] = position
 
+    names = list(top.names.items())
+    for placement in sorted(placements.values(), key=lambda item: item.offset):
+        names += [(placement.mapped(index), "%s/%s" % (placement.name, name)) for index, name in lane.names.items()]
+
     joined = {index: set() for index in placements}
     with open(out_path, "w") as output:
         for line in top.header:
             output.write(line + "\n")
-        output.write("\n*NAME_MAP\n")
-        for index, name in top.names.items():
-            output.write("%s %s\n" % (index, name))
-        for placement in sorted(placements.values(), key=lambda item: item.offset):
-            for index, name in lane.names.items():
-                output.write("%s %s/%s\n" % (placement.mapped(index), placement.name, name))
+        # An estimate's SPEF writes names in full and has no name map, and a timer rejects an empty one.
+        if names:
+            output.write("\n*NAME_MAP\n")
+            for index, name in names:
+                output.write("%s %s\n" % (index, name))
         if top.ports:
             output.write("\n*PORTS\n")
             for line in top.ports:

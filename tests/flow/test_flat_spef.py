@@ -9,6 +9,16 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from timing_design import ROOT, write_design  # noqa: E402
 
 
+def unmapped(text):
+    """The SPEF text with every index written as its name and without a name map, as an estimate is written."""
+    if "*NAME_MAP" not in text:
+        return text
+    head, rest = text.split("*NAME_MAP", 1)
+    table, body = rest.split("\n\n", 1)
+    names = dict(line.split() for line in table.strip().splitlines())
+    return head.rstrip("\n") + "\n\n" + re.sub(r"\*\d+", lambda match: names[match.group(0)], body)
+
+
 class FlatSpef(unittest.TestCase):
     def setUp(self):
         self.folder = pathlib.Path(tempfile.mkdtemp())
@@ -34,6 +44,23 @@ class FlatSpef(unittest.TestCase):
         capture = index["u_lane2/u_lane_capture\\.capture_word\\[7\\]\\$_DFF_P_"]
         self.assertIn("*I %s:D I *D DFFHQNx1_ASAP7_75t_L" % capture, net)
         self.assertIn("%s:rxd[7]" % index["u_lane2"], net.split("*RES")[1])
+
+    def test_estimates_without_name_maps_are_joined(self):
+        self.assertEqual(self.join().returncode, 0)
+        expected = unmapped((self.folder / "flat.spef").read_text())
+        mapped = {name: (self.folder / name).read_text() for name in ("top.spef", "lane.spef")}
+        for without in (["top.spef", "lane.spef"], ["lane.spef"], ["top.spef"]):
+            with self.subTest(without=without):
+                for name, text in mapped.items():
+                    (self.folder / name).write_text(unmapped(text) if name in without else text)
+                result = self.join()
+                self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+                for lane in range(4):
+                    self.assertIn("flat_spef: u_lane%d joined at 25 pins" % lane, result.stdout)
+                text = (self.folder / "flat.spef").read_text()
+                if len(without) == 2:
+                    self.assertNotIn("*NAME_MAP", text.split("*PORTS")[0])
+                self.assertEqual(unmapped(text), expected)
 
     def test_partition_units_are_converted(self):
         self.assertEqual(self.join().returncode, 0)
