@@ -1,10 +1,12 @@
 # MEMORY CLOCK TRIM
 # The tree stage places each memory clock on placement estimates, and routing moves the
 # far trace banks by up to 20 ps against their writers (run T12). On the routed database, a
-# memory clock outside -18 to +3 ps of its writers' mean, at SS or FF, has the cells between
-# its feed and its pin swapped to a faster or slower flavour of the same footprint, one at a
-# time, which needs no new routing. The session's earliest arrivals are FF's with the early
-# derate, so FF's late offset is the early one scaled by the two derates.
+# memory clock more than 16 ps early or less than 1 ps early against its writers' mean, at SS
+# or FF, has the cells between its feed and its pin swapped to a faster or slower flavour of
+# the same footprint, one at a time, which needs no new routing. The session's earliest
+# arrivals are FF's with the early derate, so FF's late offset is taken as the early one
+# scaled by the two derates. On T12 that reading differed from the clock report's by up to
+# 5 ps, so the trim acts 4 ps inside the report's limits of -20 and +5 ps.
 
 namespace eval mpa {}
 
