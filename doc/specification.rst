@@ -658,17 +658,31 @@ Clock trees with gates
   60 ps and 72 ps at which the routed top's ECO adds leaves or swaps gates
   to SLVT. A cluster over either figure is halved with a further copy.
 
+  A leaf of free registers wider than a cluster is cut the same way. A leaf
+  more than 25 ps ahead of its clock's mean at SS gets a BUFx4 delay cell
+  ahead of its gate or step, and one more than 25 ps behind gets the
+  stronger gate or step. The trace read-out is the top's longest path: one
+  ``read_data`` register takes all eight banks' read data, selected by the
+  free ``bank_three`` flops, so the ``read_data`` leaves are clocked at
+  least 25 ps after core_clk's mean. The paths out of ``read_data`` and the
+  hold checks at its data pins have hundreds of picoseconds of room.
+
   A memory gate drives its pin through a BUFx12 at the pin and is fed so
   that the memory clock lands within -20 to +5 ps of the mean of the
-  registers that write the memory, at SS and at FF. A late memory clock
-  costs hold at the memory's input pins, whose hold time is 50 ps, and an
-  early one only setup into the memory. The gate is tried on the nets that
-  feed its writers' gates and steps and on the nets up to two levels above
-  them, and keeps the one that lands nearest 12 ps early. A clock still
-  more than 18 ps early gets BUFx4 delay cells ahead of its gate, and one
-  still later than 4 ps early gets an ICGx3 gate, then the SLVT gate and
-  buffer. The end trace pairs need this, because their clock pins stand
-  100 to 140 um from every writer.
+  registers that write the memory, at SS and at FF. Those registers are the
+  ones in the fan-in of the memory's input pins. A late memory clock costs
+  hold at the memory's input pins, whose hold time is 50 ps, and an early
+  one only setup into the memory. The gate is tried on the nets that feed
+  its writers' gates and steps and on the nets up to two levels above
+  them, and keeps the one that lands nearest 10 ps early at SS, since a
+  feed's wire does not speed up at FF as its cells do. A pin more than
+  40 um from every writer (the end trace pairs, 100 to 140 um) is reached
+  through a BUFx12 at the nearest writer. A clock still more than 16 ps
+  early gets BUFx4 delay cells ahead of its gate, and one later than 6 ps
+  early an ICGx3 gate, then the SLVT gate and buffer. On the routed top the
+  ECO's first round reads each memory clock again and swaps the cells
+  between its feed and its pin to a faster or slower flavour of the same
+  footprint where it lies more than 16 ps or less than 1 ps early.
 
   The top drives every partition clock pin from a strong buffer placed at
   the pin, so that the pin's transition stays within the 60 ps clock-pin
