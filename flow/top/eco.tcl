@@ -32,7 +32,7 @@ global_route -start_incremental
 # Sign-off's clock-pin slew limit (60 ps at the typical corner), read at the slow corner.
 set slow_pins [mpa::repair_clock_sinks 60 BUFx12_ASAP7_75t_L]
 puts "ECO: $slow_pins clock nets with pins over 60 ps given a leaf of their own"
-puts "ECO: [mpa::trim_memory_clocks -16.0 -1.0] memory clocks trimmed by cell flavour"
+puts "ECO: [mpa::trim_memory_clocks -18.0 2.0] memory clocks trimmed by cell flavour"
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -allow_setup_violations

@@ -1,12 +1,11 @@
 # MEMORY CLOCK TRIM
 # The tree stage places each memory clock on placement estimates, and routing moves the
 # far trace banks by up to 20 ps against their writers (run T12). On the routed database, a
-# memory clock more than 16 ps early or less than 1 ps early against its writers' mean, at SS
-# or FF, has the cells between its feed and its pin swapped to a faster or slower flavour of
-# the same footprint, one at a time, which needs no new routing. The session's earliest
-# arrivals are FF's with the early derate, so FF's late offset is taken as the early one
-# scaled by the two derates. On T12 that reading differed from the clock report's by up to
-# 5 ps, so the trim acts 4 ps inside the report's limits of -20 and +5 ps.
+# memory clock more than 18 ps early or less than 2 ps before its writers' mean, at SS or
+# FF, has the cells between its feed and its pin swapped to a faster or slower flavour of the
+# same footprint, one at a time, which needs no new routing. The session's earliest arrivals
+# are FF's with the early derate, so FF's late offset is taken as the early one scaled by the
+# two derates. On T12 that reading differed from the clock report's by up to 5 ps.
 
 namespace eval mpa {}
 
@@ -64,35 +63,59 @@ proc mpa::memory_clock_cells {iterm} {
   return $cells
 }
 
+# Moves a memory clock toward the middle of low and high: late clocks take faster cells and
+# early ones slower cells, the delay cells first and the gate last, and a swap that leaves
+# the clock further from the middle is undone.
 proc mpa::trim_memory_clocks {low high} {
-  set block [ord::get_db_block]
+  set middle [expr {($low + $high) / 2.0}]
   set trimmed 0
   foreach memory [concat [get_cells -filter "ref_name == fakeram_256x128" *] [get_cells -filter "ref_name == fakeregfile_128x64" *]] {
     dict for {clock_pin registers} [mpa::memory_writers $memory] {
       lassign [mpa::memory_offsets $clock_pin $registers] ss ff
       set before [format "%+.1f/%+.1f" $ss $ff]
-      set iterm [sta::sta_to_db_pin [get_pins $clock_pin]]
-      set swaps {}
-      foreach cell [mpa::memory_clock_cells $iterm] {
-        lassign [mpa::memory_offsets $clock_pin $registers] ss ff
-        if {max($ss, $ff) > $high} {
-          set flavour SL
-        } elseif {min($ss, $ff) < $low} {
-          set flavour R
-        } else {
-          break
+      if {max($ss, $ff) > $high} {
+        set flavour SL
+      } elseif {min($ss, $ff) < $low} {
+        set flavour R
+      } else {
+        continue
+      }
+      set cells [mpa::memory_clock_cells [sta::sta_to_db_pin [get_pins $clock_pin]]]
+      set ordered {}
+      foreach kind {clkdelay_memory* clkbuf_memory_* clkfeed_memory_*} {
+        foreach cell $cells {
+          if {[string match $kind [$cell getName]]} {
+            lappend ordered $cell
+          }
         }
-        set master [[$cell getMaster] getName]
-        set swapped [[ord::get_db] findMaster [regsub {_[A-Z]+$} $master _$flavour]]
-        if {$swapped eq "NULL" || [$swapped getName] eq $master} continue
+      }
+      foreach cell $cells {
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+          lappend ordered $cell
+        }
+      }
+      set swaps {}
+      foreach cell $ordered {
+        lassign [mpa::memory_offsets $clock_pin $registers] ss ff
+        if {max($ss, $ff) <= $high && min($ss, $ff) >= $low} break
+        set distance [expr {max(abs($ss - $middle), abs($ff - $middle))}]
+        set master [$cell getMaster]
+        set swapped [[ord::get_db] findMaster [regsub {_[A-Z]+$} [$master getName] _$flavour]]
+        if {$swapped eq "NULL" || [$swapped getName] eq [$master getName]} continue
         $cell swapMaster $swapped
+        lassign [mpa::memory_offsets $clock_pin $registers] ss ff
+        if {max(abs($ss - $middle), abs($ff - $middle)) >= $distance} {
+          $cell swapMaster $master
+          continue
+        }
         lappend swaps "[$cell getName] [$swapped getName]"
       }
       if {[llength $swaps]} {
         incr trimmed
-        lassign [mpa::memory_offsets $clock_pin $registers] ss ff
-        puts [format "memory_trim: %s at %s ps (SS/FF), now %+.1f/%+.1f ps after %s" $clock_pin $before $ss $ff [join $swaps {, }]]
       }
+      lassign [mpa::memory_offsets $clock_pin $registers] ss ff
+      puts [format "memory_trim: %s at %s ps (SS/FF), now %+.1f/%+.1f ps after %s" $clock_pin $before $ss $ff \
+        [expr {[llength $swaps] ? [join $swaps {, }] : "no swap that helps"}]]
     }
   }
   return $trimmed
