@@ -682,7 +682,7 @@ Clock trees with gates
   early an ICGx3 gate, then the SLVT gate and buffer. On the routed top the
   ECO's first round reads each memory clock again and swaps the cells
   between its feed and its pin to a faster or slower flavour of the same
-  footprint where it lies more than 18 ps early or less than 2 ps early.
+  footprint where it lies more than 18 ps early or more than 2 ps late.
 
   The top drives every partition clock pin from a strong buffer placed at
   the pin, so that the pin's transition stays within the 60 ps clock-pin

@@ -1,7 +1,7 @@
 # MEMORY CLOCK TRIM
 # The tree stage places each memory clock on placement estimates, and routing moves the
 # far trace banks by up to 20 ps against their writers (run T12). On the routed database, a
-# memory clock more than 18 ps early or less than 2 ps before its writers' mean, at SS or
+# memory clock more than 18 ps early or more than 2 ps late against its writers' mean, at SS or
 # FF, has the cells between its feed and its pin swapped to a faster or slower flavour of the
 # same footprint, one at a time, which needs no new routing. The session's earliest arrivals
 # are FF's with the early derate, so FF's late offset is taken as the early one scaled by the
