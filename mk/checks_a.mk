@@ -11,14 +11,15 @@ check-four-state:
 	$(PYTHON) scripts/four_state.py --out $(CHECKS_OUT)/four_state
 
 # Both take the latest stage in the results folder, the final netlist once it exists. The
-# stitching lines in the global placement log give the lengths that the chains must have.
+# stitching lines in the global placement log give the lengths that the chains must have, and
+# at the top the tree stage's log, which cuts the chains again, gives the final ones.
 check-scan-shift-lane:
 	$(PYTHON) scripts/scan_shift.py --results $(LANE_FINAL) --stitch-log $(LANE_LOGS)/3_3_place_gp.log \
 	  --out $(CHECKS_OUT)/scan_shift/lane
 
 check-scan-shift-top:
 	$(PYTHON) scripts/scan_shift.py --results $(TOP_FINAL) --lane $(LANE_FINAL) --stitch-log $(TOP_LOGS)/3_3_place_gp.log \
-	  --out $(CHECKS_OUT)/scan_shift/top
+	  --stitch-log $(TOP_LOGS)/4_1_cts.log --out $(CHECKS_OUT)/scan_shift/top
 
 check-slvt:
 	mkdir -p $(CHECKS_OUT)

@@ -17,6 +17,9 @@ BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 STITCH = re.compile(r"stitch_scan_chains: chain (\d+) on (\S+), (\d+) flops")
+# The top cuts its chains again after the clock tree, so that they start and end on the
+# port leaves, and the tree stage's log gives their final lengths.
+RESTITCH = re.compile(r"post_cts: chain (\d+) of (\d+) flops")
 EXTRA_CYCLES = 64
 
 # Flow results in the order they are preferred: the final netlist, then the latest database.
@@ -460,8 +463,11 @@ def stitch_lengths(path):
         match = STITCH.search(line)
         if match:
             lengths[int(match.group(1))] = (match.group(2), int(match.group(3)))
+        match = RESTITCH.search(line)
+        if match:
+            lengths[int(match.group(1))] = ("", int(match.group(2)))
     if not lengths:
-        raise CheckError("no stitch_scan_chains lines in %s" % path)
+        raise CheckError("no stitch_scan_chains or post_cts chain lines in %s" % path)
     return lengths
 
 
@@ -550,13 +556,17 @@ def main():
                 print("scan_shift: %s chain %d traced, %d flops, %s" % (name, index, chain["length"], "inverting" if chain["parity"] else "non-inverting"))
         chains, flops = trace_module(top, directions, blocks)
 
+        # A later log's length of a chain replaces an earlier one's.
         failures = []
+        lengths = {}
         for log in options.stitch_log:
-            for index, (clock, count) in sorted(stitch_lengths(log).items()):
-                if index not in chains:
-                    failures.append("chain %d in %s is not in the netlist" % (index, log))
-                elif chains[index]["own"] != count:
-                    failures.append("chain %d holds %d of the top module's flops, the stitching report %d" % (index, chains[index]["own"], count))
+            for index, (clock, count) in stitch_lengths(log).items():
+                lengths[index] = (count, log)
+        for index, (count, log) in sorted(lengths.items()):
+            if index not in chains:
+                failures.append("chain %d in %s is not in the netlist" % (index, log))
+            elif chains[index]["own"] != count:
+                failures.append("chain %d holds %d of the top module's flops, the stitching report %d" % (index, chains[index]["own"], count))
 
         # SHIFT
         outcome, cycles = simulate(top, netlists, chains, options.out, options.timeout, options.seed)

@@ -108,6 +108,17 @@ class ScanShift(unittest.TestCase):
         result = self.run_check(LANE, "--stitch-log", str(log))
         self.assertFailsWith(result, "chain 1 holds 2 of the top module's flops, the stitching report 3")
 
+    def test_length_from_the_tree_stage_replaces_the_stitching_report(self):
+        place = self.work / "place.log"
+        place.write_text("stitch_scan_chains: chain 0 on rx_clk, 3 flops\nstitch_scan_chains: chain 1 on rx_clk, 3 flops\n")
+        tree = self.work / "cts.log"
+        tree.write_text("post_cts: chain 1 of 2 flops in 1 clusters, from a to b\n")
+        result = self.run_check(LANE, "--stitch-log", str(place), "--stitch-log", str(tree))
+        self.assertNotIn("chain 1 holds", result.stdout)
+        tree.write_text("post_cts: chain 0 of 4 flops in 1 clusters, from a to b\n")
+        result = self.run_check(LANE, "--stitch-log", str(place), "--stitch-log", str(tree))
+        self.assertFailsWith(result, "chain 0 holds 3 of the top module's flops, the stitching report 4")
+
     def test_top_with_lanes_flat(self):
         lane = self.work / "lane.v"
         lane.write_text(LANE)
