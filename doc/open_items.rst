@@ -2,7 +2,9 @@ Molerat-PA open items
 =====================
 
 Release 1.1 is signed off at both levels by runs L9 and T11, with every own
-check passing. The items below stay open after it. None of them fails a
+check passing. The items below stay open after it, with those of release
+1.2, which is not signed off. Apart from the release 1.2 memory clock item,
+none of them fails a
 check, but each limits what a passing check shows, or needs care when the
 design or the tools change. Where an item has a figure, it names the run
 that measured it. The bench is locked for release 1.1, so the items that
@@ -183,13 +185,26 @@ Timing views and extraction
 Clock tree and ECO
 ------------------
 
-- The memory clocks arrive up to 79 ps away from the registers that each
-  memory exchanges data with, where the specification aims at about 10 ps.
-  On T11 with L9 the FEC buffer reads +20.5 and +20.9 ps, the histogram files -6.1
-  to +8.6 ps and the trace banks +0.9 to +79.1 ps (pair 3 at +78.8 and
-  +79.1 ps, pair 0 at +31.2 and +31.5 ps). No limit was held on these
-  offsets in release 1.1, and sign-off's setup and hold at every corner
-  pass with them.
+- Release 1.2 holds each top memory clock to -20 to +5 ps of the
+  registers that write it, at SS and FF, in the own clock report. On T13
+  one pin misses by 0.4 ps (``u_hist2`` rclk, +5.4 ps at FF) and the
+  others read -19.4 to -3.2 ps at SS and -13.5 to +2.2 ps at FF. The end
+  trace pairs' pins stand 100 to 140 um from their writers, so their
+  offsets drift by up to 20 ps between the placement estimate and the
+  routed top, and the ECO's first round trims them by cell flavour (3
+  memory clocks on T13). A memory whose gate and buffer are already SLVT
+  has no faster flavour left, as ``u_hist2`` rclk showed.
+
+- The lane's FEC buffer clocks land +16.2 (rclk) and +20.8 ps (wclk) after
+  the registers that write them at SS (L9), outside the window that
+  release 1.2 holds at the top. The lane is unchanged in release 1.2, so
+  the report notes them without a limit. In release 1.1 the trace banks
+  read up to +79.1 ps (T11, pair 3).
+
+- The top's setup margin rests on the trace read-out, whose select net
+  fans out to 128 read-out bits. Release 1.2 clocks the ``read_data``
+  leaves after core_clk's mean (25 ps on T13, 45 ps in the latest flow);
+  T13's sign-off read +30.4 ps against the goal of +30 ps.
 
 - Sign-off's clock-pin slew item counts register clock pins. Read in an
   OpenROAD session on T6 at SS with extracted parasitics, the partitions'

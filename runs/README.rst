@@ -212,6 +212,24 @@ Runs
      - 0
      - 0
      - die 147.4 x 516.8 um, 21,738 cells synthesized
+   * - T12
+     - top
+     - release 1.2 work, from T11's placement with L9: clock tree closed at the tree stage, GDS, ECO, whole sign-off run (goal missed)
+     - +13
+     - 0
+     - +5
+     - 0
+     - 0
+     - as T11, 4,109 um2 of cells
+   * - T13
+     - top
+     - release 1.2 work, as T12 with leaf balance, the read-out's clock and the memory trim, whole sign-off run
+     - +30
+     - 0
+     - +2
+     - 0
+     - 0
+     - as T11
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
@@ -426,8 +444,12 @@ Release 1.2 closes the top's clock tree before routing. Before the change
 we read the top of run T11 again, without rebuilding it: its worst setup
 paths at SS by class, the trace bank clock offsets, the register clock
 pins over 60 ps, and the hold buffers of the tree stage and of global
-routing (`T11 read again before release 1.2 <T11_reading_1_2.rst>`_). The figures of
-release 1.2 will be given in its run record.
+routing (`T11 read again before release 1.2 <T11_reading_1_2.rst>`_). Runs T12 and
+T13 then rebuilt the top from T11's placement with the new tree stage: the
+tree stage and global routing added 1,172 hold buffers on T13 (3,828 on
+T11), no register clock pin read over 60 ps before the ECO, the ECO's
+second round found nothing, and sign-off read +30.4 ps of setup (`run
+record T12 and T13 <T12_T13_release_1_2.rst>`_).
 
 L1: lane through clock tree synthesis
 -------------------------------------
