@@ -159,6 +159,18 @@ Checks that did not pass or were not run
 - T13's own clock report fails one item by 0.4 ps: ``u_hist2`` rclk
   +5.4 ps at FF against +5 ps. Its gate and buffer were already SLVT from
   the tree stage, so the ECO's trim had no faster cell.
+- Flat timing of T13 fails one path by 6.3 ps, which T11 passed with
+  97.6 ps: in the func mode at SS, ``scan_in[9]`` (rx_clk2, 450 ps of input
+  delay) reaches ``u_lane2/u_block_sync.blk_data[128]/SI`` through six hold
+  buffers at the top (``hold7929`` to ``hold7819``) and two in the lane::
+
+      FAIL  func slow across the boundary WNS -6.3 ps, TNS -6.3 ps over 1 endpoints
+
+  Sign-off of the top, which sees the partition through its timing view,
+  passes. Which repair added the top's buffers was not traced.
+- T13's spread report (all four placements), SLVT share (7.0% at the top,
+  7.1% overall) and the four-state run on the RTL pass. The four-state runs
+  on the netlists had not finished when this record was written.
 - The top scan shift check first failed on T13 because it held the chains
   to the lengths of global placement (1,674 each), while the tree stage now
   cuts them again (1,676, 1,670, 1,676). It now reads the tree stage's
