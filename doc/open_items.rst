@@ -203,8 +203,9 @@ Clock tree and ECO
 
 - The top's setup margin rests on the trace read-out, whose select net
   fans out to 128 read-out bits. Release 1.2 clocks the ``read_data``
-  leaves after core_clk's mean (25 ps on T13, 45 ps in the latest flow);
-  T13's sign-off read +30.4 ps against the goal of +30 ps.
+  leaves 25 ps after core_clk's mean; T13's sign-off read +30.4 ps
+  against the goal of +30 ps. At 45 ps (T14) the skew across the hierarchy
+  and three port inputs' hold failed instead.
 
 - Sign-off's clock-pin slew item counts register clock pins. Read in an
   OpenROAD session on T6 at SS with extracted parasitics, the partitions'

@@ -664,7 +664,7 @@ Clock trees with gates
   stronger gate or step. The trace read-out is the top's longest path: one
   ``read_data`` register takes all eight banks' read data, selected by the
   free ``bank_three`` flops, so the ``read_data`` leaves are clocked at
-  least 45 ps after core_clk's mean. The paths out of ``read_data`` and the
+  least 25 ps after core_clk's mean. The paths out of ``read_data`` and the
   hold checks at its data pins have hundreds of picoseconds of room.
 
   A memory gate drives its pin through a BUFx12 at the pin and is fed so

@@ -6,9 +6,9 @@ Both runs restart the top of release 1.1 from its placed database (T11's
 through the clock tree, routing, the ECO and a whole sign-off run
 (``signoff run signoff/top.toml``, without ``--record``). T12 ran the tree
 stage of commit ``a73a477``. T13 ran the tree stage of ``2d6e24a`` and the
-ECO of ``f96a994``. Neither is a build from an empty ``build/``, and neither
-is the flow of the latest commit, which clocks the trace read-out 45 ps
-after core_clk's mean where T13 used 25 ps (see the last section).
+ECO of ``f96a994``, which is the flow that stands at the end of the
+session. Neither is a build from an empty ``build/``. A third build, T14,
+tried 45 ps for the read-out (last section) and was worse.
 
 What changed at the tree stage
 ------------------------------
@@ -177,6 +177,20 @@ Checks that did not pass or were not run
   lengths as well, and T13 passes (20 chains, 2,018 cycles, no wrong bit).
 - Not run on T12 or T13: the hand-off views and their check, the
   ``--release`` runs, and a build from an empty ``build/``.
+- T14 clocked the ``read_data`` leaves 45 ps after core_clk's mean (23
+  delay cells), on lane L10, which ``make signoff`` had built from an empty
+  ``build/`` at ``a73a477`` and signed off (PASS, 28 checks) before that
+  run was stopped; the lane's inputs did not change after it. Routed
+  setup before the ECO rose to +46.3 ps (T13 +3.7 ps), and the tree stage
+  and global routing added 1,180 hold buffers. But three port inputs
+  missed hold in sign-off, and core_clk's skew across the hierarchy
+  exceeded its limit::
+
+      fail hold/func/FF: -0.013734 ns (at least 0), scan_in[18] to u_trace_ctrl.write_address[3]$_SDFFE_PP0P_/SI; 3 of 13522 endpoints miss
+      FAIL  flat slow core_clk skew across the hierarchy 105.5 ps, u_trace_write.u_pair0.stored$_SDFF_PN0_/CLK to u_trace_write.read_data[0]$_DFF_P_/CLK (limit 100)
+      FAIL  func slow across the boundary WNS -16.5 ps, TNS -16.5 ps over 1 endpoints
+
+  The flow went back to 25 ps.
 - The FEC buffer of the lane is not judged against the memory window: its
   clocks land +16.2 and +20.8 ps after their writers at SS (L9), and the
   lane is unchanged in this release.

@@ -538,11 +538,10 @@ dict for {clock kinds} $means {
 # One read_data register takes the read-out of all eight banks, selected by the free
 # bank_three flops, and that select path is the top's longest (run T12: +12.7 ps at SS in
 # sign-off, with read_data clocked 45 ps before the select). The read_data leaves are clocked
-# at least 45 ps after core_clk's mean, by BUFx4 delay cells ahead of their gates, so that
-# the read-out of each pair has the setup margin of the rest. At 25 ps (run T13) the routed
-# read-out still read +3.7 ps before the ECO, its select net 25 ps slower than on T12. The
-# paths out of read_data have over 850 ps of room at SS, and the hold checks at its scan
-# inputs are repaired as any other.
+# at least 25 ps after core_clk's mean, by BUFx4 delay cells ahead of their gates, so that
+# the read-out of each pair has the setup margin of the rest (run T13: +30.4 ps in sign-off).
+# The paths out of read_data have over 850 ps of room at SS. At 45 ps (run T14) core_clk's
+# skew across the hierarchy read 105.5 ps against 100, and three port inputs missed hold.
 set core_mean [dict get $means core_clk all]
 set readout_delays 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -550,7 +549,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach leaf [leaf_table] {
     lassign $leaf entry clock mean registers kind
     set inst [$entry getInst]
-    if {$clock ne "core_clk" || $mean >= $core_mean + 45.0} continue
+    if {$clock ne "core_clk" || $mean >= $core_mean + 25.0} continue
     set leaf_buffer ""
     foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
