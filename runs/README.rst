@@ -230,6 +230,15 @@ Runs
      - 0
      - 0
      - as T11
+   * - T14
+     - top
+     - release 1.2 work, as T13 with the read-out 45 ps late, on lane L10; whole sign-off run failed hold at three port inputs
+     - +61
+     - 0
+     - -14
+     - 0
+     - 0
+     - as T11
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in

@@ -181,7 +181,8 @@ Checks that did not pass or were not run
   delay cells), on lane L10, which ``make signoff`` had built from an empty
   ``build/`` at ``a73a477`` and signed off (PASS, 28 checks) before that
   run was stopped; the lane's inputs did not change after it. Routed
-  setup before the ECO rose to +46.3 ps (T13 +3.7 ps), and the tree stage
+  setup before the ECO rose to +46.3 ps (T13 +3.7 ps), sign-off's setup
+  at SS to +60.5 ps, and the tree stage
   and global routing added 1,180 hold buffers. But three port inputs
   missed hold in sign-off, and core_clk's skew across the hierarchy
   exceeded its limit::
