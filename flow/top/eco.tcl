@@ -29,6 +29,20 @@ puts "ECO: [expr {[llength [mpa::slow_gates 72]] / 2}] gates whose subtree reads
 # so the margins are small. Hold is repaired last, since setup repair can shorten paths.
 remove_fillers
 global_route -start_incremental
+# PARASITICS OF CHANGED NETS
+# With the extraction alone the resizer has no parasitics source, and each net that a repair
+# builds or splits lost its wire: on T13's routed top, after repair_design, the path from
+# scan_in[9] to lane 2 read its port net at 2.7 ps in place of 21.8 ps at FF, the hold repair
+# gave it five buffers where one met the margin, sign-off then read its hold 69.8 ps over,
+# and flat timing missed its setup by 6.3 ps. The global route's estimates, read alone, put
+# T13's hold 18 ps and its setup 74 ps better than the extraction. So the estimates are made
+# and the extraction read over them: unchanged nets keep the extracted values, and the nets
+# that change are estimated from their incremental global route (85 hold buffers on T13's
+# database in place of 124, one on scan_in[9]).
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 # Sign-off's clock-pin slew limit (60 ps at the typical corner), read at the slow corner.
 set slow_pins [mpa::repair_clock_sinks 60 BUFx12_ASAP7_75t_L]
 puts "ECO: $slow_pins clock nets with pins over 60 ps given a leaf of their own"

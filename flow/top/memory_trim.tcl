@@ -3,7 +3,8 @@
 # far trace banks by up to 20 ps against their writers (run T12). On the routed database, a
 # memory clock more than 18 ps early or more than 2 ps late against its writers' mean, at SS or
 # FF, has the cells between its feed and its pin swapped to a faster or slower flavour of the
-# same footprint, one at a time, which needs no new routing. The session's earliest arrivals
+# same footprint, one at a time, which needs no new routing; a late clock then has its
+# buffers sized up. The session's earliest arrivals
 # are FF's with the early derate, so FF's late offset is taken as the early one scaled by the
 # two derates. On T12 that reading differed from the clock report's by up to 5 ps.
 
@@ -94,13 +95,33 @@ proc mpa::trim_memory_clocks {low high} {
           lappend ordered $cell
         }
       }
-      set swaps {}
+      # A late clock whose cells are already SLVT then has its BUFx12 buffers sized up to
+      # BUFx16f of their flavour, which the legalizer places. On T13's routed top that moved
+      # u_hist2's read clock from -3.2/+4.6 to -6.7/+2.4 ps (SS/FF), where its gate and buffer
+      # had no faster flavour; sign-off had read +5.4 ps at FF.
+      set moves {}
       foreach cell $ordered {
+        lappend moves [list $cell [regsub {_[A-Z]+$} [[$cell getMaster] getName] _$flavour]]
+      }
+      if {$flavour eq "SL"} {
+        foreach cell $ordered {
+          if {[string match clkbuf_memory_* [$cell getName]] || [string match clkfeed_memory_* [$cell getName]]} {
+            lappend moves [list $cell BUFx16f]
+          }
+        }
+      }
+      set swaps {}
+      foreach move $moves {
+        lassign $move cell target
         lassign [mpa::memory_offsets $clock_pin $registers] ss ff
         if {max($ss, $ff) <= $high && min($ss, $ff) >= $low} break
         set distance [expr {max(abs($ss - $middle), abs($ff - $middle))}]
         set master [$cell getMaster]
-        set swapped [[ord::get_db] findMaster [regsub {_[A-Z]+$} [$master getName] _$flavour]]
+        if {$target eq "BUFx16f"} {
+          if {![regexp {^BUFx12_ASAP7_75t_([A-Z]+)$} [$master getName] -> own]} continue
+          set target BUFx16f_ASAP7_75t_$own
+        }
+        set swapped [[ord::get_db] findMaster $target]
         if {$swapped eq "NULL" || [$swapped getName] eq [$master getName]} continue
         $cell swapMaster $swapped
         lassign [mpa::memory_offsets $clock_pin $registers] ss ff
