@@ -29,6 +29,10 @@ puts "ECO: [expr {[llength [mpa::slow_gates 72]] / 2}] gates whose subtree reads
 # so the margins are small. Hold is repaired last, since setup repair can shorten paths.
 remove_fillers
 global_route -start_incremental
+# Sign-off's clock-pin slew limit (60 ps at the typical corner), read at the slow corner.
+set slow_pins [mpa::repair_clock_sinks 60 BUFx12_ASAP7_75t_L]
+puts "ECO: $slow_pins clock nets with pins over 60 ps given a leaf of their own"
+puts "ECO: [mpa::trim_memory_clocks -18.0 2.0] memory clocks trimmed by cell flavour"
 # PARASITICS OF CHANGED NETS
 # With the extraction alone the resizer has no parasitics source, and each net that a repair
 # builds or splits lost its wire: on T13's routed top, after repair_design, the path from
@@ -38,15 +42,12 @@ global_route -start_incremental
 # T13's hold 18 ps and its setup 74 ps better than the extraction. So the estimates are made
 # and the extraction read over them: unchanged nets keep the extracted values, and the nets
 # that change are estimated from their incremental global route (85 hold buffers on T13's
-# database in place of 124, one on scan_in[9]).
+# database in place of 124, one on scan_in[9]). It follows the clock steps, since a cell
+# swapped by odb under the estimates stops repair_design (EST-0104).
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
-# Sign-off's clock-pin slew limit (60 ps at the typical corner), read at the slow corner.
-set slow_pins [mpa::repair_clock_sinks 60 BUFx12_ASAP7_75t_L]
-puts "ECO: $slow_pins clock nets with pins over 60 ps given a leaf of their own"
-puts "ECO: [mpa::trim_memory_clocks -18.0 2.0] memory clocks trimmed by cell flavour"
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -allow_setup_violations

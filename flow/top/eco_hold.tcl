@@ -49,15 +49,15 @@ mpa::record_instances
 # REPAIR
 remove_fillers
 global_route -start_incremental
+mpa::clone_far_gates $gate_reach 15
+mpa::speed_slow_gates $gate_limit
+mpa::repair_port_skew core_clk $port_pins $port_target 12 40
 # As in the first round (eco.tcl), the nets that change are estimated from their incremental
-# global route, and the rest keep the extraction.
+# global route, and the rest keep the extraction, after the clock steps' odb edits.
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $out/eco.spef
 }
-mpa::clone_far_gates $gate_reach 15
-mpa::speed_slow_gates $gate_limit
-mpa::repair_port_skew core_clk $port_pins $port_target 12 40
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 mpa::eco_figures repaired
 
