@@ -116,8 +116,19 @@ the level's final result. The databases that chip integration receives are
 In release 1.1 the top's ECO first gives every register clock pin whose
 slew at SS exceeds sign-off's clock-pin limit a leaf buffer of its own. The
 limit is 60 ps, which sign-off holds at TT. The buffer is placed among
-those pins and fed from the net above their present driver. The repairs
-above follow.
+those pins and fed from the net above their present driver. In release 1.2
+it then trims each memory clock that lies more than 18 ps before or 2 ps
+after the registers that write its memory, at SS or FF, by the flavour of
+its cells, and sizes up the buffers of a late one whose cells are already
+SLVT (``flow/top/memory_trim.tcl``). The repairs above follow.
+
+The top's repairs read the extraction for every net that they leave alone,
+and estimate each net that they build or split from its incremental global
+route. Until release 1.2 the extraction alone was loaded, so the resizer
+timed a new net with no wire: on T13 the hold repair gave the path from
+``scan_in[9]`` into lane 2 five buffers where one met its margin, and flat
+timing then missed that path's setup by 6.3 ps. On T13's routed database the
+first round's hold repair now inserts 81 buffers in place of 125.
 
 A second round (``flow/top/eco_hold.tcl``) then runs up to three passes,
 each in a session of its own on the latest extraction. A pass that finds
