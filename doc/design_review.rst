@@ -265,7 +265,9 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
        found from the constraints after the chains are final and held to
        30 ps of its mean at the tree stage.
      - The port register figures at the end of the tree stage, the own
-       clock report at ``4_cts``, and sign-off's port skew item
+       clock report at ``4_cts``, and sign-off's port skew item; in T15
+       (release 1.2's build) the ECO read the group within 23.8 ps of its
+       mean before its repairs and sign-off's port skew item passed
    * - R26
      - Two trace pairs' bank clocks land 31 and 79 ps after their writers.
        The banks were fed from their writers' own net, but the clock pins of
@@ -280,7 +282,10 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
        each memory clock to -20 to +5 ps of its writers at SS and FF.
      - The own clock report, the trace read-out setup of each pair in the
        run record, and the locked bench's trace read-out runs on the final
-       netlist in sign-off
+       netlist in sign-off. In T15 the trace banks land -14.6 to -7.8 ps at
+       SS and -13.6 to +0.5 ps at FF and the bench passes, but
+       ``u_hist2``'s read clock misses the window by 1.0 ps at FF, which
+       stays pending
    * - R27
      - Clusters sized to sign-off's limits (60 ps at TT, 75 ps at SS) set off
        the ECO's leaf repair at 60 ps of slew at SS and its SLVT swap at
@@ -293,7 +298,8 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
        output get 20 ps of hold uncertainty at the tree stage, as in the
        ECO.
      - The printed counts of both ECO rounds (slow clock pins, far leaves,
-       slow gates, port register moves), which must all be zero
+       slow gates, port register moves), which must all be zero; all zero
+       in T15
    * - R28
      - A small cluster driven by its gate alone arrives about 25 ps before
        a free leaf with its step buffer, and a heavy one about 80 ps at SS.
@@ -302,4 +308,4 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
      - Every gate or copy drives exactly one BUFx12 leaf at its cluster's
        centre, and free leaves keep their BUFx4 step.
      - Hold buffers of the tree stage and global routing by class in the
-       run record
+       run record; 1,063 and 109 in T15 (3,445 and 383 in T11)

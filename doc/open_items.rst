@@ -1,14 +1,14 @@
 Molerat-PA open items
 =====================
 
-Release 1.1 is signed off at both levels by runs L9 and T11, with every own
-check passing. The items below stay open after it, with those of release
-1.2, which is not signed off. Apart from the release 1.2 memory clock item,
-none of them fails a
-check, but each limits what a passing check shows, or needs care when the
-design or the tools change. Where an item has a figure, it names the run
-that measured it. The bench is locked for release 1.1, so the items that
-need a bench change stay open in this release.
+Release 1.2 is signed off at both levels by runs L11 and T15, which one
+``make signoff`` built from an empty ``build/``. Every own check passes
+there but one item of the clock report (the release 1.2 memory clock item
+below). The other items below do not fail a check, but each limits what a
+passing check shows, or needs care when the design or the tools change.
+Where an item has a figure, it names the run that measured it. The bench
+is locked for releases 1.1 and 1.2, so the items that need a bench change
+stay open.
 
 Bench and mutants
 -----------------
@@ -186,14 +186,21 @@ Clock tree and ECO
 ------------------
 
 - Release 1.2 holds each top memory clock to -20 to +5 ps of the
-  registers that write it, at SS and FF, in the own clock report. On T13
-  one pin misses by 0.4 ps (``u_hist2`` rclk, +5.4 ps at FF) and the
-  others read -19.4 to -3.2 ps at SS and -13.5 to +2.2 ps at FF. The end
-  trace pairs' pins stand 100 to 140 um from their writers, so their
-  offsets drift by up to 20 ps between the placement estimate and the
-  routed top, and the ECO's first round trims them by cell flavour (3
-  memory clocks on T13). A memory whose gate and buffer are already SLVT
-  has no faster flavour left, as ``u_hist2`` rclk showed.
+  registers that write it, at SS and FF, in the own clock report. One pin
+  misses it on every build: ``u_hist2`` rclk, +5.4 ps at FF on T13, +5.2 ps
+  on T14 and +6.0 ps on T16 and T15, at -3.2 to -3.8 ps at SS. Its writers
+  include strip 2's event head registers, which stand about 5 ps before the
+  others at FF, and its gate and buffer are SLVT, which gains less at FF
+  than at SS. Three attempts missed it: the tree stage's feed search with
+  ICGx3 and SLVT (T12, T13), the ECO's flavour trim (T13), and the ECO's
+  size-up of its buffer to BUFx16f (T16, T15). The ECO's session read the
+  size-up as +2.5 ps at FF, but the legalizer placed the wider buffer 3.7 um
+  west of the pin, and routed, the gate, buffer and wire took 36.5 ps at
+  FF against T13's 36.8 ps. A feed one level up lands about 28 ps
+  earlier, beyond -20 ps at SS. The end trace pairs' pins stand 100 to
+  140 um from their writers, so their offsets drift by up to 20 ps between
+  the placement estimate and the routed top, and the ECO's first round
+  trims them by cell flavour (5 memory clocks on T15).
 
 - The lane's FEC buffer clocks land +16.2 (rclk) and +20.8 ps (wclk) after
   the registers that write them at SS (L9), outside the window that
@@ -203,8 +210,8 @@ Clock tree and ECO
 
 - The top's setup margin rests on the trace read-out, whose select net
   fans out to 128 read-out bits. Release 1.2 clocks the ``read_data``
-  leaves 25 ps after core_clk's mean; T13's sign-off read +30.4 ps
-  against the goal of +30 ps. At 45 ps (T14) the skew across the hierarchy
+  leaves 25 ps after core_clk's mean; T15's sign-off read +34.5 ps
+  against the goal of +30 ps (T13 +30.4 ps). At 45 ps (T14) the skew across the hierarchy
   and three port inputs' hold failed instead.
 
 - Sign-off's clock-pin slew item counts register clock pins. Read in an
@@ -216,18 +223,26 @@ Clock tree and ECO
   clock pin's slew, and every cell pin stays under the 320 ps electrical
   limit, but no check holds the inputs of the ECO's leaf buffers to 60 ps.
 
-- The top's ECO repairs hold with estimated parasitics on the nets it
-  builds. On T7 its first round read -2.5 ps after rerouting where the
-  repair had read +5.1 ps (sign-off +0.3 ps), and a second round on the
-  extraction was added for that. Top hold is +3.4 ps in T11's sign-off
-  (+5.4 ps at FF in T8), so a change that moves the top's clock tree or
-  scan stitching needs the second round to run again.
+- The top's ECO repairs on the extraction, with the nets that it builds or
+  changes estimated from their incremental global route. Before release
+  1.2 those nets had no parasitics at all, and the hold repair over-buffered
+  long port nets (T13: five buffers on ``scan_in[9]`` where one served).
+  The estimates still differ from the routed result: on T15 the first
+  round's hold repair read +5.0 ps, and 13 endpoints missed hold by up to
+  3.2 ps once rerouted, which the second round mended with 10 buffers.
+  A change that moves the top's clock tree or scan stitching needs the
+  second round to run again.
 
-- The top's ECO met DRT-1231 (a pin without access point) on T5, and it
-  releases the nets of that pin's instance and its neighbours before each
-  new attempt. On T5 the third attempt passed pin access but was stopped
-  during routing, so the retry has not been seen to finish. The ECO rounds
-  of T6, T7 and T8 did not need it.
+- The lane's ECO (``flow/lane/eco.tcl``) still repairs on the extraction
+  alone, so the nets that it builds are timed without wire, as the top's
+  were. The lane is unchanged in release 1.2 and this was not changed; its
+  sign-off hold is +10.8 ps (L11).
+
+- The top's ECO meets DRT-1231 (a pin without access point) on most
+  builds, and it releases the nets of that pin's instance and its
+  neighbours before each new attempt. On T13, T16 and T15 the first round
+  needed three attempts (the last with the nets of every cell within 2 um
+  of a changed one, 7,432 nets on T15) and then finished.
 
 Spread report
 -------------

@@ -239,6 +239,33 @@ Runs
      - 0
      - 0
      - as T11
+   * - T16
+     - top
+     - release 1.2 work, T13's routed top through the ECO of ``07789ec`` (``THREADS=4``); flow figures, no sign-off run
+     - +35
+     - 0
+     - +1
+     - 0
+     - not run
+     - as T11
+   * - L11
+     - lane
+     - release 1.2, GDS and ECO, whole sign-off run with ``--record`` (PASS), by one ``make signoff`` from an empty ``build/`` at ``07789ec``
+     - +220
+     - 0
+     - +11
+     - 0
+     - 0
+     - as L9
+   * - T15
+     - top
+     - release 1.2, GDS and ECO, whole sign-off run with ``--record`` (PASS), in the same ``make signoff``
+     - +34
+     - 0
+     - +1
+     - 0
+     - 0
+     - 4,126 um2 of cells, 25,570 placed cells
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
@@ -450,7 +477,7 @@ Release 1.2
 -----------
 
 Release 1.2 closes the top's clock tree before routing. Before the change
-we read the top of run T11 again, without rebuilding it: its worst setup
+the top of run T11 was read again, without rebuilding it: its worst setup
 paths at SS by class, the trace bank clock offsets, the register clock
 pins over 60 ps, and the hold buffers of the tree stage and of global
 routing (`T11 read again before release 1.2 <T11_reading_1_2.rst>`_). Runs T12 and
@@ -458,7 +485,13 @@ T13 then rebuilt the top from T11's placement with the new tree stage: the
 tree stage and global routing added 1,172 hold buffers on T13 (3,828 on
 T11), no register clock pin read over 60 ps before the ECO, the ECO's
 second round found nothing, and sign-off read +30.4 ps of setup (`run
-record T12 and T13 <T12_T13_release_1_2.rst>`_).
+record T12 and T13 <T12_T13_release_1_2.rst>`_). In the ECO, the nets that a
+repair builds are now estimated from their global route (T16, on T13's
+routed top), which mended flat timing's scan input path. L11 and T15 are
+release 1.2's build by one ``make signoff`` at ``07789ec`` from an empty
+``build/``: SIGNOFF PASS at both levels, top setup +34.5 ps, and one memory
+clock 1.0 ps outside its window at FF (`run record L11 and T15
+<L11_T15_release_1_2.rst>`_).
 
 L1: lane through clock tree synthesis
 -------------------------------------
