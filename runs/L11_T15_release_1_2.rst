@@ -170,7 +170,18 @@ Checks that did not pass or were not run
   SLVT and the ECO's flavour trim. It stays in ``signoff/pending`` with
   its best figure (+5.2 ps, T14) and cause. The size-up stays in the flow:
   ``u_hist1`` wclk read +2.2 ps at FF on T13 and +0.9 ps on T15.
-- The ``--release`` runs are recorded in the runs index once made.
+- The ``--release`` runs were made after the record was committed
+  (``811b763``), on the same build, one after the other, each with its own
+  ``--out``. The lane's passed::
+
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Then the top's::
+
+      PASS  goals        5 of 5 items passed, 0 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 - Not rebuilt in this session: releases 1.0 and 1.1 from their commits.
 - The lane's FEC buffer clocks stay outside the window the top holds
   (+16.2 and +20.8 ps at SS, L9 and L11); the lane is unchanged.

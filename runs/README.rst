@@ -259,7 +259,7 @@ Runs
      - as L9
    * - T15
      - top
-     - release 1.2, GDS and ECO, whole sign-off run with ``--record`` (PASS), in the same ``make signoff``
+     - release 1.2, GDS and ECO, whole sign-off run with ``--record`` (PASS), in the same ``make signoff``; ``--release`` runs of both levels pass
      - +34
      - 0
      - +1
