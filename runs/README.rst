@@ -473,6 +473,33 @@ typical-only SRAM models, so the saving is an estimate. The other figures
 against release 1.0 are in the run records L7 and T9, L8 and T10, and L9
 and T11.
 
+.. csv-table:: Release 1.1 targets against results (commit ``1a5b821``)
+   :header: target, specification or goal, result, run
+   :widths: 38, 17, 35, 10
+
+   "lane power, workload at TT (sign-off)", 14.0 mW (goal), 9.81 mW, L9
+   "top power with four partitions (sign-off)", 130.0 mW (goal), 87.4 mW, T11
+   lane synthesized cells, "28,400 (goal)", "25,432", L9
+   "lane setup and hold (sign-off)", >= 0 ps, "+220.3 ps, +10.8 ps", L9
+   "top setup and hold (sign-off)", >= 0 ps, "+7.9 ps, +3.4 ps", T11
+   "lane rx_clk insertion and skew (own clock report, SS)", "350 ps, 80 ps", "228.7 ps, 65.9 ps", L8
+   "gate and its subtree (own clock report, SS)", 75 ps, "lane at most 73.1 ps (74 gates), top at most 74.0 ps (203 gates)", "L8, T11"
+   "core_clk insertion and skew across the hierarchy (flat, SS)", "595 ps, 100 ps", "399.9 ps, 77.9 ps", T11 with L9
+   "memory clock against its registers (own clock report, SS)", "about 10 ps (aim, no limit)", "FEC buffer +20.5 and +20.9 ps, histogram files -6.1 to +8.6 ps, trace banks +0.9 to +79.1 ps (pair 3)", T11 with L9
+   "partition clock pin transition (own clock report, SS)", 60 ps, 14.7 to 20.5 ps, T11
+   "lane utilization, final database", 56% or more, 57.7%, L8
+   SLVT share overall, 25%, 7.0%, T10 with L8
+   channels between partitions, 12 um, 5.94 um, T10
+   "Gray pointer bits and spread, all four placements (own spread report, flat)", "700 ps, 200 ps", "112.8 ps, 105.0 ps", T11 with L9
+   "codeword pairs accepted (bench figure ``bench_pair_cycles``)", one per 198 rx cycles, 198, "L9, T11"
+   "trigger match to trace write (bench figure ``bench_trigger_cycles``)", <= 9 core cycles, 6, "L9, T11"
+
+Rows that name L8 or T10 give the figure as that earlier build of release
+1.1 read it. L9 repeats L8's lane figures, and the checks behind those
+rows pass on L9 and T11. Memory power rests on typical-only SRAM models and is an
+estimate, as is the saving, and so is every figure of a path through an
+SRAM (Molerat-PA integration notes, Estimates).
+
 Release 1.2
 -----------
 
