@@ -283,9 +283,7 @@ samples it, which is 40 ns at the ``ring_clk`` period of 10 ns. The
 testbench holds each reset for 60 ns.
 
 At power-up all six resets are asserted together and released together, as
-in every testbench run. If they are released apart, ``ring_rst_n`` must not
-be released after any ``rx_rst_n{k}``, because the specification does not
-define an rx reset that ends while ``ring_rst_n`` is still low. Each reset
+in every testbench run. Each reset
 alone is specified in the interface description (Molerat-PA interface,
 Resets alone) and tested in mid-traffic. In short:
 

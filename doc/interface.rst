@@ -206,8 +206,10 @@ Ring protocol
 The ring carries packets of six bytes on consecutive ``ring_clk`` cycles
 with ``ring_in_valid`` high. The first valid byte after an idle cycle, or
 after six valid bytes, is a header. A packet cut short by an idle cycle is
-neither executed nor answered by any node. The bytes that a node had already
-forwarded pass on, and later nodes drop the cut packet in the same way.
+executed by no node. Each node forwards a byte two cycles after it arrives,
+before it can see the idle cycle, so the bytes already forwarded pass on,
+answered by the node that they address: that node sets bit 7 and the
+``error`` bit in the header, and for a cut read replaces the data bytes.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +234,8 @@ output register. A request for its own node is answered in place:
 the node sets bit 7 of the header, and for a read replaces the data bytes.
 A packet with bit 7 set passes every node unchanged, and a request for nodes
 5 to 7 returns unanswered. The ``error`` bit is set for an unknown address,
-a write to a read-only register, or another ``op``; an erroring read returns
-zero. The ring visits the top, then lanes 0 to 3, so a packet takes ten
+a write to a read-only register, or another ``op``. An erroring read returns
+zero, and another ``op`` echoes the data bytes. The ring visits the top, then lanes 0 to 3, so a packet takes ten
 cycles from ``ring_in`` to ``ring_out``.
 
 While ``ring_rst_n`` is low, and until the first idle cycle that a node sees
@@ -292,8 +294,12 @@ Lane registers
      - ``DROPS``
      - RO
      - 0
-     - at the last snapshot: bits 15:0 lock losses, bits 23:16 elastic FIFO
-       overflows, bits 31:24 dropped events (each saturating)
+     - at the last snapshot: bits 15:0 losses of lane lock (block or frame
+       lock), bits 23:16 elastic FIFO overflows, bits 31:24 dropped events
+       (each saturating)
+
+Bits that are not listed read as zero and ignore writes. A read of a
+write-only register returns zero.
 
 Counters are cleared by an rx reset and otherwise wrap (the 32-bit ones) or
 saturate (the fields of ``DROPS``). A read of 0x05 to 0x07 returns the value
@@ -397,6 +403,9 @@ Top registers
      - 
      - bits 5:0 slot, bits 13:8 VC number; writes the pending table
 
+Bits that are not listed read as zero and ignore writes. A read of a
+write-only register returns zero.
+
 ``CAPTURE_STATUS``, ``TRIGGER_ADDR``, ``WRITE_ADDR``, ``LINK_COUNT`` and the
 core fields of ``READ_STATUS`` are read from a copy of the core state that
 is refreshed continuously and is at most 8 ring cycles old. Bit 2 of
@@ -429,7 +438,8 @@ Configuration written while armed
   the new ones.
 
 Two commands in one ``CAPTURE_CMD`` write
-  Stop wins over arm. A clear runs alongside either.
+  Stop wins over arm, and the arm is then ignored. A clear runs alongside
+  either.
 
 A credit in the first cycle after a reset
   Ignored: the partition's credit count stays zero until ``lane_ready`` is
@@ -463,7 +473,8 @@ Resets alone
      - every register returns to its reset value and is pushed into the rx
        and core copies; packets in flight are dropped. Lane data, FIFOs,
        trace and histograms are not touched, and ``lane_ready`` stays high.
-     - the first packet after release is answered normally
+     - a packet that starts in the first ring cycle after the release is
+       dropped, and one that starts in any later cycle is answered
 
 An rx reset that ends while ``ring_rst_n`` is still low leaves
 ``lane_ready`` low until the copy of the reset values has landed after the

@@ -385,8 +385,8 @@ the frame's bit 0.
      - at the third ``rx_clk`` edge after the third ``ring_clk`` edge that
        follows the release
    * - AM of a lane that kept running, against the landing in a held lane
-     - discarded by deskew when written 2 rx cycles or more before the
-       landing, and held when written less than 1 rx cycle before it
+     - discarded by deskew when written 1 rx cycle or more before the
+       landing, held when written at or after it, and either in between
 
 Top
 ---
@@ -425,8 +425,10 @@ header_match
   ``NUM_TRIGGERS`` comparators (2, from the sizing rule; allowed 2 to 8). Comparator ``k``
   matches a link symbol when it is enabled, the symbol is of the selected
   kind, and ``((symbol ^ pattern) & mask) == 0``. Kinds: 0 any data symbol,
-  1 MTP header (slot 0 under MTP lock), 2 SDP header (of VC ``vc``, or of
-  any VC when ``vc`` is 0), 3 any data symbol of VC ``vc`` in slots 1 to 63.
+  1 MTP header (slot 0 under MTP lock, the header that gives lock
+  included), 2 SDP header (of VC ``vc``, or of any VC when ``vc`` is 0),
+  3 any data symbol of VC ``vc`` in slots 1 to 63 (with ``vc`` 0, the data
+  symbols of unallocated slots).
   The trigger is the OR of the comparator matches and, when
   ``trig_in_enable`` is set, of ``trig_in``. ``trig_in`` is registered at
   its pin and ``trig_out`` is driven from a register beside its pin.
