@@ -30,9 +30,9 @@ module handshake_source #(
   assign busy = pending || waiting;
 
   // REQUEST TOGGLE
-  // A reset of this side alone can leave the toggle unequal to the core's
-  // acknowledgement, and the core then serves one request with the reset
-  // values of its arguments. Callers keep those values harmless.
+  // The core's acknowledgement follows this toggle while this side is in
+  // reset, so the two are equal when the reset ends and no request is
+  // served with the reset values of its arguments.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;

@@ -539,6 +539,7 @@ module mpa_top #(
     .ring_out_data      (chain_data[0]),
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
+    .ring_rst_n_raw     (ring_rst_n),
     .test_enable        (scan_en),
     .trigger_enable     (trigger_enable),
     .trigger_kind       (trigger_kind),

@@ -14,6 +14,7 @@ module top_regs #(
   // core domain
   input  logic                           core_clk,
   input  logic                           core_rst_n,
+  input  logic                           ring_rst_n_raw,
 
   // scan
   input  logic                           test_enable,
@@ -103,6 +104,12 @@ module top_regs #(
   logic        core_running;
   logic        core_reset_seen;
   logic        core_release;
+
+  // resets as seen from the core
+  logic        ring_running;
+  logic        ring_in_reset;
+  logic        ring_sees_core_reset;
+  logic        core_held;
 
   // ring copy of the configuration
   logic [NUM_TRIGGERS-1:0]        ring_trigger_enable;
@@ -264,6 +271,25 @@ module top_regs #(
 
   assign core_release = core_reset_seen && core_running;
 
+  // RESETS IN THE CORE DOMAIN
+  // Requests that meet a core reset stay outstanding. The core starts them
+  // only once the ring side has seen the reset end, because until then
+  // configuration writes go straight into the ring copy.
+  mpa_sync2 u_sync_ring_reset (
+    .clk (core_clk),
+    .d   (ring_rst_n_raw),
+    .q   (ring_running)
+  );
+
+  mpa_sync2 u_sync_core_reset_seen (
+    .clk (core_clk),
+    .d   (core_reset_seen),
+    .q   (ring_sees_core_reset)
+  );
+
+  assign ring_in_reset = !ring_running;
+  assign core_held = !core_rst_n || ring_sees_core_reset;
+
   // ADDRESS DECODE
   function automatic logic trigger_register(input logic [7:0] address);
     trigger_register = address[7:4] >= 4'd1 && address[7:4] <= 4'(NUM_TRIGGERS) && address[3:0] <= 4'd8;
@@ -328,8 +354,9 @@ module top_regs #(
 
   // CONFIGURATION WRITES
   // The ring copy must stay still while a copy is requested, so a write that
-  // arrives then is held and applied once the copy is acknowledged. While the
-  // core is in reset nothing is copied and writes apply at once.
+  // arrives then is held and applied once the copy is acknowledged. While
+  // this side sees the core in reset, writes apply at once, because the core
+  // starts no copy until it has seen that view end.
   assign config_hold = config_busy && !core_reset_seen;
   assign config_write = ring_write_enable && (ring_write_address == ADDR_CAPTURE_CFG || trigger_register(ring_write_address));
   assign apply = !config_hold && (held_valid || config_write);
@@ -465,8 +492,9 @@ module top_regs #(
 
   // CONFIGURATION COPY
   // A ring reset starts a copy of the reset values, and the end of a core
-  // reset asks for a fresh copy of whatever the ring holds.
-  assign config_start = apply || core_release;
+  // reset asks for a fresh copy of whatever the ring holds. A copy already
+  // requested then is served after the reset and serves for both.
+  assign config_start = apply || (core_release && !config_busy);
 
   handshake_source #(.START_AT_RESET(1'b1)) u_config_source (
     .clk           (ring_clk),
@@ -481,12 +509,14 @@ module top_regs #(
   );
 
   handshake_sink u_config_sink (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .request     (config_request),
-    .start       (config_copy),
-    .finish      (config_copy),
-    .acknowledge (config_acknowledge)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .source_in_reset (ring_in_reset),
+    .hold            (core_held),
+    .request         (config_request),
+    .start           (config_copy),
+    .finish          (config_copy),
+    .acknowledge     (config_acknowledge)
   );
 
   // The enable flags stay on the free-running clock.
@@ -580,12 +610,14 @@ module top_regs #(
   );
 
   handshake_sink u_command_sink (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .request     (command_request),
-    .start       (command_start),
-    .finish      (command_start),
-    .acknowledge (command_acknowledge)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .source_in_reset (ring_in_reset),
+    .hold            (core_held),
+    .request         (command_request),
+    .start           (command_start),
+    .finish          (command_start),
+    .acknowledge     (command_acknowledge)
   );
 
   always_ff @(posedge core_clk) begin
@@ -658,12 +690,14 @@ module top_regs #(
   );
 
   handshake_sink u_alloc_sink (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .request     (alloc_request),
-    .start       (alloc_start),
-    .finish      (alloc_start),
-    .acknowledge (alloc_acknowledge)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .source_in_reset (ring_in_reset),
+    .hold            (core_held),
+    .request         (alloc_request),
+    .start           (alloc_start),
+    .finish          (alloc_start),
+    .acknowledge     (alloc_acknowledge)
   );
 
   always_ff @(posedge core_clk) begin
@@ -734,12 +768,14 @@ module top_regs #(
   assign trace_finish = trace_read_valid || trace_read_refused;
 
   handshake_sink u_trace_sink (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .request     (trace_request),
-    .start       (trace_start),
-    .finish      (trace_finish),
-    .acknowledge (trace_acknowledge)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .source_in_reset (ring_in_reset),
+    .hold            (core_held),
+    .request         (trace_request),
+    .start           (trace_start),
+    .finish          (trace_finish),
+    .acknowledge     (trace_acknowledge)
   );
 
   always_ff @(posedge core_clk) begin
@@ -850,12 +886,14 @@ module top_regs #(
   assign hist_selected = hist_read_data[hist_lane];
 
   handshake_sink u_hist_sink (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .request     (hist_request),
-    .start       (hist_start),
-    .finish      (hist_finish),
-    .acknowledge (hist_acknowledge)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .source_in_reset (ring_in_reset),
+    .hold            (core_held),
+    .request         (hist_request),
+    .start           (hist_start),
+    .finish          (hist_finish),
+    .acknowledge     (hist_acknowledge)
   );
 
   always_ff @(posedge core_clk) begin
@@ -924,7 +962,8 @@ module top_regs #(
 
   // STATUS SNAPSHOT
   // Each completed snapshot starts the next, so the ring copy is never more
-  // than a few ring cycles old.
+  // than a few ring cycles old. Snapshots go on during a core reset and show
+  // the core's reset state.
   handshake_source #(.START_AT_RESET(1'b1)) u_status_source (
     .clk           (ring_clk),
     .rst_n         (ring_rst_n),
@@ -938,12 +977,14 @@ module top_regs #(
   );
 
   handshake_sink u_status_sink (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .request     (status_request),
-    .start       (status_start),
-    .finish      (status_start),
-    .acknowledge (status_acknowledge)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .source_in_reset (ring_in_reset),
+    .hold            (1'b0),
+    .request         (status_request),
+    .start           (status_start),
+    .finish          (status_start),
+    .acknowledge     (status_acknowledge)
   );
 
   assign status_now = {
