@@ -84,8 +84,8 @@ output_ns = [0.0, 4.5]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "ring_rst_n"]
-to = ["u_core_reset_sync.*", "u_ring_reset_sync.*", "u_top_regs.u_sync_core_reset.stage1"]
-reason = "core_rst_n and ring_rst_n enter their own domains through reset synchronizers, and core_rst_n the ring domain through two plain flops that hold the handshakes"
+to = ["u_core_reset_sync.*", "u_ring_reset_sync.*", "u_top_regs.u_sync_core_reset.stage1", "u_top_regs.u_sync_ring_reset.stage1"]
+reason = "core_rst_n and ring_rst_n enter their own domains through reset synchronizers, and each enters the other domain of the top's handshakes through two plain flops"
 
 [[crossing]]
 scheme = "other"
@@ -103,6 +103,11 @@ reason = "request toggles of the ring-to-core handshakes, each a single bit that
 scheme = "synchroniser"
 from = ["u_top_regs.u_config_sink.acknowledge", "u_top_regs.u_command_sink.acknowledge", "u_top_regs.u_alloc_sink.acknowledge", "u_top_regs.u_trace_sink.acknowledge", "u_top_regs.u_hist_sink.acknowledge", "u_top_regs.u_status_sink.acknowledge"]
 reason = "acknowledge toggles of the same handshakes back into the ring domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_regs.core_reset_seen"]
+reason = "the ring side's view of the core reset, a single flop that the core waits on before it starts a request held over its reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -7,12 +7,13 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {rx_rst_n* core_rst_n 
 set_false_path -hold -from [get_ports {rx_rst_n* core_rst_n ring_rst_n}]
 
 # HANDSHAKE TOGGLES
-# Request toggles into core_clk and acknowledge toggles back into ring_clk. Each changes
-# alone and reaches its two-flop synchronizer within one core period. Only the D pins are
-# named, so that the scan connection into each first stage keeps its own timing.
-set_max_delay -ignore_clock_latency 1000 -to [get_pins {u_top_regs.u_*_sink.u_sync_request.stage1*/D u_top_regs.u_*_source.u_sync_acknowledge.stage1*/D}]
+# Request toggles into core_clk and acknowledge toggles back into ring_clk, and the ring
+# side's view of the core reset into core_clk. Each changes alone and reaches its two-flop
+# synchronizer within one core period. Only the D pins are named, so that the scan
+# connection into each first stage keeps its own timing.
+set_max_delay -ignore_clock_latency 1000 -to [get_pins {u_top_regs.u_*_sink.u_sync_request.stage1*/D u_top_regs.u_*_source.u_sync_acknowledge.stage1*/D u_top_regs.u_sync_core_reset_seen.stage1*/D}]
 # The toggles cross between asynchronous clocks and have no hold relation.
-set_false_path -hold -to [get_pins {u_top_regs.u_*_sink.u_sync_request.stage1*/D u_top_regs.u_*_source.u_sync_acknowledge.stage1*/D}]
+set_false_path -hold -to [get_pins {u_top_regs.u_*_sink.u_sync_request.stage1*/D u_top_regs.u_*_source.u_sync_acknowledge.stage1*/D u_top_regs.u_sync_core_reset_seen.stage1*/D}]
 
 # HELD ARGUMENTS
 # The ring copy of the configuration and the command, allocation and read arguments stay
