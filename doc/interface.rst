@@ -456,7 +456,9 @@ Resets alone
        after release) are reset; every lane's FIFOs are emptied on both
        sides and ``lane_ready`` falls in every lane. Lane receive pipelines
        keep their lock. The ring and its registers keep their values, and
-       the configuration is copied into the core domain again.
+       the configuration is copied into the core domain again. A trace or
+       histogram read, ``CAPTURE_CMD`` or ``ALLOC_WRITE`` that the reset
+       cuts is held and served after it ends, as if written then.
      - a credit in the first cycle is ignored; a trace read is served (the
        capture is IDLE); a histogram read waits for the clear
    * - ``ring_rst_n``

@@ -64,7 +64,7 @@ watches it sees the assertion.
 Inside a domain the reset is taken through a reset synchronizer with
 asynchronous assertion and synchronous release, and every functional flop
 uses its output as a synchronous reset. Where a domain must react to another
-domain's reset (the FIFO sides and the configuration handshake), the other
+domain's reset (the FIFO sides and the register handshakes), the other
 domain's raw reset is passed through two plain flops first, so the running
 domain sees a clean synchronous stop.
 
@@ -469,6 +469,15 @@ hist_update
 top_regs
   The top's ring node and register bank, the configuration copy into the
   core domain, and the handshakes that read the trace and the histograms.
+  Each request crosses on a toggle, and the core toggles its
+  acknowledgement only for work that it has done. A request that meets a
+  core reset stays outstanding. The core starts it once the reset has ended
+  and the ring side has seen it end, because the ring side writes the
+  configuration straight into its copy until then. The status snapshot
+  alone also runs during a core reset, and then shows the core's reset
+  state. While the ring reset is asserted the acknowledgement follows the
+  request, and work that the ring reset cut finishes without one, so both
+  toggles are equal when it ends.
 
 Trigger latency
 ~~~~~~~~~~~~~~~
