@@ -235,8 +235,9 @@ the node sets bit 7 of the header, and for a read replaces the data bytes.
 A packet with bit 7 set passes every node unchanged, and a request for nodes
 5 to 7 returns unanswered. The ``error`` bit is set for an unknown address,
 a write to a read-only register, or another ``op``. An erroring read returns
-zero, and another ``op`` echoes the data bytes. The ring visits the top, then lanes 0 to 3, so a packet takes ten
-cycles from ``ring_in`` to ``ring_out``.
+zero, and another ``op`` echoes the data bytes. The ring visits the top,
+then lanes 0 to 3, so a packet takes ten cycles from ``ring_in`` to
+``ring_out``.
 
 While ``ring_rst_n`` is low, and until the first idle cycle that a node sees
 after its own synchronized release, every node drops what it receives and
