@@ -141,11 +141,16 @@ Payload words
 
 Payload tags (``pay_tag``): 0 data, 1 control, 2 alignment marker (AM),
 3 gap. A gap word carries no data (``pay_data`` is 0) and marks a
-discontinuity in the lane's stream: it is sent ahead of the first frame
-after block or frame lock is gained, in place of the first word that finds
-room in the elastic buffer after an overflow, and in place of the first
-word taken after words that arrived before the rx copy of the configuration
-had landed.
+discontinuity in the lane's stream. It is sent:
+
+- ahead of the first frame after block or frame lock is gained,
+- after the last word of a whole frame when the next frame does not follow
+  it on schedule (lock lost, or the next frame discarded), in the slot that
+  the next frame's AM would have taken,
+- in place of the first word that finds room in the elastic buffer after an
+  overflow,
+- in place of the first word taken after words that arrived before the rx
+  copy of the configuration had landed.
 
 Link symbols
   The top forms one 128-bit link symbol from one word of each lane, lane
@@ -237,7 +242,10 @@ descramble
 payload_pack
   Splits the payload into 32-bit words with their tags as listed under
   Frame format, and inserts the gap word ahead of a frame that is marked as
-  following a break.
+  following a break. Frames leave the FEC buffer back to back, so block 0
+  of a frame that follows without a break arrives exactly 7 rx cycles after
+  block 29 of the frame before. When no block arrives in that cycle, a gap
+  word is written where the AM would have been, 7 rx cycles after word 116.
 
 elastic_fifo
   32 entries of 34 bits (tag and data) in flops, written on ``rx_clk`` and
@@ -380,7 +388,9 @@ the frame's bit 0.
        frames
    * - word written ahead of an AM
      - the gap word, 1 rx cycle ahead, for the first frame after lock;
-       otherwise word 116 of the frame before, 6 or 7 rx cycles ahead
+       otherwise word 116 of the frame before, 7 rx cycles ahead
+   * - gap word after the last whole frame
+     - 7 rx cycles after its word 116, in place of the next frame's AM
    * - configuration copy landing after ``ring_rst_n`` rises
      - at the third ``rx_clk`` edge after the third ``ring_clk`` edge that
        follows the release
@@ -402,12 +412,19 @@ deskew
   first payload word, and the other lanes' AMs of that earlier frame must
   not wait for it. The limit is above the 27 cycles that 16 words of skew
   take at 0.591 words per cycle, with room for synchronizer latency.
-  While any lane is not ready or not locked, SEARCH discards every lane's words. In ALIGNED, one word is taken from
-  every lane in each cycle in which all four skid buffers hold a word, and
-  gives one valid link symbol. Tags that differ between lanes, a gap word,
-  or a lane that is not ready or not locked, return deskew to SEARCH and
-  count a realignment. Up to 16 words of skew are absorbed, because an early
-  lane's words wait in its skid buffer and its elastic FIFO.
+  While any lane is not ready or not locked, SEARCH discards every lane's
+  words.
+
+  In ALIGNED, one word is taken from every lane in each cycle in which all
+  four skid buffers hold a word, and gives one valid link symbol. Tags that
+  differ between lanes, a gap word, or a lane that is not ready return
+  deskew to SEARCH and count a realignment. ``lane_locked`` is not looked at
+  in ALIGNED. It leads the lane's words by about 340 rx cycles, so when it
+  falls the last whole frames are still on their way. The break is taken
+  instead from the gap word that the lane writes after them (payload_pack),
+  and every lane's whole frames up to the break are passed on. Up to 16
+  words of skew are absorbed, because an early lane's words wait in its skid
+  buffer and its elastic FIFO.
 
 mtp_track
   Counts slots over data link symbols. Out of MTP lock, a data symbol with

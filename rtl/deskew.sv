@@ -33,6 +33,7 @@ module deskew (
   localparam int HOLD_LIMIT = 48;
 
   logic       all_up;
+  logic       all_ready;
   logic [3:0] head_am;
   logic       all_am;
   logic       all_valid;
@@ -44,6 +45,7 @@ module deskew (
   logic       leave;
 
   assign all_up = &(lane_ready & lane_locked);
+  assign all_ready = &lane_ready;
   assign all_valid = &word_valid;
   assign all_am = &head_am;
   assign tags_match = word_tag[1] == word_tag[0] && word_tag[2] == word_tag[0] && word_tag[3] == word_tag[0];
@@ -72,7 +74,7 @@ module deskew (
         word_take = word_valid & ~head_am;
       end
     end else begin
-      if (!all_up) begin
+      if (!all_ready) begin
         leave = 1'b1;
       end else if (all_valid) begin
         if (tags_match && word_tag[0] != TAG_GAP) begin
