@@ -355,8 +355,8 @@ ahead of it (Lane timing).
 
 When only some lanes were held, every AM that a held lane delivers was
 written after the landing, within the lane skew of the same frame's AMs in
-the other lanes. An AM that finds no partner is dropped after 48 core
-cycles (deskew), so the link aligns only on the AMs of one frame.
+the other lanes. An AM that finds no partner is dropped by the hold limits
+(deskew), so the link aligns only on the AMs of one frame.
 
 A lane that kept running can write its AM of a frame before the landing
 while a held lane that lags it still takes the same frame's AM. Deskew
@@ -404,16 +404,12 @@ Top
 deskew
   Takes words from each lane's 8-entry skid buffer in the lane strip. In
   SEARCH, while every lane is ready and locked, a lane whose head word is not
-  an AM has it discarded, and a lane whose head is an AM holds it; when all
-  four heads are AMs they are taken together, the link is aligned, and the
-  AM link symbol is passed on. An AM that has been held for 48 core cycles
-  without all four lanes presenting one is discarded as well. This matters
-  after one lane relocks: its ``lane_locked`` rises about a frame before its
-  first payload word, and the other lanes' AMs of that earlier frame must
-  not wait for it. The limit is above the 27 cycles that 16 words of skew
-  take at 0.591 words per cycle, with room for synchronizer latency.
+  an AM has it discarded, and a lane whose head is an AM holds it. When all
+  four heads are AMs they are taken together, the link is aligned, and the AM
+  link symbol is passed on. Held AMs are discarded by the hold limits
+  (Deskew hold limits).
   While any lane is not ready or not locked, SEARCH discards every lane's
-  words.
+  words, held AMs included.
 
   In ALIGNED, one word is taken from every lane in each cycle in which all
   four skid buffers hold a word, and gives one valid link symbol. Tags that
@@ -486,6 +482,62 @@ hist_update
 top_regs
   The top's ring node and register bank, the configuration copy into the
   core domain, and the handshakes that read the trace and the histograms.
+
+Deskew hold limits
+~~~~~~~~~~~~~~~~~~
+
+A hold starts when an AM reaches the head of some lane in SEARCH with every
+lane ready and locked. It ends when all four heads are AMs, when some lane
+is no longer ready and locked, or when a limit is reached. During a hold,
+deskew keeps two counts for every lane that does not hold an AM:
+
+- the words discarded from it, with a limit of 24 words,
+- the core cycles since it last had a word discarded (or since the hold
+  started), with a limit of 40 cycles.
+
+When any count reaches its limit, every held AM is discarded together with
+the other heads, the counts clear, and the search goes on. A lane stops
+counting once its own AM is at its head.
+
+The word limit sets the hold by the other lanes' progress along the line, so
+it is the same at every rx rate. A lane delivers 117 words per 198 rx cycles
+at 1.000, 1.481 and 2.000 ns, 300 ppm either way. The limit lies between
+these two bounds:
+
+- A lane that lags the held lane by the full 16 words of skew has at most 16
+  words ahead of its own AM (13 in fact, because the four blocks before an
+  AM are blocks 26 to 29, and block 29 carries one word). Lanes reach
+  deskew with latencies that differ by up to 2 core cycles (the pointer
+  synchronizer's phase, and one read per core cycle in a burst of four
+  words), worth up to 4 words counted at both lanes. A true match therefore
+  passes at most 20 words from any lane.
+- A held lane has room for 39 words behind its AM: 7 in the skid buffer and
+  32 in the elastic FIFO. While another lane passes 24 words, the held lane
+  writes at most 24 words, plus 4 for the latency difference and 3 because
+  the passing lane's words may include a block 29. Up to 3 words of the
+  held lane are in flight when the hold starts, which leaves 34 of 39.
+
+The cycle limit serves a lane that is locked but delivers no word yet.
+``lane_locked`` rises about 340 rx cycles before the lane's first gap word
+and AM, so the other lanes' AMs must not wait for it. The limit lies between
+these two bounds:
+
+- A flowing lane's longest gap between words is 7 rx cycles (word 116 to
+  the next AM), 14.0 ns at 2.000 ns and 300 ppm slow, plus 2 core cycles of
+  crossing jitter. That is 17 core cycles, so a flowing lane never reaches
+  the limit.
+- At 1.000 ns and 300 ppm fast, 40 core cycles hold at most 7 blocks of 4
+  words, and with 3 words in flight at the start the held lane holds 31 of
+  its 39 words. It would overflow no sooner than the tenth block, about 59
+  cycles into the hold.
+
+After a lock, the first AM of the latest lane arrives behind the earliest
+lane's AM of the same frame by the skew. It is paired within the cycle limit
+if it comes less than 40 core cycles later. That covers 16 words of skew
+(26.4 rx cycles, plus the crossing jitter) at 1.000 ns, about 15 words at
+1.481 ns and about 11 words at 2.000 ns. With more skew the AMs of that
+frame are dropped and the link aligns on the next frame, whose words flow in
+every lane and fall under the word limit.
 
 Trigger latency
 ~~~~~~~~~~~~~~~

@@ -25,12 +25,13 @@ module deskew (
 
   import mpa_pkg::*;
 
-  // An AM that has waited this long for the other lanes belongs to an older
-  // frame than theirs (a lane that has just locked shows its first AM about a
-  // frame after the others), so the held AMs are dropped. Skew of 16 words
-  // keeps a true match well inside the limit, and 48 cycles of holding fit in
-  // the elastic FIFO and skid buffer of the held lane.
-  localparam int HOLD_LIMIT = 48;
+  // HOLD LIMITS
+  // Held AMs are dropped once a lane without an AM has had HOLD_WORDS words discarded, which
+  // measures the hold along the line and so serves every rx rate. SILENT_CYCLES covers a lane
+  // that is locked but has no word yet, and must stay under the time a held lane takes to
+  // overflow at 1.000 ns.
+  localparam int HOLD_WORDS = 24;
+  localparam int SILENT_CYCLES = 40;
 
   logic       all_up;
   logic       all_ready;
@@ -38,8 +39,11 @@ module deskew (
   logic       all_am;
   logic       all_valid;
   logic       tags_match;
+  logic       holding;
+  logic [3:0] passing;                 // lanes whose head is discarded past held AMs
+  logic [3:0][4:0] passed_count;
+  logic [3:0][5:0] silent_count;      // cycles since the lane's last discarded word
   logic       hold_expired;
-  logic [5:0] hold_count;
   logic       emit;
   logic [3:0] symbol_clk;
   logic       leave;
@@ -49,11 +53,35 @@ module deskew (
   assign all_valid = &word_valid;
   assign all_am = &head_am;
   assign tags_match = word_tag[1] == word_tag[0] && word_tag[2] == word_tag[0] && word_tag[3] == word_tag[0];
-  assign hold_expired = hold_count == 6'(HOLD_LIMIT);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       head_am[k] = word_valid[k] && word_tag[k] == TAG_AM;
+    end
+  end
+
+  // HOLD COUNTS
+  assign holding = !aligned && all_up && head_am != 4'b0000 && !all_am;
+  assign passing = word_valid & ~head_am;
+
+  always_comb begin
+    hold_expired = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      hold_expired = hold_expired || passed_count[k] == 5'(HOLD_WORDS) || silent_count[k] == 6'(SILENT_CYCLES);
+    end
+  end
+
+  // A lane stops counting once its own AM reaches the head, and it keeps that AM until the
+  // hold ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !holding || hold_expired) begin
+      passed_count <= '0;
+      silent_count <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        passed_count[k] <= passed_count[k] + 5'(passing[k]);
+        silent_count[k] <= (passing[k] || head_am[k]) ? 6'd0 : silent_count[k] + 6'd1;
+      end
     end
   end
 
@@ -92,7 +120,6 @@ module deskew (
     if (!rst_n) begin
       aligned <= 1'b0;
       realign <= 1'b0;
-      hold_count <= '0;
     end else begin
       if (!aligned && all_up && all_am) begin
         aligned <= 1'b1;
@@ -100,11 +127,6 @@ module deskew (
         aligned <= 1'b0;
       end
       realign <= leave;
-      if (!aligned && all_up && !all_am && head_am != 4'b0000 && !hold_expired) begin
-        hold_count <= hold_count + 1'b1;
-      end else begin
-        hold_count <= '0;
-      end
     end
   end
 
