@@ -21,6 +21,9 @@ MEMORY_WINDOW = (-20.0, 5.0)
 # tree is kept as it was built before the window was set.
 MEMORY_WINDOW_GROUPS = ("top",)
 PORT_CLOCKS = ("core_clk", "ring_clk")
+# The lane's rxd capture flops share one leaf, at SS and FF alike
+CAPTURE_FLOPS = 20
+CAPTURE_SPREAD_LIMIT = 30.0
 TREE_STAGE = "4_cts"
 TREE_PORT_LIMIT = 30.0
 LANE_VIEWS = {"slow": "build/lane/abstract/mpa_lane_slow.lib", "fast": "build/lane/abstract/mpa_lane_fast.lib"}
@@ -138,6 +141,34 @@ def split_ports(records):
     if total != len(ports):
         raise CheckError("the port register section lists %d registers of %d" % (len(ports), total))
     return kept, ports
+
+
+def split_captures(records):
+    """The session's records without its rxd capture records, the flops as a list and the
+    other ends of rxd paths, or None for both where the session has no capture section."""
+    kept = []
+    captures = []
+    others = []
+    total = None
+    for kind, fields in records:
+        line = [kind] + fields
+        if kind == "capture" and len(fields) == 4:
+            clock, pin, late, early = fields
+            if clock == "-":
+                captures.append({"clock": None, "pin": pin, "late": None, "early": None})
+            else:
+                captures.append({"clock": clock, "pin": pin, "late": number(late, line), "early": number(early, line)})
+        elif kind == "capture_other" and len(fields) == 1:
+            others.append(fields[0])
+        elif kind == "captures" and len(fields) == 1:
+            total = count(fields[0], line)
+        else:
+            kept.append((kind, fields))
+    if total is None:
+        return kept, None, None
+    if total != len(captures):
+        raise CheckError("the capture section lists %d flops of %d" % (len(captures), total))
+    return kept, captures, others
 
 
 def insertion_limit(clock):
@@ -289,6 +320,30 @@ def judge_ports(verdicts, level, ports, judged, tree_stage):
             verdicts.note(text + " (limit %.0f at the tree stage alone)" % TREE_PORT_LIMIT)
 
 
+def judge_captures(verdicts, level, captures, others):
+    """The spread of rx_clk's late arrival over the flops that sample rxd. A path from rxd that
+    ends elsewhere, a flop without rx_clk or a count other than CAPTURE_FLOPS fails the item."""
+    for pin in others:
+        verdicts.error("%s rxd path ends at %s, which is not a flop" % (level, pin))
+    for capture in captures:
+        if capture["clock"] is None:
+            verdicts.error("%s rxd capture flop %s: no clock arrives" % (level, capture["pin"]))
+        elif capture["clock"] != "rx_clk":
+            verdicts.error("%s rxd capture flop %s is clocked by %s" % (level, capture["pin"], capture["clock"]))
+    clocked = [capture for capture in captures if capture["clock"] == "rx_clk"]
+    if not clocked:
+        verdicts.error("%s rx_clk capture flop spread: no arrival at any of %d flops" % (level, len(captures)))
+        return
+    earliest = min(clocked, key=lambda capture: capture["late"])
+    latest = max(clocked, key=lambda capture: capture["late"])
+    spread = round(latest["late"] - earliest["late"], 2)
+    whole = len(clocked) == len(captures) == CAPTURE_FLOPS and not others
+    verdicts.judge(whole and spread <= CAPTURE_SPREAD_LIMIT,
+                   "%s rx_clk capture flop spread %.1f ps over %d flops (%d expected), %s at %.1f to %s at %.1f ps (limit %.0f)"
+                   % (level, spread, len(clocked), CAPTURE_FLOPS, earliest["pin"], earliest["late"], latest["pin"],
+                      latest["late"], CAPTURE_SPREAD_LIMIT))
+
+
 def judge_pins(verdicts, level, pins):
     expected = ["%s/%s" % (lane, clock) for lane in LANES for clock in PARTITION_CLOCKS]
     missing = [pin for pin in expected if pin not in pins]
@@ -305,13 +360,17 @@ def judge_pins(verdicts, level, pins):
 
 def judge_session(verdicts, level, corner, records, estimate, tree_stage):
     """Judges the records of one session. The level is lane, flat or top. Insertion, skew, gates
-    and partition clock pins are judged at the slow corner, memory clocks and port registers at
-    both."""
+    and partition clock pins are judged at the slow corner, memory clocks, port registers and the
+    lane's capture flops at both."""
     label = "%s %s" % (level, corner)
     try:
         records, ports = split_ports(records)
         if ports is None and level != "flat":
             raise CheckError("no port register section")
+        if level == "lane":
+            records, captures, others = split_captures(records)
+            if captures is None:
+                raise CheckError("no rxd capture flop section")
         if level == "top":
             pins = session_pins(records)
         else:
@@ -333,6 +392,7 @@ def judge_session(verdicts, level, corner, records, estimate, tree_stage):
     judge_memories(verdicts, label, figures["memories"], groups)
     if level == "lane":
         judge_ports(verdicts, label, ports, (), tree_stage)
+        judge_captures(verdicts, label, captures, others)
 
 
 def main():

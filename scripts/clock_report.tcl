@@ -380,8 +380,39 @@ foreach key [lsort [array names count]] {
   record clock $group $clock $count($key) $gated_count($key) [ps $last_time] $last_pin [ps $first_time] $first_pin
 }
 
+# RXD CAPTURE FLOPS
+# The flops that sample rxd are found as the ends of the timed paths from the rxd ports, so
+# that a capture flop lost to a rename, a merge or a pipeline change shows in their count.
+proc capture_registers {} {
+  set registers [dict create]
+  foreach path_end [find_timing_paths -from [get_ports rxd*] -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[$path_end is_path_delay]} {
+      continue
+    }
+    set pin [$path_end pin]
+    set clock_pin [expr {[get_property $pin is_port] ? "" : [register_clock_pin [$pin instance]]}]
+    if {$clock_pin eq ""} {
+      record capture_other [get_full_name $pin]
+      continue
+    }
+    dict set registers [get_full_name $clock_pin] $clock_pin
+  }
+  dict for {name pin} $registers {
+    set arrival [clock_arrival $pin]
+    if {![llength $arrival]} {
+      record capture - $name - -
+      continue
+    }
+    lassign $arrival clock late early
+    record capture $clock $name [ps $late] [ps $early]
+  }
+  record captures [dict size $registers]
+}
+
 # The flat design's ports are the top's, whose registers the top session lists.
 if {$::env(CHECK_DESIGN) eq "lane"} {
   port_registers lane
+  capture_registers
 }
 record end

@@ -134,10 +134,15 @@ def memory_data(module, prefix, clock, input_pins, output_pin, depth=0):
     return pins + [(output_pin, read)]
 
 
-def gated_lane(subtree_depth=0, memory_gates=True, memory_registers=True, **options):
+def gated_lane(subtree_depth=0, memory_gates=True, memory_registers=True, late_capture_depth=0, **options):
     """The partition with a gated 8-bit register behind one leaf buffer and a memory whose two
-    clock pins have a gate each. subtree_depth adds buffers below the register's gate."""
+    clock pins have a gate each. subtree_depth adds buffers below the register's gate, and
+    late_capture_depth in the clock of rxd capture flop 19 alone."""
     module = lane_module(**options)
+    for index, (master, name, pins) in enumerate(module.cells):
+        if name == "u_lane_capture.capture_word[19]$_DFF_P_":
+            pins = [(pin, module.chain(net, late_capture_depth) if pin == "CLK" else net) for pin, net in pins]
+            module.cells[index] = (master, name, pins)
     leaf = module.wire()
     module.cell(LEAF_BUFFER, "clkbuf_word", [("A", clock_gate(module, "u_payload.gen_word[0].u_gate.u_cell", "rx_clk")), ("Y", leaf)])
     leaf = module.chain(leaf, subtree_depth)
@@ -220,7 +225,9 @@ def write_gated_design(folder, clock_pin=2.0, pin_driver=STRONG_BUFFER, late_ban
 
 # RECORDS OF A PASSING DESIGN
 # The lane's FEC buffer lands 21 ps after the registers that write it, which is a note only.
-def lane_records(subtree=52.0, gate_section=True, memory_section=True, port_section=True):
+def lane_records(subtree=52.0, gate_section=True, memory_section=True, port_section=True, capture_spread=9.5,
+                 capture_flops=20, capture_section=True):
+    """capture_spread puts the last of capture_flops rxd capture flops that much after the first."""
     records = ["RECORD annotation 0 0 4 0"]
     gates = [
         "RECORD gate lane rx_clk u_fec_buffer.u_sram.u_wr_gate.u_cell ICGx2_ASAP7_75t_L 180.00 231.00 "
@@ -251,6 +258,11 @@ def lane_records(subtree=52.0, gate_section=True, memory_section=True, port_sect
         records += ["RECORD port lane rx_clk u_lane_capture.capture_word[%d]$_DFF_P_/CLK %.2f 180.00" % (bit, 190.0 + bit)
                     for bit in range(3)]
         records += ["RECORD port lane core_clk u_out$_DFF_P_/CLK 150.00 140.00", "RECORD ports 4"]
+    if capture_section:
+        step = capture_spread / (capture_flops - 1)
+        records += ["RECORD capture rx_clk u_lane_capture.capture_word[%d]$_DFF_P_/CLK %.2f %.2f"
+                    % (bit, 190.0 + bit * step, 180.0 + bit * step) for bit in range(capture_flops)]
+        records += ["RECORD captures %d" % capture_flops]
     return records + ["RECORD end"]
 
 
@@ -367,6 +379,9 @@ class ClockReport(unittest.TestCase):
         self.assertNotIn("u_reset.sync", result.stdout)
         self.assertIn("PASS  top slow partition clock pins: 12 found, 12 expected", result.stdout)
         self.assertNotIn("top fast partition clock pins", result.stdout)
+        for corner in ("slow", "fast"):
+            self.assertRegex(result.stdout, r"PASS  lane %s rx_clk capture flop spread \d+\.\d ps over 20 flops \(20 expected\), "
+                                            r"u_lane_capture\.capture_word\[\d+\]\$_DFF_P_/CLK at " % corner)
         self.assertRegex(result.stdout, r"PASS  top slow u_lane1/ring_clk transition \d+\.\d ps on \d+\.\d fF of wire \(limit 60\)")
 
     def test_late_branch_fails_insertion_and_skew(self):
@@ -420,6 +435,18 @@ class ClockReport(unittest.TestCase):
                                         r"worst u_trigger\.trig_\w+_reg\$_DFF_P_/CLK [+-]\d+\.\d ps from the late mean "
                                         r"\(limit 30 at the tree stage\)")
         self.assertRegex(result.stdout, r"PASS  top slow ring_clk port registers: 2,")
+
+    def test_late_capture_flop_fails(self):
+        result = self.check_gated(late_capture_depth=4)
+        self.assertNotEqual(result.returncode, 0)
+        for corner in ("slow", "fast"):
+            self.assertRegex(result.stdout, r"FAIL  lane %s rx_clk capture flop spread \d+\.\d ps over 20 flops \(20 expected\), "
+                                            r"\S+ at \d+\.\d to u_lane_capture\.capture_word\[19\]\$_DFF_P_/CLK at" % corner)
+
+    def test_19_capture_flops_fail(self):
+        result = self.check_gated(rxd_bits=19)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertRegex(result.stdout, r"FAIL  lane slow rx_clk capture flop spread \d+\.\d ps over 19 flops \(20 expected\)")
 
     def test_top_without_tree_fails(self):
         result = self.check("--top-clocks", "ideal")
@@ -521,6 +548,59 @@ class ClockReport(unittest.TestCase):
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("FAIL  lane slow: unparsed report line: RECORD gate lane rx_clk u_extra.u_cell", result.stdout)
 
+    # RXD CAPTURE FLOPS
+    def test_capture_spread_at_limit_passes(self):
+        result = self.check_records(lane=lane_records(capture_spread=30.0), lane_fast=lane_records(capture_spread=30.0))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PASS  lane fast rx_clk capture flop spread 30.0 ps over 20 flops (20 expected), "
+                      "u_lane_capture.capture_word[0]$_DFF_P_/CLK at 190.0 to u_lane_capture.capture_word[19]$_DFF_P_/CLK "
+                      "at 220.0 ps (limit 30)", result.stdout)
+
+    def test_capture_spread_of_31_ps_at_ff_fails(self):
+        result = self.check_records(lane_fast=lane_records(capture_spread=31.0))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  lane fast rx_clk capture flop spread 31.0 ps over 20 flops (20 expected), "
+                      "u_lane_capture.capture_word[0]$_DFF_P_/CLK at 190.0 to u_lane_capture.capture_word[19]$_DFF_P_/CLK "
+                      "at 221.0 ps (limit 30)", result.stdout)
+        self.assertIn("PASS  lane slow rx_clk capture flop spread 9.5 ps over 20 flops", result.stdout)
+
+    def test_19_capture_flops_fail_within_the_limit(self):
+        result = self.check_records(lane=lane_records(capture_flops=19))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  lane slow rx_clk capture flop spread 9.5 ps over 19 flops (20 expected)", result.stdout)
+
+    def test_21_capture_flops_fail(self):
+        result = self.check_records(lane_fast=lane_records(capture_flops=21))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  lane fast rx_clk capture flop spread 9.5 ps over 21 flops (20 expected)", result.stdout)
+
+    def test_capture_flop_without_clock_fails(self):
+        records = [line.replace("rx_clk u_lane_capture.capture_word[7]$_DFF_P_/CLK 193.50 183.50",
+                                "- u_lane_capture.capture_word[7]$_DFF_P_/CLK - -") for line in lane_records()]
+        result = self.check_records(lane=records)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  lane slow rxd capture flop u_lane_capture.capture_word[7]$_DFF_P_/CLK: no clock arrives", result.stdout)
+        self.assertIn("FAIL  lane slow rx_clk capture flop spread 9.5 ps over 19 flops (20 expected)", result.stdout)
+
+    def test_rxd_path_to_a_port_fails(self):
+        records = lane_records()
+        records.insert(-2, "RECORD capture_other rxd_echo")
+        result = self.check_records(lane=records)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  lane slow rxd path ends at rxd_echo, which is not a flop", result.stdout)
+        self.assertIn("FAIL  lane slow rx_clk capture flop spread 9.5 ps over 20 flops", result.stdout)
+
+    def test_missing_capture_section_fails(self):
+        result = self.check_records(lane_fast=lane_records(capture_section=False))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  lane fast: no rxd capture flop section", result.stdout)
+
+    def test_capture_section_short_of_its_count_fails(self):
+        records = [line for line in lane_records() if "capture_word[3]$_DFF_P_/CLK 191" not in line]
+        result = self.check_records(lane=records)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL  lane slow: the capture section lists 19 flops of 20", result.stdout)
+
     # MEMORY CLOCK WINDOW
     def test_memory_clocks_at_window_edges_pass(self):
         edges = flat_records(offsets={0: 5.0, 1: -20.0})
@@ -594,9 +674,9 @@ class ClockReport(unittest.TestCase):
         self.assertIn("FAIL  top slow: unparsed report line: RECORD port top core_clk u_extra$_DFF_P_/CLK 330.00", result.stdout)
 
     def test_port_register_without_clock_fails(self):
-        records = lane_records()
-        records.insert(-2, "RECORD port lane - u_extra$_DFF_P_/CLK - -")
-        records[-2] = "RECORD ports 5"
+        records = [line for line in lane_records() if line != "RECORD ports 4"]
+        index = records.index("RECORD capture rx_clk u_lane_capture.capture_word[0]$_DFF_P_/CLK 190.00 180.00")
+        records[index:index] = ["RECORD port lane - u_extra$_DFF_P_/CLK - -", "RECORD ports 5"]
         result = self.check_records(lane_fast=records)
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("FAIL  lane fast port register u_extra$_DFF_P_/CLK: no single clock arrives", result.stdout)
