@@ -7,6 +7,11 @@ mpa::attach_memory_gates ICGx2_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 # The gates are SLVT. Each elastic FIFO entry spans the whole FIFO, and in LVT its gate and
 # two leaf buffers took up to 80 ps at SS against a budget of 75.
 mpa::attach_register_gates ICGx3_ASAP7_75t_SL 17 BUFx12_ASAP7_75t_L
+
+# RXD CAPTURE FLOPS
+# The 20 flops must lie within 30 ps of each other, and the tree builder may split even a
+# tight block among neighbouring leaves.
+mpa::share_leaf [mpa::port_flops [mpa::bus_bits rxd 20 ascending]] capture
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
