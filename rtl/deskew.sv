@@ -8,6 +8,7 @@ module deskew (
   input  logic [3:0]        lane_ready,
   input  logic [3:0]        lane_locked,
   input  logic [3:0]        word_valid,
+  input  logic [3:0]        word_full,        // skid buffer full
   input  logic [3:0][1:0]   word_tag,
   input  logic [3:0][31:0]  word_data,
   output logic [3:0]        word_take,
@@ -28,8 +29,9 @@ module deskew (
   // HOLD LIMITS
   // Held AMs are dropped once a lane without an AM has had HOLD_WORDS words discarded, which
   // measures the hold along the line and so serves every rx rate. SILENT_CYCLES covers a lane
-  // that is locked but has no word yet, and must stay under the time a held lane takes to
-  // overflow at 1.000 ns.
+  // that is locked but has no word yet. It counts only while a held lane's skid buffer is
+  // full, which takes 7 words behind the AM and so stretches with the rx period, and it must
+  // stay under the time that lane's elastic FIFO takes to fill at 1.000 ns.
   localparam int HOLD_WORDS = 24;
   localparam int SILENT_CYCLES = 40;
 
@@ -40,9 +42,10 @@ module deskew (
   logic       all_valid;
   logic       tags_match;
   logic       holding;
+  logic       backed_up;               // a held lane's skid buffer is full
   logic [3:0] passing;                 // lanes whose head is discarded past held AMs
   logic [3:0][4:0] passed_count;
-  logic [3:0][5:0] silent_count;      // cycles since the lane's last discarded word
+  logic [3:0][5:0] silent_count;      // backed-up cycles since the lane's last discarded word
   logic       hold_expired;
   logic       emit;
   logic [3:0] symbol_clk;
@@ -63,6 +66,7 @@ module deskew (
   // HOLD COUNTS
   assign holding = !aligned && all_up && head_am != 4'b0000 && !all_am;
   assign passing = word_valid & ~head_am;
+  assign backed_up = |(head_am & word_full);
 
   always_comb begin
     hold_expired = 1'b0;
@@ -80,7 +84,11 @@ module deskew (
     end else begin
       for (int k = 0; k < 4; k++) begin
         passed_count[k] <= passed_count[k] + 5'(passing[k]);
-        silent_count[k] <= (passing[k] || head_am[k]) ? 6'd0 : silent_count[k] + 6'd1;
+        if (passing[k] || head_am[k]) begin
+          silent_count[k] <= 6'd0;
+        end else if (backed_up) begin
+          silent_count[k] <= silent_count[k] + 6'd1;
+        end
       end
     end
   end

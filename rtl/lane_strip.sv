@@ -21,6 +21,7 @@ module lane_strip (
   output logic        word_valid,
   output logic [31:0] word_data,
   output logic [1:0]  word_tag,
+  output logic        word_full,
   input  logic        word_take,
 
   // histogram
@@ -105,6 +106,7 @@ module lane_strip (
   // Owed counts the credits granted and not yet seen back as a word at the
   // port register. Owed plus occupancy never exceeds the depth, so no skid
   // buffer can overflow, and a clear only stops the grants until it ends.
+  assign word_full = pay_count == 4'(PAY_DEPTH);
   assign pay_grant = ready && (pay_owed + pay_count) < 4'(PAY_DEPTH);
   assign evt_grant = ready && !clearing && (evt_owed + evt_count) < 3'(EVT_DEPTH);
 

@@ -66,6 +66,7 @@ module mpa_top #(
   logic [3:0]        strip_ready;
   logic [3:0]        strip_locked;
   logic [3:0]        word_valid;
+  logic [3:0]        word_full;
   logic [3:0][31:0]  word_data;
   logic [3:0][1:0]   word_tag;
   logic [3:0]        word_take;
@@ -275,6 +276,7 @@ module mpa_top #(
     .ready       (strip_ready[0]),
     .locked      (strip_locked[0]),
     .word_valid  (word_valid[0]),
+    .word_full   (word_full[0]),
     .word_data   (word_data[0]),
     .word_tag    (word_tag[0]),
     .word_take   (word_take[0]),
@@ -300,6 +302,7 @@ module mpa_top #(
     .ready       (strip_ready[1]),
     .locked      (strip_locked[1]),
     .word_valid  (word_valid[1]),
+    .word_full   (word_full[1]),
     .word_data   (word_data[1]),
     .word_tag    (word_tag[1]),
     .word_take   (word_take[1]),
@@ -325,6 +328,7 @@ module mpa_top #(
     .ready       (strip_ready[2]),
     .locked      (strip_locked[2]),
     .word_valid  (word_valid[2]),
+    .word_full   (word_full[2]),
     .word_data   (word_data[2]),
     .word_tag    (word_tag[2]),
     .word_take   (word_take[2]),
@@ -350,6 +354,7 @@ module mpa_top #(
     .ready       (strip_ready[3]),
     .locked      (strip_locked[3]),
     .word_valid  (word_valid[3]),
+    .word_full   (word_full[3]),
     .word_data   (word_data[3]),
     .word_tag    (word_tag[3]),
     .word_take   (word_take[3]),
@@ -428,6 +433,7 @@ module mpa_top #(
     .lane_ready    (strip_ready),
     .lane_locked   (strip_locked),
     .word_valid    (word_valid),
+    .word_full     (word_full),
     .word_tag      (word_tag),
     .word_data     (word_data),
     .word_take     (word_take),
