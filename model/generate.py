@@ -73,8 +73,6 @@ def frame_status(result, f):
             value |= 1 << (8 + k)
     if result.presentation[f] == "certain":
         value |= 1 << 12
-    if result.presentation[f] == "uncertain":
-        value |= 1 << 13
     start = result.start_words[0] * frame.WORD_BITS + result.case.offsets[0] + f * frame.FRAME_BITS
     return value | (start // frame.WORD_BITS) << 16
 
@@ -117,11 +115,10 @@ def summary(result):
     case = result.case
     lanes = " ".join("%d/%d/%d/%d" % (r.corrected, r.uncorrectable, r.lock_losses, len(r.events))
                      for r in result.lanes)
-    uncertain = [f for f in range(case.frames) if result.presentation[f] == "uncertain"]
     absent = [f for f in range(case.frames) if result.presentation[f] is None]
-    return "%-10s trigger %s addr %d stop %d exact %d matches %d lanes %s uncertain %s absent %s" % (
+    return "%-10s trigger %s addr %d stop %d exact %d matches %d lanes %s absent %s" % (
         case.name, result.trigger, result.capture["trigger_addr"], result.capture["write_addr"],
-        result.trace_exact, result.match_count, lanes, uncertain, absent)
+        result.trace_exact, result.match_count, lanes, absent)
 
 
 def main():

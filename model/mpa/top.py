@@ -13,10 +13,6 @@ KIND_VC_DATA = 3
 
 STATE_STOPPED = 3
 
-# The last word of a frame leaves the lane up to about two frame periods after the frame ends, so
-# frames that end closer than this to a lock loss may or may not reach deskew before it drops.
-LOSS_MARGIN_WORDS = 2 * frame.FRAME_WORDS + 64
-
 
 def lane_word(symbol, lane):
     return (symbol >> (32 * lane)) & 0xFFFFFFFF
@@ -56,20 +52,12 @@ class Comparator:
 
 # DESKEW
 
-def presentation(whole_masks, frame_end_words, lock_falls):
-    frames = len(whole_masks)
-    state = [None] * frames
-    for f in range(frames):
-        if whole_masks[f] == 0xF:
-            state[f] = "certain"
-    for fall_word, regain_frame in lock_falls:
-        for f in range(min(regain_frame, frames)):
-            if state[f] and fall_word < frame_end_words[f] + LOSS_MARGIN_WORDS:
-                state[f] = "uncertain"
-    alignments = []
-    for f in range(frames):
-        if state[f] == "certain" and (f == 0 or state[f - 1] != "certain"):
-            alignments.append(f)
+# A lane that loses lock still delivers every frame that it received whole, and the link breaks
+# where its first damaged frame begins. Deskew then aligns on the first frame that every lane
+# outputs whole again, so a frame is presented exactly when every lane outputs it whole.
+def presentation(whole_masks):
+    state = ["certain" if mask == 0xF else None for mask in whole_masks]
+    alignments = [f for f in range(len(state)) if state[f] and (f == 0 or not state[f - 1])]
     return state, alignments
 
 
