@@ -400,6 +400,36 @@ def lanestop():
     return case
 
 
+# The latest lane lies LOWRATE_SKEW_BITS (four blocks, 16 payload words) behind the earliest.
+LOWRATE_SKEW_BITS = 4 * frame.BLOCK_BITS
+
+
+def lowrate():
+    case = Case("lowrate", 28, 707, (0, 12, 26, 20), (5, 0, 13, 17))
+    starts = [s * frame.WORD_BITS + o for s, o in zip(case.skew, case.offsets)]
+    if max(starts) - min(starts) != LOWRATE_SKEW_BITS:
+        raise CaseError("lowrate: skew of %d bits" % (max(starts) - min(starts)))
+    case.comparator_plan = [(0, top.KIND_DATA, 0, (12, 40), full_mask())]
+    case.post_trigger_count = 1200
+    return case
+
+
+# Each loss makes the sync headers of the given blocks of one frame invalid in one lane. Blocks 26
+# to 29 lose block lock at the end of the frame, and blocks 1 to 4 early in it.
+LOCKLOSS_LOSSES = [(1, 5, 26), (3, 16, 26), (0, 25, 26), (2, 35, 26), (1, 45, 1)]
+
+
+def lockloss():
+    case = Case("lockloss", 56, 808, (0, 5, 11, 16), (7, 15, 2, 11))
+    for k, f, first in LOCKLOSS_LOSSES:
+        for block in range(f * frame.BLOCKS + first, f * frame.BLOCKS + first + 4):
+            case.header(k, block, 0x0)
+        case.expected_lock_losses[k] += 1
+    case.comparator_plan = [(0, top.KIND_DATA, 0, (0, 4), 0)]
+    case.post_trigger_count = 2047
+    return case
+
+
 class Overlap:
     """Rx resets that end while ring_rst_n is still low. The rx resets of the held lanes and the
     ring reset assert at lane 0 word assert_word, and held lane k is released at
@@ -519,6 +549,8 @@ def all_cases():
         resets(),
         lanestop(),
         overlap(),
+        lowrate(),
+        lockloss(),
     ]
 
 
@@ -675,8 +707,10 @@ def run(case):
                 info = top.blank(tag)
             row.append(view.packed(info, certain))
         result.info.append(row)
+    # A match of kind 0 does not depend on MTP lock, so only the other kinds are kept off these headers.
+    locked_kinds = sum(1 << k for k, comparator in enumerate(comparators) if comparator.kind != top.KIND_DATA)
     for info in view.lock_headers:
-        if info["act"] or info["matches"]:
+        if info["act"] or info["matches"] & locked_kinds:
             raise CaseError("%s: an MTP header that gains MTP lock carries ACT or a match" % case.name)
 
     # capture
