@@ -351,6 +351,35 @@ module mpa_tb;
     watch_trigger = 1'b1;
   endtask
 
+  // A second case in the same run, after every reset has been held and the
+  // recovered clocks have been started again at the new rate.
+  task automatic replay(string name, realtime ratio);
+    realtime base;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = 4'b0000;
+    #(RESET_LENGTH);
+
+    case_name = name;
+    rx_ratio = ratio;
+    load_case();
+    for (int k = 0; k < 4; k++) begin
+      rx_period[k] = core_period * rx_ratio / (1.0 + rx_ppm * 1.0e-6);
+      fec_restart(k);
+    end
+    base = $floor($realtime) + 10.0;
+    g_lane[0].u_clock.restart(rx_period[0], base + 0.13);
+    g_lane[1].u_clock.restart(rx_period[1], base + 0.37);
+    g_lane[2].u_clock.restart(rx_period[2], base + 0.61);
+    g_lane[3].u_clock.restart(rx_period[3], base + 0.89);
+    g_lane[0].u_phy.next_word = 0;
+    g_lane[1].u_phy.next_word = 0;
+    g_lane[2].u_phy.next_word = 0;
+    g_lane[3].u_phy.next_word = 0;
+    $display("replay on case %s, rx clocks %0.4f ns", case_name, rx_period[0]);
+    apply_reset();
+  endtask
+
   // The capture may trigger before the first poll, so TRIGGERED counts as
   // armed here.
   task automatic arm_capture();
@@ -563,21 +592,33 @@ module mpa_tb;
   endtask
 
   // RUN: PPM AND LOWER RATES
-  task automatic run_link();
+  task automatic run_link(string phase = "");
     bit reached;
     int trigger_write;
+    int aligned_word;
     program_case(1'b1);
     wait_aligned(200, reached);
-    check(reached, "aligned");
+    aligned_word = lane_word(0);
+    check(reached, {phase, "aligned"});
+    check(reached && aligned_word < bench::frame_start_word(ALIGN_FRAMES), {phase, "aligned_in_time"},
+          $sformatf("seen at lane 0 word %0d, frame %0d starts at word %0d", aligned_word, ALIGN_FRAMES,
+                    bench::frame_start_word(ALIGN_FRAMES)));
     wait_case_events_done();
     snapshot_lanes();
     bench::check_counters_against_model();
-    bench::check_hist_shadow("hist_model", $realtime);
+    bench::check_hist_shadow({phase, "hist_model"}, $realtime);
 
     wait_capture_state(STATE_STOPPED, 400, reached);
-    check(reached, "capture_stopped");
-    check_trigger_result("link_trigger", trigger_write);
-    check(pair_cycles_max <= PAIR_BOUND, "pair_cycles", $sformatf("longest %0d rx cycles", pair_cycles_max));
+    check(reached, {phase, "capture_stopped"});
+    check_trigger_result({phase, "link_trigger"}, trigger_write);
+    check(pair_cycles_max <= PAIR_BOUND, {phase, "pair_cycles"}, $sformatf("longest %0d rx cycles", pair_cycles_max));
+  endtask
+
+  // The ppm runs go on at the lowest rate, 2.000 ns with the same offset,
+  // where the 16 words of skew take 27 rx cycles, 54 core cycles.
+  task automatic run_lowrate();
+    replay("lowrate", LOW_RATE_RATIO);
+    run_link("lowrate_");
   endtask
 
   // RUN: BURST
@@ -1145,6 +1186,87 @@ module mpa_tb;
           stored_position[int'(params[18]) * FRAME_SYMBOLS + int'(params[19])] == int'(params[20][10:0]),
           "trigger_and_stop", $sformatf("TRIGGER_ADDR %0d, WRITE_ADDR %0d", trigger_address[10:0], write_address[10:0]));
     bench::check_hist_shadow("hist_model", $realtime);
+  endtask
+
+  // The lanestop run goes on with the lockloss case. Every frame that all
+  // lanes received whole ahead of a lock loss must be stored whole, and
+  // nothing of the damaged frame, and the link realigns as the model says.
+  task automatic run_lockloss();
+    bit reached;
+    logic [31:0] trigger_address;
+    logic [31:0] write_address;
+    logic [31:0] state;
+    logic [31:0] link_count;
+    int count [MAX_FRAMES];
+    int mark;
+    int last_frame;
+    int losses;
+    int short_frames;
+    int broken_frames;
+
+    program_case(1'b1);
+    wait_aligned(200, reached);
+    check(reached, "lockloss_aligned");
+    wait_case_events_done();
+    snapshot_lanes();
+    bench::check_counters_against_model();
+    bench::check_hist_shadow("lockloss_hist_model", $realtime);
+
+    wait_capture_state(STATE_STOPPED, 400, reached);
+    check(reached, "lockloss_capture_stopped");
+    ring_read(0, TRIGGER_ADDR, trigger_address);
+    ring_read(0, WRITE_ADDR, write_address);
+    ring_read(0, CAPTURE_STATUS, state);
+    ring_read(0, LINK_COUNT, link_count);
+    mark = arm_marks[arm_marks.size()-1];
+    bench::analyse_trace(mark, trace_log.size());
+    bench::check_trace_addresses("lockloss_trace_addresses");
+    check(trace_mismatches == 0, "lockloss_trace",
+          $sformatf("%0d entries equal the model in %0d segments, %0d mismatches", trace_log.size() - mark,
+                    segments.size(), trace_mismatches));
+    bench::check_segments_against_model("lockloss_realignments_as_model");
+
+    // PER LOSS
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      count[f] = 0;
+    end
+    last_frame = -1;
+    foreach (write_symbol[i]) begin
+      if (i >= mark && write_symbol[i] >= 0) begin
+        count[bench::symbol_frame(write_symbol[i])]++;
+        last_frame = bench::symbol_frame(write_symbol[i]);
+      end
+    end
+    losses = 0;
+    short_frames = 0;
+    broken_frames = 0;
+    for (int f = 1; f < frames && f <= last_frame; f++) begin
+      if (frame_status[f-1][3:0] == 4'hF && frame_status[f][3:0] != 4'hF) begin
+        losses++;
+        $display("lock loss at frame %0d: %0d of %0d symbols of frame %0d stored, %0d of frame %0d", f,
+                 count[f-1], FRAME_STORED, f - 1, count[f], f);
+        if (count[f-1] != FRAME_STORED) begin
+          short_frames++;
+        end
+        if (count[f] != 0) begin
+          broken_frames++;
+        end
+      end
+    end
+    check(losses == LOCKLOSS_LOSSES && short_frames == 0, "lockloss_last_frame_whole",
+          $sformatf("%0d of %0d lock losses leave the frame before the damaged one short", short_frames, losses));
+    check(losses == LOCKLOSS_LOSSES && broken_frames == 0, "lockloss_break_at_frame_start",
+          $sformatf("%0d of %0d damaged frames have symbols stored", broken_frames, losses));
+    check(link_count[15:0] == 16'(losses), "lockloss_realignments",
+          $sformatf("LINK_COUNT 0x%08x, %0d lock losses", link_count, losses));
+
+    check(trigger_address[10:0] == params[21][10:0], "lockloss_trigger_position",
+          $sformatf("TRIGGER_ADDR %0d, model %0d", trigger_address[10:0], params[21]));
+    check(write_address[10:0] == params[22][10:0] && (trace_log.size() - mark) % TRACE_ENTRIES == int'(params[22]),
+          "lockloss_stop", $sformatf("WRITE_ADDR %0d after %0d writes, model %0d", write_address[10:0],
+                                     trace_log.size() - mark, params[22]));
+    check(state[3:0] == params[23][3:0], "lockloss_status",
+          $sformatf("CAPTURE_STATUS 0x%x, model 0x%x", state[3:0], params[23][3:0]));
   endtask
 
   // RUN: RX RESETS
@@ -1751,6 +1873,9 @@ module mpa_tb;
       bench::finish_run();
     end else if (test_name == "ppm_plus" || test_name == "ppm_minus" || test_name == "rates") begin
       run_link();
+      if (test_name != "rates") begin
+        run_lowrate();
+      end
       bench::finish_run();
     end else if (test_name == "burst") begin
       run_burst();
@@ -1776,6 +1901,8 @@ module mpa_tb;
     wait (started);
     if (test_name == "lanestop") begin
       run_lanestop();
+      replay("lockloss", 1.0);
+      run_lockloss();
       bench::finish_run();
     end else if (test_name == "rx_resets") begin
       run_rx_resets();

@@ -12,6 +12,7 @@ module mpa_tb_clock (
   longint  toggles = 0;
   bit      gated = 1'b0;         // held low, as a PHY stops its recovered clock
   longint  missed_rises = 0;
+  int      schedule = 0;
 
   task automatic start(realtime period_ns, realtime first_rise_ns);
     period = period_ns;
@@ -19,19 +20,33 @@ module mpa_tb_clock (
     running = 1'b1;
   endtask
 
+  // A new schedule must start at least one old period ahead, so that the
+  // edge already waited for passes unused before the first new one.
+  task automatic restart(realtime period_ns, realtime first_rise_ns);
+    period = period_ns;
+    first_rise = first_rise_ns;
+    toggles = 0;
+    clk = 1'b0;
+    schedule++;
+  endtask
+
   // Each edge is placed from an absolute schedule rather than by adding a
   // rounded half period, so that a period 300 ppm off nominal keeps its
   // average frequency at a 1 ps time precision. A gated clock keeps the
   // schedule, so it comes back in its old phase.
   initial begin
+    int waited;
     wait (running);
     forever begin
+      waited = schedule;
       #(first_rise + toggles * period / 2.0 - $realtime);
-      if (toggles % 2 == 0 && gated) begin
-        missed_rises++;
+      if (waited == schedule) begin
+        if (toggles % 2 == 0 && gated) begin
+          missed_rises++;
+        end
+        clk = toggles % 2 == 0 && !gated;
+        toggles++;
       end
-      clk = toggles % 2 == 0 && !gated;
-      toggles++;
     end
   end
 

@@ -21,6 +21,7 @@ package mpa_tb_model;
   localparam realtime CLOCK_STOP_PAST_RELEASE = 40.0;
   localparam realtime WATCHDOG = 200000.0;
   localparam realtime UHBR13_RATIO = 1.481;
+  localparam realtime LOW_RATE_RATIO = 2.0;
 
   // LANE TIMING
   // In rx cycles at 1.0 ns. The copy of the configuration lands on the third rx edge after the
@@ -133,6 +134,8 @@ package mpa_tb_model;
   localparam int TRIG_OUT_LATENCY = 4;
   localparam int CONTROL_LANE = 2;
   localparam int RELOCK_FRAMES = 6;                  // lane whose correction is switched off
+  localparam int ALIGN_FRAMES = 4;                   // line frames by which the link must be aligned
+  localparam int LOCKLOSS_LOSSES = 5;
 
   class bench;
 
