@@ -339,6 +339,25 @@ class TopTest(unittest.TestCase):
         self.assertEqual((late["trigger_addr"], late["write_addr"]), (10, 31))
         self.assertEqual(late["entries"][0], 990)
 
+    def test_frames_ahead_of_a_lock_loss_are_presented(self):
+        state, alignments = top.presentation([0xF, 0xF, 0xF, 0xD, 0xD, 0xF, 0xF])
+        self.assertEqual(state, ["certain"] * 3 + [None] * 2 + ["certain"] * 2)
+        self.assertEqual(alignments, [0, 5])
+
+    def test_lockloss_breaks_at_the_damaged_frames(self):
+        result = cases.run(cases.lockloss())
+        damaged = [f for _, f, _ in cases.LOCKLOSS_LOSSES]
+        for f in damaged:
+            self.assertEqual(result.whole[f - 1], 0xF)
+            self.assertEqual(result.presentation[f - 1], "certain")
+            self.assertIsNone(result.presentation[f])
+        self.assertEqual(len(result.alignments), len(damaged) + 1)
+
+    def test_lowrate_skew_is_four_blocks(self):
+        case = cases.lowrate()
+        starts = [s * frame.WORD_BITS + o for s, o in zip(case.skew, case.offsets)]
+        self.assertEqual(max(starts) - min(starts), 4 * frame.BLOCK_BITS)
+
     def test_act_applies_from_the_next_mtp(self):
         allocation = [0] * top.MTP_SLOTS
         allocation[3] = 7
