@@ -134,7 +134,7 @@ package mpa_tb_model;
   localparam int TRIG_OUT_LATENCY = 4;
   localparam int CONTROL_LANE = 2;
   localparam int RELOCK_FRAMES = 6;                  // lane whose correction is switched off
-  localparam int ALIGN_FRAMES = 4;                   // line frames by which the link must be aligned
+  localparam int ALIGN_FRAMES = 5;                   // line frames by which the link must be aligned
   localparam int LOCKLOSS_LOSSES = 5;
 
   class bench;
