@@ -1212,12 +1212,15 @@ module mpa_tb;
     bench::check_counters_against_model();
     bench::check_hist_shadow("lockloss_hist_model", $realtime);
 
+    // The lanes lose lock once more when their files run out, so the count
+    // is read in the last whole frame.
+    wait_lane_word(0, bench::frame_start_word(frames - 1));
+    ring_read(0, LINK_COUNT, link_count);
     wait_capture_state(STATE_STOPPED, 400, reached);
     check(reached, "lockloss_capture_stopped");
     ring_read(0, TRIGGER_ADDR, trigger_address);
     ring_read(0, WRITE_ADDR, write_address);
     ring_read(0, CAPTURE_STATUS, state);
-    ring_read(0, LINK_COUNT, link_count);
     mark = arm_marks[arm_marks.size()-1];
     bench::analyse_trace(mark, trace_log.size());
     bench::check_trace_addresses("lockloss_trace_addresses");
