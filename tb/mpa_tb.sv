@@ -579,8 +579,8 @@ module mpa_tb;
     end
 
     check(trace_mismatches == 0 && segments.size() == 1 && segments[0].frame == 0 && segments[0].write == first,
-          {name, "_trace"}, $sformatf("%0d entries equal the model from frame 0 word 1, %0d segments, %0d mismatches",
-                                      stored, segments.size(), trace_mismatches));
+          {name, "_trace"}, $sformatf("%0d entries equal the model from frame %0d, %0d segments, %0d mismatches", stored,
+                                      segments.size() > 0 ? segments[0].frame : -1, segments.size(), trace_mismatches));
     check(trigger_address[10:0] == params[21][10:0] && trigger_write >= 0 &&
           trace_log[trigger_write].entry == int'(params[21]), {name, "_position"},
           $sformatf("TRIGGER_ADDR %0d, model %0d", trigger_address[10:0], params[21]));
