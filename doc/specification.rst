@@ -504,7 +504,8 @@ deskew keeps two counts for every lane that does not hold an AM:
 
 - the words discarded from it, with a limit of 24 words,
 - the core cycles since it last had a word discarded (or since the hold
-  started), with a limit of 40 cycles.
+  started), counted only while the skid buffer of a lane that holds an AM
+  is full, with a limit of 40 cycles.
 
 When any count reaches its limit, every held AM is discarded together with
 the other heads, the counts clear, and the search goes on. A lane stops
@@ -530,25 +531,25 @@ these two bounds:
 
 The cycle limit serves a lane that is locked but delivers no word yet.
 ``lane_locked`` rises about 340 rx cycles before the lane's first gap word
-and AM, so the other lanes' AMs must not wait for it. The limit lies between
-these two bounds:
+and AM, so the other lanes' AMs must not wait for it. A held lane's skid
+buffer is full once the AM block and the next block have arrived, 7 words
+behind the AM and about 10 rx cycles after it, so the count starts later at
+a slower rx rate. The limit is set by these bounds:
 
+- After a lock, the latest lane's first word (the gap word one rx cycle
+  ahead of its AM) trails the earliest lane's AM by at most 16 words less
+  one rx cycle, 25.4 rx cycles, plus 2 core cycles of crossing jitter. At
+  2.000 ns and 300 ppm slow that is 53 core cycles, against at least 59
+  (about 10 rx cycles of filling, then 40 counted cycles) before the held
+  AMs are dropped. At 1.000 and 1.481 ns the margin is larger.
 - A flowing lane's longest gap between words is 7 rx cycles (word 116 to
-  the next AM), 14.0 ns at 2.000 ns and 300 ppm slow, plus 2 core cycles of
-  crossing jitter. That is 17 core cycles, so a flowing lane never reaches
-  the limit.
-- At 1.000 ns and 300 ppm fast, 40 core cycles hold at most 7 blocks of 4
-  words, and with 3 words in flight at the start the held lane holds 31 of
-  its 39 words. It would overflow no sooner than the tenth block, about 59
-  cycles into the hold.
-
-After a lock, the first AM of the latest lane arrives behind the earliest
-lane's AM of the same frame by the skew. It is paired within the cycle limit
-if it comes less than 40 core cycles later. That covers 16 words of skew
-(26.4 rx cycles, plus the crossing jitter) at 1.000 ns, about 15 words at
-1.481 ns and about 11 words at 2.000 ns. With more skew the AMs of that
-frame are dropped and the link aligns on the next frame, whose words flow in
-every lane and fall under the word limit.
+  the next AM), 17 core cycles at 2.000 ns with the jitter, so a flowing
+  lane never reaches the limit.
+- At 1.000 ns and 300 ppm fast the held AMs are dropped about 50 cycles into
+  the hold, when the held lane has received at most 8 blocks (32 words,
+  plus up to 3 in flight when the hold started) against its room for 39
+  words behind the AM. It would overflow no
+  sooner than about 59 cycles into the hold.
 
 Trigger latency
 ~~~~~~~~~~~~~~~
