@@ -1341,6 +1341,403 @@ module mpa_tb;
           $sformatf("LINK_COUNT 0x%08x after the reset behind lane 1's AM of frame %0d", data, am_frame));
   endtask
 
+  // RUN: CORE RESET ACROSS RING REQUESTS
+  // After the core_reset run, core_rst_n falls at a swept offset after the ring drives the first
+  // byte of a request to the top, so that the reset meets the request on each step of its way
+  // into the core. Trace reads, histogram reads, arm commands and allocation writes are cut.
+
+  // LINE REPLAY
+  // The case runs out during the sweeps, so each lane jumps from its own start of frame
+  // replay_last back to that of replay_first, which keeps the link and its corrected symbols
+  // coming. The frames in between are whole in every lane.
+  bit replay_on = 1'b0;
+  int replay_first = 0;
+  int replay_last = 0;
+
+  task automatic skip_lane(int lane, int count);
+    case (lane)
+      0: g_lane[0].u_phy.skip(count);
+      1: g_lane[1].u_phy.skip(count);
+      2: g_lane[2].u_phy.skip(count);
+      default: g_lane[3].u_phy.skip(count);
+    endcase
+  endtask
+
+  always @(posedge core_clk) begin
+    if (replay_on) begin
+      for (int k = 0; k < 4; k++) begin
+        if (lane_word(k) == bench::frame_start_word(replay_last) + int'(params[6 + k]) - int'(params[6])) begin
+          skip_lane(k, bench::frame_start_word(replay_first) - bench::frame_start_word(replay_last));
+        end
+      end
+    end
+  end
+
+  // CUT POINTS
+  // The reset is placed 0.1 ns after the swept offset so that it never meets a ring edge.
+  // Histogram reads and arms are cut at every other point of the trace reads, and allocation
+  // writes, which wait for an ACT, at every sixth, to keep the run short.
+  localparam int CUT_POINTS = 55;
+  localparam realtime CUT_STEP = 2.0;
+  localparam int CUT_THIN_POINTS = 28;
+  localparam realtime CUT_THIN_STEP = 4.0;
+  localparam realtime CUT_ALLOC_STEP = 12.0;
+  localparam realtime CUT_EDGE_CLEARANCE = 0.1;
+  localparam int CUT_ALLOC_VC = 9;          // a VC that the case never allocates
+  localparam int CUT_ALLOC_SLOT = 20;
+  localparam realtime CUT_ALLOC_WAIT = 3000.0;
+
+  int cut_launch_faults = 0;
+
+  function automatic realtime cut_hold(int point);
+    return 60.0 + real'((point * 37) % 101);
+  endfunction
+
+  // The ring master is idle at the falling edge, so the packet's first byte is driven at the
+  // next rising edge.
+  task automatic write_across_reset(logic [7:0] address, logic [31:0] data, realtime offset, realtime hold,
+                                    output realtime first_byte, output realtime asserted);
+    int ticket;
+    logic [31:0] echo;
+    @(negedge ring_clk);
+    ticket = bench::post_write(0, address, data);
+    first_byte = $realtime + 0.5 * RING_PERIOD;
+    #(0.5 * RING_PERIOD + 0.5 * CUT_EDGE_CLEARANCE);
+    if (!ring_in_valid || ring_in_data != {4'b0000, 2'b00, RING_OP_WRITE}) begin
+      cut_launch_faults++;
+      fail("cut_first_byte", $sformatf("write to 0x%02x did not leave at %0.1f ns", address, first_byte));
+    end
+    #(offset + 0.5 * CUT_EDGE_CLEARANCE);
+    core_rst_n = 1'b0;
+    asserted = $realtime;
+    #(hold);
+    core_rst_n = 1'b1;
+    collect(ticket, echo);
+  endtask
+
+  task automatic read_trace_data(output logic [127:0] data);
+    int tickets [4];
+    logic [31:0] word;
+    for (int i = 0; i < 4; i++) begin
+      tickets[i] = bench::post_read(0, TRACE_DATA0 + 8'(i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      collect(tickets[i], word);
+      data[32*i +: 32] = word;
+    end
+  endtask
+
+  // TRACE READS
+  // Entries A and B alternate, so that every cut read asks for the entry that TRACE_DATA does
+  // not hold, and follows a served read with bit 3 clear.
+  task automatic cut_trace_reads(int entry_a, int entry_b);
+    logic [127:0] value [2];
+    logic [127:0] data;
+    logic [31:0] status;
+    realtime first_byte;
+    realtime asserted;
+    bit idle;
+    int held;
+    int wanted;
+    int served;
+    int refused;
+    int stale;
+    int wrong;
+
+    value[0] = bench::trace_value(entry_a);
+    value[1] = bench::trace_value(entry_b);
+    check(value[0] != value[1], "cut_trace_entries", $sformatf("entries %0d and %0d differ", entry_a, entry_b));
+    read_trace_entry(entry_a, data, status);
+    check(data == value[0] && !status[3], "cut_trace_first_read", $sformatf("entry %0d served", entry_a));
+    held = 0;
+
+    served = 0;
+    refused = 0;
+    stale = 0;
+    wrong = 0;
+    for (int i = 0; i < CUT_POINTS; i++) begin
+      wanted = 1 - held;
+      write_across_reset(TRACE_READ, 32'(wanted ? entry_b : entry_a), CUT_STEP * i, cut_hold(i), first_byte,
+                         asserted);
+      poll_top(READ_STATUS, 32'h1, 32'h0, 20, status, idle);
+      read_trace_data(data);
+      if (idle && data == value[wanted] && !status[3]) begin
+        served++;
+        held = wanted;
+      end else if (idle && data == value[held] && status[3]) begin
+        refused++;
+      end else if (data == value[held] && !status[3]) begin
+        stale++;
+        $display("  trace_read_cut: reset %0.0f ns after the first byte, held %0.0f ns: TRACE_DATA still holds entry %0d, READ_STATUS 0x%08x",
+                 CUT_STEP * i, cut_hold(i), held ? entry_b : entry_a, status);
+      end else begin
+        wrong++;
+        $display("  trace_read_cut: reset %0.0f ns after the first byte: TRACE_DATA %032x, READ_STATUS 0x%08x",
+                 CUT_STEP * i, data, status);
+      end
+
+      // A refusal leaves bit 3 set, and the next cut must follow a served read.
+      if (status[3]) begin
+        read_trace_entry(wanted ? entry_b : entry_a, data, status);
+        if (data == value[wanted] && !status[3]) begin
+          held = wanted;
+        end else begin
+          wrong++;
+          $display("  trace_read_cut: read of entry %0d after a refusal not served", wanted ? entry_b : entry_a);
+        end
+      end
+    end
+    check(stale == 0 && wrong == 0 && cut_launch_faults == 0, "trace_read_cut",
+          $sformatf("%0d reads cut at 0 to %0.0f ns: %0d served after the reset, %0d refused, %0d with the previous entry, %0d wrong",
+                    CUT_POINTS, CUT_STEP * (CUT_POINTS - 1), served, refused, stale, wrong));
+  endtask
+
+  // HISTOGRAM READS
+  // Each cut read asks for a word from 99 to 127, which holds positions that no event reaches,
+  // right after a read of a word that an event has counted since the last clear.
+  task automatic wait_counted_word(realtime after, output int lane, output int word, output bit found);
+    found = 1'b0;
+    for (int n = 0; n < 4000 && !found; n++) begin
+      @(posedge core_clk);
+      for (int i = hist_log.size() - 1; i >= 0 && hist_log[i].stamp > after && !found; i--) begin
+        if (hist_log[i].data != 64'd0 && hist_log[i].word < 7'd99) begin
+          lane = hist_log[i].lane;
+          word = int'(hist_log[i].word);
+          found = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic cut_hist_reads(int points, realtime step);
+    logic [63:0] previous;
+    logic [63:0] value;
+    int tickets [2];
+    logic [31:0] status;
+    logic [31:0] data;
+    realtime first_byte;
+    realtime asserted;
+    realtime issued;
+    realtime answered;
+    realtime released;
+    bit found;
+    bit idle;
+    int lane;
+    int word;
+    int zero;
+    int stale;
+    int wrong;
+
+    zero = 0;
+    stale = 0;
+    wrong = 0;
+    released = $realtime;
+    for (int i = 0; i < points; i++) begin
+      wait_counted_word(released, lane, word, found);
+      read_hist_word(lane, word, previous, status, issued, answered);
+      if (!found || previous == 64'd0 || !bench::hist_value_held(lane, word, previous, issued, answered)) begin
+        wrong++;
+        $display("  hist_read_cut: no counted word to read ahead of the cut (lane %0d word %0d read 0x%016x)",
+                 lane, word, previous);
+      end
+
+      write_across_reset(HIST_READ, {22'd0, 2'(i % 4), 1'b0, 7'(99 + (11 * i) % 29)}, step * i, cut_hold(i),
+                         first_byte, asserted);
+      released = $realtime;
+      poll_top(READ_STATUS, 32'h2, 32'h0, 40, status, idle);
+      tickets[0] = bench::post_read(0, HIST_DATA0);
+      tickets[1] = bench::post_read(0, HIST_DATA1);
+      collect(tickets[0], data);
+      value[31:0] = data;
+      collect(tickets[1], data);
+      value[63:32] = data;
+      if (idle && value == 64'd0) begin
+        zero++;
+      end else if (value == previous) begin
+        stale++;
+        $display("  hist_read_cut: reset %0.0f ns after the first byte, held %0.0f ns: lane %0d word %0d read 0x%016x, the previous word's data",
+                 step * i, cut_hold(i), i % 4, 99 + (11 * i) % 29, value);
+      end else begin
+        wrong++;
+        $display("  hist_read_cut: reset %0.0f ns after the first byte: lane %0d word %0d read 0x%016x",
+                 step * i, i % 4, 99 + (11 * i) % 29, value);
+      end
+    end
+    check(stale == 0 && wrong == 0 && cut_launch_faults == 0, "hist_read_cut",
+          $sformatf("%0d reads cut at 0 to %0.0f ns: %0d zero after the clear, %0d with the previous word, %0d wrong",
+                    points, step * (points - 1), zero, stale, wrong));
+  endtask
+
+  // ARM COMMANDS
+  // A command that the core ran before the reset is undone by it, so only a cut command that
+  // runs after the reset shows in CAPTURE_STATUS. An arm that ran before shows as trace writes
+  // from entry 0 ahead of the reset, if the link was aligned long enough for a symbol to be
+  // stored. A reset that falls before the core can run the command, by the delay measured from
+  // an uncut arm, must leave the capture ARMED.
+  task automatic measure_command_delay(output realtime delay);
+    int ticket;
+    int mark;
+    logic [31:0] data;
+    realtime first_byte;
+    @(negedge ring_clk);
+    mark = trace_log.size();
+    arm_marks.push_back(mark);
+    ticket = bench::post_write(0, CAPTURE_CMD, CMD_ARM);
+    first_byte = $realtime + 0.5 * RING_PERIOD;
+    collect(ticket, data);
+    while (trace_log.size() == mark && $realtime < first_byte + 1000.0) begin
+      @(posedge core_clk);
+    end
+    delay = (trace_log.size() > mark) ? trace_log[mark].stamp - first_byte - STORE_LATENCY * core_period : 0.0;
+    check(trace_log.size() > mark && trace_log[mark].entry == 0, "cut_command_delay",
+          $sformatf("an uncut arm stores entry 0 %0.1f ns after its first byte, so it runs by %0.1f ns",
+                    delay + STORE_LATENCY * core_period, delay));
+    ring_write(0, CAPTURE_CMD, CMD_STOP);
+  endtask
+
+  function automatic int writes_between(realtime first, realtime last);
+    int count;
+    count = 0;
+    for (int i = trace_log.size() - 1; i >= 0 && trace_log[i].stamp > first; i--) begin
+      if (trace_log[i].stamp < last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic cut_arm_commands(int points, realtime step, realtime delay);
+    realtime first_byte;
+    realtime asserted;
+    realtime bound;
+    bit armed;
+    int armed_after;
+    int ran_before;
+    int unseen;
+    int lost;
+
+    // Symbols can be a cycle or two apart, so the command may run up to 3 ns before the
+    // measured delay says.
+    bound = delay - 3.0;
+    armed_after = 0;
+    ran_before = 0;
+    unseen = 0;
+    lost = 0;
+    for (int i = 0; i < points; i++) begin
+      arm_marks.push_back(trace_log.size());
+      write_across_reset(CAPTURE_CMD, CMD_ARM, step * i, cut_hold(i), first_byte, asserted);
+      wait_capture_state(STATE_ARMED, 6, armed);
+      if (armed) begin
+        armed_after++;
+        ring_write(0, CAPTURE_CMD, CMD_STOP);
+      end else if (writes_between(first_byte, asserted) > 0) begin
+        ran_before++;
+      end else if (asserted - first_byte < bound) begin
+        lost++;
+        $display("  arm_cut: reset %0.0f ns after the first byte, held %0.0f ns: the arm was lost",
+                 step * i, cut_hold(i));
+      end else begin
+        unseen++;
+      end
+    end
+    check(lost == 0 && cut_launch_faults == 0, "arm_cut",
+          $sformatf("%0d arms cut at 0 to %0.0f ns: %0d ARMED after the reset, %0d ran before it, %0d not seen either way (reset after %0.0f ns), %0d lost",
+                    points, step * (points - 1), armed_after, ran_before, unseen, bound, lost));
+  endtask
+
+  // ALLOCATION WRITES
+  // ALLOC_WRITE cannot be read back. A comparator on VC CUT_ALLOC_VC pulses trig_out once the
+  // slot's allocation is active, which takes the next MTP header with ACT after the link
+  // realigns. A core reset clears both tables, so only writes cut before the core can run them
+  // are judged.
+  task automatic cut_alloc_writes(realtime step, realtime delay);
+    realtime first_byte;
+    realtime asserted;
+    realtime bound;
+    int points;
+    int effective;
+    int lost;
+    longint released;
+
+    bound = delay - 3.0;
+    points = 0;
+    effective = 0;
+    lost = 0;
+    for (int i = 0; step * i < bound; i++) begin
+      points++;
+      write_across_reset(ALLOC_WRITE, {18'd0, 6'(CUT_ALLOC_VC), 2'b00, 6'(CUT_ALLOC_SLOT)}, step * i, cut_hold(i),
+                         first_byte, asserted);
+      released = bench::core_now();
+      while (bench::pulses_between(released, bench::core_now()) == 0 && $realtime < asserted + CUT_ALLOC_WAIT) begin
+        @(posedge core_clk);
+      end
+      if (bench::pulses_between(released, bench::core_now()) > 0) begin
+        effective++;
+      end else begin
+        lost++;
+        $display("  alloc_cut: reset %0.0f ns after the first byte, held %0.0f ns: no symbol of VC %0d within %0.0f ns",
+                 step * i, cut_hold(i), CUT_ALLOC_VC, CUT_ALLOC_WAIT);
+      end
+    end
+    check(points > 0 && lost == 0 && cut_launch_faults == 0, "alloc_cut",
+          $sformatf("%0d allocation writes cut at 0 to %0.0f ns: %0d took effect after the reset, %0d lost",
+                    points, step * (points - 1), effective, lost));
+  endtask
+
+  task automatic run_core_reset_cuts();
+    bit reached;
+    int restart;
+    int tickets[$];
+    int mark;
+    logic [31:0] data;
+    realtime delay;
+
+    // LINE RESTART
+    // The case has run out by now. Every lane moves back by the same number of words, which
+    // keeps the skew, to three frames ahead of the replay, and locks again there.
+    replay_first = 92;
+    replay_last = 108;
+    @(posedge core_clk);
+    restart = bench::frame_start_word(replay_first - 3) - lane_word(0);
+    for (int k = 0; k < 4; k++) begin
+      skip_lane(k, restart);
+    end
+    replay_on = 1'b1;
+
+    // STOPPED CAPTURE
+    ring_write(0, TRIG_BASE, 32'd0);
+    wait_ring_cycles(40);
+    wait_aligned(200, reached);
+    check(reached, "cut_aligned");
+    arm_capture();
+    mark = arm_marks[arm_marks.size()-1];
+    while (trace_log.size() - mark < 16) begin
+      @(posedge core_clk);
+    end
+    ring_write(0, CAPTURE_CMD, CMD_STOP);
+    wait_capture_state(STATE_STOPPED, 10, reached);
+    check(reached, "cut_capture_stopped");
+
+    cut_trace_reads(5, 6);
+    cut_hist_reads(CUT_THIN_POINTS, CUT_THIN_STEP);
+
+    // ARMS AND ALLOCATIONS
+    // Comparator 0 looks for any data symbol of the test VC, with no mask.
+    for (int i = 1; i < 9; i++) begin
+      tickets.push_back(bench::post_write(0, TRIG_BASE + 8'(i), 32'd0));
+    end
+    foreach (tickets[i]) begin
+      collect(tickets[i], data);
+    end
+    wait_aligned(200, reached);
+    measure_command_delay(delay);
+    cut_arm_commands(CUT_THIN_POINTS, CUT_THIN_STEP, delay);
+    ring_write(0, TRIG_BASE, {18'd0, 6'(CUT_ALLOC_VC), 5'd0, 2'd3, 1'b1});
+    wait_ring_cycles(40);
+    cut_alloc_writes(CUT_ALLOC_STEP, delay);
+    replay_on = 1'b0;
+  endtask
+
   // RUN: RING RESET
   task automatic run_ring_reset();
     bit reached;
@@ -1787,6 +2184,7 @@ module mpa_tb;
     wait (started);
     if (test_name == "core_reset") begin
       run_core_reset();
+      run_core_reset_cuts();
       bench::finish_run();
     end else if (test_name == "ring_reset") begin
       run_ring_reset();
