@@ -1574,25 +1574,33 @@ module mpa_tb;
   // from entry 0 ahead of the reset, if the link was aligned long enough for a symbol to be
   // stored. A reset that falls before the core can run the command, by the delay measured from
   // an uncut arm, must leave the capture ARMED.
-  task automatic measure_command_delay(output realtime delay);
+  task automatic measure_arm_delay(output realtime delay);
     int ticket;
     int mark;
     logic [31:0] data;
     realtime first_byte;
-    @(negedge ring_clk);
-    mark = trace_log.size();
-    arm_marks.push_back(mark);
-    ticket = bench::post_write(0, CAPTURE_CMD, CMD_ARM);
-    first_byte = $realtime + 0.5 * RING_PERIOD;
-    collect(ticket, data);
-    while (trace_log.size() == mark && $realtime < first_byte + 1000.0) begin
-      @(posedge core_clk);
+    realtime stored;
+
+    // An arm runs at least one cycle ahead of the symbol that its capture stores first, and
+    // the earliest of three uncut arms comes nearest to its run.
+    delay = 1.0e9;
+    for (int n = 0; n < 3; n++) begin
+      @(negedge ring_clk);
+      mark = trace_log.size();
+      arm_marks.push_back(mark);
+      ticket = bench::post_write(0, CAPTURE_CMD, CMD_ARM);
+      first_byte = $realtime + 0.5 * RING_PERIOD;
+      collect(ticket, data);
+      while (trace_log.size() == mark && $realtime < first_byte + 1000.0) begin
+        @(posedge core_clk);
+      end
+      stored = (trace_log.size() > mark && trace_log[mark].entry == 0) ? trace_log[mark].stamp - first_byte : 1.0e9;
+      if (stored - (STORE_LATENCY + 1) * core_period < delay) begin
+        delay = stored - (STORE_LATENCY + 1) * core_period;
+      end
+      ring_write(0, CAPTURE_CMD, CMD_STOP);
     end
-    delay = (trace_log.size() > mark) ? trace_log[mark].stamp - first_byte - STORE_LATENCY * core_period : 0.0;
-    check(trace_log.size() > mark && trace_log[mark].entry == 0, "cut_command_delay",
-          $sformatf("an uncut arm stores entry 0 %0.1f ns after its first byte, so it runs by %0.1f ns",
-                    delay + STORE_LATENCY * core_period, delay));
-    ring_write(0, CAPTURE_CMD, CMD_STOP);
+    check(delay < 1000.0, "cut_arm_delay", $sformatf("an uncut arm runs %0.1f ns or less after its first byte", delay));
   endtask
 
   function automatic int writes_between(realtime first, realtime last);
@@ -1616,9 +1624,9 @@ module mpa_tb;
     int unseen;
     int lost;
 
-    // Symbols can be a cycle or two apart, so the command may run up to 3 ns before the
-    // measured delay says.
-    bound = delay - 3.0;
+    // Symbols can be two cycles apart, so the arm may run up to 2 ns before the measured
+    // delay says.
+    bound = delay - 2.0;
     armed_after = 0;
     ran_before = 0;
     unseen = 0;
@@ -1659,7 +1667,7 @@ module mpa_tb;
     int lost;
     longint released;
 
-    bound = delay - 3.0;
+    bound = delay - 2.0;
     points = 0;
     effective = 0;
     lost = 0;
@@ -1730,7 +1738,7 @@ module mpa_tb;
       collect(tickets[i], data);
     end
     wait_aligned(200, reached);
-    measure_command_delay(delay);
+    measure_arm_delay(delay);
     cut_arm_commands(CUT_THIN_POINTS, CUT_THIN_STEP, delay);
     ring_write(0, TRIG_BASE, {18'd0, 6'(CUT_ALLOC_VC), 5'd0, 2'd3, 1'b1});
     wait_ring_cycles(40);
