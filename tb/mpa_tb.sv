@@ -1466,13 +1466,13 @@ module mpa_tb;
         held = wanted;
       end else if (idle && data == value[held] && status[3]) begin
         refused++;
-      end else if (data == value[held] && !status[3]) begin
+      end else if (idle && data == value[held] && !status[3]) begin
         stale++;
         $display("  trace_read_cut: reset %0.0f ns after the first byte, held %0.0f ns: TRACE_DATA still holds entry %0d, READ_STATUS 0x%08x",
                  CUT_STEP * i, cut_hold(i), held ? entry_b : entry_a, status);
       end else begin
         wrong++;
-        $display("  trace_read_cut: reset %0.0f ns after the first byte: TRACE_DATA %032x, READ_STATUS 0x%08x",
+        $display("  trace_read_cut: reset %0.0f ns after the first byte: TRACE_DATA %032x, READ_STATUS 0x%08x after the polls",
                  CUT_STEP * i, data, status);
       end
 
@@ -1553,14 +1553,14 @@ module mpa_tb;
       value[63:32] = data;
       if (idle && value == 64'd0) begin
         zero++;
-      end else if (value == previous) begin
+      end else if (idle && value == previous) begin
         stale++;
         $display("  hist_read_cut: reset %0.0f ns after the first byte, held %0.0f ns: lane %0d word %0d read 0x%016x, the previous word's data",
                  step * i, cut_hold(i), i % 4, 99 + (11 * i) % 29, value);
       end else begin
         wrong++;
-        $display("  hist_read_cut: reset %0.0f ns after the first byte: lane %0d word %0d read 0x%016x",
-                 step * i, i % 4, 99 + (11 * i) % 29, value);
+        $display("  hist_read_cut: reset %0.0f ns after the first byte: lane %0d word %0d read 0x%016x, READ_STATUS 0x%08x after the polls",
+                 step * i, i % 4, 99 + (11 * i) % 29, value, status);
       end
     end
     check(stale == 0 && wrong == 0 && cut_launch_faults == 0, "hist_read_cut",
