@@ -138,10 +138,12 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
        high. Deskew withholds credits from the other lanes, whose buffers
        overflow unmarked, and on relock old words are joined to new ones.
      - serious
-     - Deskew discards every lane's words while any lane is unlocked or not
-       ready. An overflow is marked in the stream by a gap word, and a gap
-       word or a tag mismatch forces realignment.
-     - ``lanestop``
+     - In SEARCH, deskew discards every lane's words while any lane is
+       unlocked or not ready. A lane that loses lock writes a gap word after
+       its last whole frame, and an overflow is marked in the stream by a
+       gap word. In ALIGNED a gap word, a tag mismatch or a lane that is not
+       ready forces realignment.
+     - ``lanestop``, with its phase on the ``lockloss`` case
    * - R14
      - Histogram SRAMs are never cleared, so counts start from the power-up
        contents. A model that starts at zero passes every test.
