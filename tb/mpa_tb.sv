@@ -621,6 +621,13 @@ module mpa_tb;
     run_link("lowrate_");
   endtask
 
+  // The trigger run goes on with the lowrate case at the UHBR13.5 period, where
+  // the skew takes 27 rx cycles, 40 core cycles.
+  task automatic run_uhbr13();
+    replay("lowrate", UHBR13_RATIO);
+    run_link("uhbr13_");
+  endtask
+
   // RUN: BURST
   // Reads of the burst word are placed so that their arrival at the top
   // sweeps, in 2 ns steps, across the cycles in which the word is updated.
@@ -2298,6 +2305,7 @@ module mpa_tb;
       bench::finish_run();
     end else if (test_name == "trigger") begin
       run_trigger();
+      run_uhbr13();
       bench::finish_run();
     end else if (test_name == "errors") begin
       run_errors();
