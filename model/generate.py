@@ -40,16 +40,18 @@ def params(result):
     values[26] = result.match_count
     values[27] = top.NUM_TRIGGERS
     values[28] = 1
-    if case.overlaps:
-        short, long = case.overlaps[:2]
+    every = [hold for hold in case.overlaps if len(hold.lanes) == cases.LANES]
+    alone = [hold for hold in case.overlaps if len(hold.lanes) < cases.LANES]
+    if every:
+        short, long = every
         for k in range(cases.LANES):
             values[29] |= (short.release_words[k] - short.assert_word) << (8 * k)
             values[30] |= (long.release_words[k] - long.assert_word) << (8 * k)
         values[31] = long.assert_word << 16 | short.assert_word
-        for index, lone in enumerate(case.overlaps[2:]):
-            values[132 + 3 * index] = lone.assert_word
-            values[133 + 3 * index] = lone.release_words[lone.lanes[0]] - lone.assert_word
-            values[134 + 3 * index] = lone.aimed_frame
+    for index, lone in enumerate(alone):
+        values[132 + 3 * index] = lone.assert_word
+        values[133 + 3 * index] = lone.release_words[lone.lanes[0]] - lone.assert_word
+        values[134 + 3 * index] = lone.aimed_frame
     for k, comparator in enumerate(result.comparators):
         base = 32 + 9 * k
         values[base] = comparator.control()

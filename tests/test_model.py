@@ -324,6 +324,14 @@ class HeldLaneTest(unittest.TestCase):
         self.assertEqual([received.drops() for received in result.lanes], [0] * cases.LANES)
         self.assertNotIn(short.first_frame, result.alignments)
 
+    def test_lane2_hold_resumes_after_the_aimed_frame(self):
+        result = cases.run(cases.lane2_hold())
+        hold, = result.case.overlaps
+        self.assertEqual(hold.lanes, (2,))
+        self.assertEqual(hold.resume_frame, hold.aimed_frame + 1)
+        self.assertEqual(result.alignments, [0, hold.resume_frame])
+        self.assertEqual([received.drops() for received in result.lanes], [0] * cases.LANES)
+
 
 class TopTest(unittest.TestCase):
     def test_capture_addresses(self):

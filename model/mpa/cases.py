@@ -48,6 +48,7 @@ SHORT_HOLD_WINDOW = (-1, 8)
 AM_TAKEN_WINDOW = (-21, -12)
 AM_LOST_WINDOW = (-6, -1)
 LANE1_ALONE_WINDOW = (6, 12)
+LANE2_ALONE_WINDOW = (6, 12)
 WINDOW_MARGIN_WORDS = 60
 DESKEW_MARGIN_WORDS = 16
 
@@ -538,6 +539,24 @@ def overlap():
     return case
 
 
+# Lane 2 held alone, as lane 1 is in the overlap case: its copy lands 6 to 12 rx cycles after lane 0
+# writes the AM of the aimed frame and ahead of lane 2's own AM. The case carries no errors.
+def lane2_hold():
+    case = Case("lane2_hold", 20, 909, (0, 22, 25, 27), (5, 11, 3, 17))
+    hold = Overlap(8, (2,), aim_frames=1, window=LANE2_ALONE_WINDOW)
+    case.overlaps = [hold]
+    words = OVERHEAD_WORDS + frame.FRAME_WORDS * case.frames
+    line = []
+    frame0s = []
+    for k in range(LANES):
+        bits, frame0 = line_bits(case, k, words)
+        line.append(bits)
+        frame0s.append(frame0)
+    choose_releases(case, hold, line, frame0s)
+    hold.choose_aim(case, frame0s[0])
+    return case
+
+
 def all_cases():
     return [
         workload(),
@@ -551,6 +570,7 @@ def all_cases():
         overlap(),
         lowrate(),
         lockloss(),
+        lane2_hold(),
     ]
 
 
