@@ -114,6 +114,7 @@ module mpa_tb;
     end
 
     bench::index_case();
+    added_slot = -1;
   endfunction
 
   function automatic int lane_word(int lane);
@@ -1047,6 +1048,17 @@ module mpa_tb;
     bench::check_pulses_against_writes({name, "_pulses"}, mark, trace_log.size(), MATCH_KINDS);
   endtask
 
+  task automatic check_added_slot_seen(string name);
+    int seen;
+    seen = 0;
+    for (int i = arm_marks[arm_marks.size()-1]; i < trace_log.size(); i++) begin
+      if (write_symbol[i] >= 0 && bench::kind_match(kinds_ctrl[0], write_symbol[i])) begin
+        seen++;
+      end
+    end
+    check(seen > 0, name, $sformatf("%0d symbols of slot %0d stored", seen, ADDED_SLOT));
+  endtask
+
   task automatic run_trigger();
     bit reached;
     int tickets[$];
@@ -1058,6 +1070,14 @@ module mpa_tb;
     int phase_one_entry;
 
     program_case(1'b1);
+
+    // No case allocates slot 55 or VC 33, which sets bit 5 of the slot's row.
+    ring_write(0, ALLOC_WRITE, {18'd0, 6'(ADDED_VC), 2'b00, 6'(ADDED_SLOT)});
+    check(lane_word(0) < int'(params[15]), "added_allocation_in_time",
+          $sformatf("slot %0d on VC %0d written by lane 0 word %0d, first ACT at word %0d", ADDED_SLOT, ADDED_VC,
+                    lane_word(0), params[15]));
+    bench::add_allocation(ADDED_SLOT, ADDED_VC);
+
     check_comparator_registers();
     wait_aligned(200, reached);
     check(reached, "aligned");
@@ -1079,6 +1099,8 @@ module mpa_tb;
     // MTP headers and VC 2, then VC 1 and VC 3 (TRIG_CTRL: enable, kind, VC)
     kind_capture("kinds_header_vc2", 32'h0003, 32'h0207);
     kind_capture("kinds_vc1_vc3", 32'h0107, 32'h0307);
+    kind_capture("kinds_vc33_header", 32'h2107, 32'h0003);
+    check_added_slot_seen("kinds_vc33_stored");
 
     for (int k = 0; k < int'(params[27]); k++) begin
       tickets.push_back(bench::post_write(0, TRIG_BASE + 8'(16*k), 32'd0));

@@ -123,6 +123,13 @@ package mpa_tb_model;
   localparam int MATCH_KINDS = 2;
   logic [31:0] kinds_ctrl [2];                    // TRIG_CTRL of both comparators in a kind capture
 
+  // ALLOCATION BEYOND THE CASE
+  // One slot that the testbench allocates on top of the case's table, in force from the first
+  // symbol that the case's first ACT tags.
+  int added_slot = -1;
+  int added_vc = 0;
+  int added_from = 0;
+
   int trigger_cycles_max = -1;
 
   // RUN CONSTANTS
@@ -136,6 +143,8 @@ package mpa_tb_model;
   localparam int RELOCK_FRAMES = 6;                  // lane whose correction is switched off
   localparam int ALIGN_FRAMES = 5;                   // line frames by which the link must be aligned
   localparam int LOCKLOSS_LOSSES = 5;
+  localparam int ADDED_SLOT = 55;
+  localparam int ADDED_VC = 33;
 
   class bench;
 
@@ -150,6 +159,26 @@ package mpa_tb_model;
 
     static function logic [7:0] symbol_matches(int symbol);
       return symbol_info[symbol][23:16];
+    endfunction
+
+    // VC of a symbol's slot in the active table, with the testbench's own allocation.
+    static function logic [5:0] symbol_vc(int symbol);
+      if (added_slot >= 0 && symbol >= added_from && symbol_info[symbol][6] &&
+          int'(symbol_info[symbol][5:0]) == added_slot) begin
+        return 6'(added_vc);
+      end
+      return symbol_info[symbol][15:10];
+    endfunction
+
+    static function void add_allocation(int slot, int vc);
+      added_slot = slot;
+      added_vc = vc;
+      added_from = MAX_SYMBOLS;
+      for (int i = 0; i < frames * FRAME_SYMBOLS && added_from == MAX_SYMBOLS; i++) begin
+        if (symbol_info[i][15:10] != 6'd0) begin
+          added_from = i;
+        end
+      end
     endfunction
 
     static function int frame_start_word(int frame);
@@ -576,8 +605,8 @@ package mpa_tb_model;
       case (ctrl[2:1])
         2'd0: return 1'b1;
         2'd1: return info[7];
-        2'd2: return info[8] && (ctrl[13:8] == 6'd0 || info[15:10] == ctrl[13:8]);
-        default: return info[6] && info[5:0] != 6'd0 && info[15:10] == ctrl[13:8];
+        2'd2: return info[8] && (ctrl[13:8] == 6'd0 || symbol_vc(symbol) == ctrl[13:8]);
+        default: return info[6] && info[5:0] != 6'd0 && symbol_vc(symbol) == ctrl[13:8];
       endcase
     endfunction
 
