@@ -353,9 +353,11 @@ module mpa_tb;
   endtask
 
   // A second case in the same run, after every reset has been held and the
-  // recovered clocks have been started again at the new rate.
-  task automatic replay(string name, realtime ratio);
+  // recovered clocks have been started again at the new rate. With a late
+  // lane, every other lane starts lag words into its file.
+  task automatic replay(string name, realtime ratio, int late_lane = -1, int lag = 0);
     realtime base;
+    int first_word [4];
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     rx_rst_n = 4'b0000;
@@ -373,11 +375,15 @@ module mpa_tb;
     g_lane[1].u_clock.restart(rx_period[1], base + 0.37);
     g_lane[2].u_clock.restart(rx_period[2], base + 0.61);
     g_lane[3].u_clock.restart(rx_period[3], base + 0.89);
-    g_lane[0].u_phy.next_word = 0;
-    g_lane[1].u_phy.next_word = 0;
-    g_lane[2].u_phy.next_word = 0;
-    g_lane[3].u_phy.next_word = 0;
-    $display("replay on case %s, rx clocks %0.4f ns", case_name, rx_period[0]);
+    for (int k = 0; k < 4; k++) begin
+      first_word[k] = (late_lane >= 0 && k != late_lane) ? lag : 0;
+    end
+    g_lane[0].u_phy.next_word = first_word[0];
+    g_lane[1].u_phy.next_word = first_word[1];
+    g_lane[2].u_phy.next_word = first_word[2];
+    g_lane[3].u_phy.next_word = first_word[3];
+    $display("replay on case %s, rx clocks %0.4f ns, lanes from words %0d %0d %0d %0d", case_name, rx_period[0],
+             first_word[0], first_word[1], first_word[2], first_word[3]);
     apply_reset();
   endtask
 
@@ -627,6 +633,47 @@ module mpa_tb;
   task automatic run_uhbr13();
     replay("lowrate", UHBR13_RATIO);
     run_link("uhbr13_");
+  endtask
+
+  // RUN: LANE BEYOND THE SKEW
+  // The ppm_plus run goes on with lane 3 a further LATE_LANE_WORDS rx cycles behind, 60 behind
+  // lane 0. Lane 3 then has about 30 words discarded past the other lanes' held AMs before its own
+  // AM arrives, so every hold ends at the 24-word limit, and lane 3's AM is dropped in turn once
+  // the others have passed 24 words. The link must never align, and no lane may overflow.
+  task automatic run_late_lane();
+    bit aligned_seen;
+    bit lanes_up;
+    int polls;
+    int mark;
+    logic [31:0] status;
+    logic [31:0] link_count;
+
+    replay("ppm_plus", 1.0, 3, LATE_LANE_WORDS);
+    program_case(1'b0);
+    mark = arm_marks[arm_marks.size()-1];
+
+    wait_lane_word(0, bench::frame_start_word(2));
+    aligned_seen = 1'b0;
+    lanes_up = 1'b1;
+    polls = 0;
+    while (lane_word(0) < bench::frame_start_word(LATE_LANE_FRAMES)) begin
+      ring_read(0, READ_STATUS, status);
+      polls++;
+      aligned_seen |= status[16];
+      lanes_up &= status[15:8] == 8'hFF;
+    end
+    ring_read(0, LINK_COUNT, link_count);
+    snapshot_lanes();
+
+    check(lanes_up && !aligned_seen, "late_lane_never_aligned",
+          $sformatf("%0d READ_STATUS polls over frames 2 to %0d, every lane ready and locked, aligned %0d", polls,
+                    LATE_LANE_FRAMES, aligned_seen));
+    check(link_count == 32'd0, "late_lane_link_count", $sformatf("LINK_COUNT 0x%08x", link_count));
+    check(trace_log.size() == mark, "late_lane_nothing_stored",
+          $sformatf("%0d trace writes after the arm", trace_log.size() - mark));
+    for (int k = 0; k < 4; k++) begin
+      check(lane_drops[k] == 32'd0, $sformatf("late_lane%0d_drops", k), $sformatf("DROPS 0x%08x", lane_drops[k]));
+    end
   endtask
 
   // RUN: BURST
@@ -2312,6 +2359,9 @@ module mpa_tb;
       run_link();
       if (test_name != "rates") begin
         run_lowrate();
+      end
+      if (test_name == "ppm_plus") begin
+        run_late_lane();
       end
       bench::finish_run();
     end else if (test_name == "burst") begin
