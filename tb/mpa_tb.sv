@@ -2163,11 +2163,11 @@ module mpa_tb;
     released = -1.0;
     for (int i = -12; i < 8 && released < 0.0; i++) begin
       release_edge = u_ring_clock.rise_time(u_ring_clock.rise_index(am) + i) + 0.5 * RING_PERIOD;
-      if (lane == 1) begin
-        landing = g_lane[1].u_clock.rise_time(g_lane[1].u_clock.rise_index(release_edge + 2.5 * RING_PERIOD) + 3);
-      end else begin
-        landing = g_lane[0].u_clock.rise_time(g_lane[0].u_clock.rise_index(release_edge + 2.5 * RING_PERIOD) + 3);
-      end
+      case (lane)
+        1: landing = g_lane[1].u_clock.rise_time(g_lane[1].u_clock.rise_index(release_edge + 2.5 * RING_PERIOD) + 3);
+        2: landing = g_lane[2].u_clock.rise_time(g_lane[2].u_clock.rise_index(release_edge + 2.5 * RING_PERIOD) + 3);
+        default: landing = g_lane[0].u_clock.rise_time(g_lane[0].u_clock.rise_index(release_edge + 2.5 * RING_PERIOD) + 3);
+      endcase
       offset = int'((landing - am) / rx_period[0]);
       if (offset >= earliest && offset <= latest) begin
         released = release_edge;
@@ -2283,6 +2283,57 @@ module mpa_tb;
       check(segments[5].frame == lone_frame[2] + 1 && segments[5].frame == presented_after(int'(params[138])),
             "lane1_hold_resumes", $sformatf("on frame %0d, after the aimed frame %0d", segments[5].frame,
                                             lone_frame[2]));
+    end
+  endtask
+
+  // LANE 2 ALONE
+  // The overlap run goes on with the lane2_hold case, which holds lane 2 alone as lane 1 is held
+  // above: the copy lands 6 to 12 rx cycles after lane 0 writes its AM of the aimed frame and
+  // ahead of lane 2's, so the link aligns on the next frame.
+  task automatic run_lane2_hold();
+    bit reached;
+    logic [31:0] link_count;
+    int mark;
+    int held_writes;
+    int aimed_frame;
+    realtime asserted;
+    realtime released;
+
+    // The replay restarts the lane clocks 70 ns after it starts, rounded down to the ns, so a start
+    // in the first ns of a ring period gives them their phase against ring_clk at time zero, on
+    // which the case's aimed frame rests.
+    #(RING_PERIOD * $ceil($realtime / RING_PERIOD) - $realtime + 0.5);
+    replay("lane2_hold", 1.0);
+    program_case(1'b0);
+    wait_aligned(200, reached);
+    check(reached, "lane2_case_aligned");
+    mark = arm_marks[arm_marks.size()-1];
+
+    hold_lanes(int'(params[132]), {8'd0, params[133][7:0], 16'd0}, 4'b0100, asserted);
+    aimed_frame = int'(params[134]);
+    release_ring_aimed(aimed_frame, 1'b0, LANE2_ALONE_EARLIEST, LANE2_ALONE_LATEST, 2, released);
+    wait_aligned(200, reached);
+    check(reached, "aligned_after_lane2_hold");
+    wait_lane_word(0, bench::frame_start_word(aimed_frame + 3));
+    ring_read(0, LINK_COUNT, link_count);
+    check(link_count[15:0] == 16'd1, "lane2_hold_realignments", $sformatf("LINK_COUNT 0x%08x", link_count));
+    snapshot_lanes();
+    bench::check_counters_against_model();
+
+    held_writes = 0;
+    for (int i = mark; i < trace_log.size(); i++) begin
+      if (trace_log[i].stamp > asserted + 50.0 && trace_log[i].stamp < released) begin
+        held_writes++;
+      end
+    end
+    check(held_writes == 0, "lane2_nothing_stored_while_held", $sformatf("%0d trace writes", held_writes));
+    bench::analyse_trace(mark, trace_log.size());
+    check(trace_mismatches == 0 && segments.size() == 2, "lane2_trace_segments",
+          $sformatf("%0d entries equal the model in %0d segments", trace_log.size() - mark, segments.size()));
+    if (segments.size() == 2) begin
+      check(segments[1].frame == aimed_frame + 1 && segments[1].frame == presented_after(int'(params[132])),
+            "lane2_hold_resumes", $sformatf("on frame %0d, after the aimed frame %0d", segments[1].frame,
+                                            aimed_frame));
     end
   endtask
 
@@ -2409,6 +2460,7 @@ module mpa_tb;
       bench::finish_run();
     end else if (test_name == "overlap") begin
       run_overlap();
+      run_lane2_hold();
       bench::finish_run();
     end
   end

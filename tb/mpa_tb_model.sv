@@ -36,6 +36,8 @@ package mpa_tb_model;
   localparam int AM_LOST_LATEST = -1;
   localparam int LANE1_ALONE_EARLIEST = 6;         // lane 1's copy against lane 0's AM
   localparam int LANE1_ALONE_LATEST = 12;
+  localparam int LANE2_ALONE_EARLIEST = 6;         // lane 2's copy against lane 0's AM
+  localparam int LANE2_ALONE_LATEST = 12;
 
   // LANE REGISTERS
   localparam logic [7:0] LANE_INFO = 8'h00;
