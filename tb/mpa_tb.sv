@@ -636,10 +636,11 @@ module mpa_tb;
   endtask
 
   // RUN: LANE BEYOND THE SKEW
-  // The ppm_plus run goes on with lane 3 a further LATE_LANE_WORDS rx cycles behind, 60 behind
-  // lane 0. Lane 3 then has about 30 words discarded past the other lanes' held AMs before its own
-  // AM arrives, so every hold ends at the 24-word limit, and lane 3's AM is dropped in turn once
-  // the others have passed 24 words. The link must never align, and no lane may overflow.
+  // The ppm_plus run goes on with lane 3 a further LATE_LANE_WORDS rx cycles behind, about 60
+  // behind lane 0. Lane 3 then has about 30 words discarded past the other lanes' held AMs
+  // before its own AM arrives, so every hold ends at the 24-word limit, and lane 3's AM is
+  // dropped in turn once the others have passed 24 words. The link must never align, and no
+  // lane may overflow.
   task automatic run_late_lane();
     bit aligned_seen;
     bit lanes_up;
