@@ -260,6 +260,23 @@ class LaneTest(unittest.TestCase):
                 self.assertEqual(words, case.link.lane_words(f, 0))
 
 
+    def test_phases_case_pairs_every_event_fifo_entry(self):
+        # A pair at write pointer phase p puts its second event into entry p + 1. A lost second
+        # write shows in the histogram only where that entry held another position before.
+        result = cases.run(cases.phases())
+        for k, received in enumerate(result.lanes):
+            events = received.events
+            shown = set()
+            index = 0
+            while index < len(events):
+                f, _, position = events[index]
+                paired = index + 1 < len(events) and events[index + 1][0::2] == (f, position)
+                if paired and index >= 7 and events[index - 7][2] != position:
+                    shown.add(index % 8)
+                index += 2 if paired else 1
+            self.assertEqual(shown, set(range(8)), "lane %d" % k)
+            self.assertEqual(received.drops(), 0)
+
 class HeldLaneTest(unittest.TestCase):
     def test_first_frame_after_a_release(self):
         case = cases.Case("unit", 6, 5, (0, 0, 0, 0), (3, 3, 3, 3))

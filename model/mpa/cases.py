@@ -430,6 +430,29 @@ def lockloss():
     return case
 
 
+# Every lane corrects codewords A and B at one position twice a frame, and so posts two events in
+# one rx cycle, with one lone event in frame PHASES_LONE_FRAME. The lone event moves the event
+# FIFO's write pointer from even to odd entries, so a pair is written at every pointer phase.
+PHASES_LONE_FRAME = 5
+
+
+def phases():
+    case = Case("phases", 14, 909, (0, 3, 6, 9), (2, 9, 15, 6))
+    rng = case.rng
+    both = [p for p in SAFE_POSITIONS[0] if p in SAFE_POSITIONS[1]]
+    for f in range(1, 2 * PHASES_LONE_FRAME):
+        for k in range(LANES):
+            if f == PHASES_LONE_FRAME:
+                lone, shared = sorted(rng.sample(both, 2))
+                case.symbol_errors(k, f, 0, [(lone, rng.randrange(1, gf.SIZE)), (shared, rng.randrange(1, gf.SIZE))])
+                case.symbol_errors(k, f, 1, [(shared, rng.randrange(1, gf.SIZE))])
+                continue
+            shared = rng.sample(both, 2)
+            case.symbol_errors(k, f, 0, [(p, rng.randrange(1, gf.SIZE)) for p in shared])
+            case.symbol_errors(k, f, 1, [(p, rng.randrange(1, gf.SIZE)) for p in shared])
+    return case
+
+
 class Overlap:
     """Rx resets that end while ring_rst_n is still low. The rx resets of the held lanes and the
     ring reset assert at lane 0 word assert_word, and held lane k is released at
@@ -551,6 +574,7 @@ def all_cases():
         overlap(),
         lowrate(),
         lockloss(),
+        phases(),
     ]
 
 
