@@ -723,6 +723,21 @@ module mpa_tb;
           $sformatf("%0d entries equal the model, %0d segments", trace_log.size() - arm_marks[0], segments.size()));
   endtask
 
+  // The burst run goes on with the phases case, whose pairs of events in one rx cycle reach every
+  // write pointer phase of each lane's event FIFO. The burst case's pairs all start on even
+  // entries, so only this case writes the second event of a pair into an even entry.
+  task automatic run_phases();
+    bit reached;
+    replay("phases", 1.0);
+    program_case(1'b0);
+    wait_aligned(200, reached);
+    check(reached, "phases_aligned");
+    wait_case_events_done();
+    snapshot_lanes();
+    bench::check_counters_against_model();
+    bench::check_hist_shadow("phases_hist_model", $realtime);
+  endtask
+
   // Events of lane k posted between two times, from the model's histogram, in a case whose lanes
   // correct the same symbols in every frame that they correct.
   function automatic int events_posted(int lane, realtime first, realtime last);
@@ -2294,6 +2309,7 @@ module mpa_tb;
       bench::finish_run();
     end else if (test_name == "burst") begin
       run_burst();
+      run_phases();
       bench::finish_run();
     end
   end
