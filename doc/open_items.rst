@@ -13,35 +13,31 @@ stay open.
 Bench and mutants
 -----------------
 
-- Release 1.1's mutant draw catches 26 of 30 lane mutants, which meets the
-  bar, and 19 of 20 in the lane's control logic (run L8). At the top it
-  catches 29 of 30 and 18 of 20 (runs T10 and T11). The survivors stand in
-  ``signoff/pending``, and no RTL assertion was added for them:
+- Release 1.3's bench catches 30 of 30 top mutants and 20 of 20 in the
+  top's control logic (run M5), and 27 of 30 lane mutants and 19 of 20 in
+  the lane's control logic (run M6). The four lane survivors stand in
+  ``signoff/pending``:
 
-  - the event FIFO's entry 6 second-write decode, a real fault that needs
-    two events in one cycle at that pointer phase;
-  - ``ring_node.synced`` without its reset, which needs a packet across a
-    ring reset release at the lane's own pins;
+  - the elastic FIFO's rx sequencer with DONE held true (below);
   - the FEC buffer's ``wen_in`` stuck at 1, which is redundant behind the
     gated write clock;
-  - a bit of the MTP pending table's row 55;
-  - lane 2's ``rx_ready`` held high;
-  - ``u_hist2``'s ``take_read`` taken while the file is being cleared, new
-    in T10's draw, because the bench never reads a histogram word during
-    the clear.
+  - ``fec_solver``'s ``one_error`` held at 1 (below);
+  - ``ring_node.synced`` without its reset. The top and every lane leave
+    the ring reset on the same ``ring_clk`` edge, each through the same
+    two-flop synchronizer, and the top sends nothing in the first cycle
+    after it, so every lane sees an idle cycle at once and sets ``synced``
+    as the mutant does. Only ``ring_out_data`` while ``ring_out_valid`` is
+    low differs, which the interface leaves undefined. A probe outside the
+    committed bench sent 26 trains of packets across a ring reset and its
+    release, and every valid output byte and every register read back was
+    the same on the design and on the mutant.
 
-  The lane's list in ``signoff/pending`` also carries release 1.0's two
-  lane survivors, described next.
-
-- In run M4 the bench caught 28 of 30 lane mutants and 20 of 20 in the
-  lane's control logic, and 30 of 30 and 20 of 20 at the top. One lane
-  survivor, ``one_error`` of ``fec_solver`` held at 1, gives the same
-  outputs as the design. ``make mutant-proofs`` shows this by induction
-  over every input sequence in which a new pair of syndromes arrives only
-  while the solver is idle. With both error flags clear S0 is zero, so the
-  first error value is zero and no correction is taken. The sign-off
-  command's own proof ends undecided, so it still counts the mutant as a
-  survivor.
+- ``fec_solver``'s ``one_error`` held at 1 gives the same outputs as the
+  design. ``make mutant-proofs`` shows this by induction over every input
+  sequence in which a new pair of syndromes arrives only while the solver
+  is idle. With both error flags clear S0 is zero, so the first error value
+  is zero and no correction is taken. The sign-off command's own proof ends
+  undecided, so it still counts the mutant as a survivor.
 
 - The other lane survivor holds the DONE condition of the elastic FIFO's
   rx sequencer true. The rx side would then go from FREEZE to RUN without
@@ -51,11 +47,13 @@ Bench and mutants
   4, 3 and 2 ns at four phases of rx_clk, a probe outside the committed
   bench, changed no check, so no test within the specification reaches it.
 
-- The top mutant that holds lane 1's ``rx_ready`` high out of rx reset is
-  caught only by the ``overlap`` run's hold of lane 1 alone (run M4). Its
-  copy lands 6 rx cycles after lane 0 writes the AM of the aimed frame, and
-  the mutant then aligns on that frame instead of the next. A probe caught
-  it for landings from 2 to 16 rx cycles after lane 0's AM. A shift of the
+- A top mutant that holds lane 1's or lane 2's ``rx_ready`` high out of rx
+  reset is caught only by the ``overlap`` run's holds of that lane alone
+  (lane 2's in its phase on the ``lane2_hold`` case). Lane 1's copy lands 6
+  rx cycles after lane 0 writes the AM of the aimed frame, lane 2's 6 to 12,
+  and the mutant then aligns on that frame instead of the next. A probe
+  caught the lane 1 mutant for landings from 2 to 16 rx cycles after lane
+  0's AM (run M4). Lane 3 is never held alone. A shift of the
   lane's AM latency or of the ready path by more than about 4 rx cycles
   therefore loses the kill or fails the check on the design. The bench
   cannot see the early ``lane_ready`` itself, because the sign-off's design
@@ -84,14 +82,15 @@ Bench and mutants
   outside the committed bench moved that landing over four frames and six
   ring edges each. The earlier RTL joined frames for every landing from 26
   cycles ahead of lane 0's AM to 8 after it, and the present RTL stored no
-  wrong entry at any of the 24. Only lanes 0 and 1 are held alone, at
-  1.0 ns clocks, and lane 1 only once.
+  wrong entry at any of the 24. Lanes 0, 1 and 2 are held alone, at
+  1.0 ns clocks, lanes 1 and 2 once each, and lane 3 never.
 
-- No run overflows an elastic FIFO or saturates a drop count any more, so
-  the overflow counter in ``lane_regs`` and deskew's return to SEARCH on a
-  gap word or on tags that differ are not reached (coverage in run M2).
-  The event FIFO's drops are reached by the ``clear`` run's train of clear
-  commands.
+- No run overflows an elastic FIFO or saturates a drop count, so the
+  overflow counter in ``lane_regs`` is not reached (coverage in run M2).
+  Deskew's return to SEARCH on a gap word is reached by the gap words that
+  the lanes write after a lock loss (``lanestop``'s phase on the
+  ``lockloss`` case). The event FIFO's drops are reached by the ``clear``
+  run's train of clear commands.
 
 - The bench never loads the top's ``held_address`` and ``held_data``, so
   that clock gate is not exercised.
@@ -101,9 +100,39 @@ Bench and mutants
   in the bench.
 
 - Use case 1 is checked by ``ppm_plus`` and ``ppm_minus``, which carry 27
-  words of skew between the lanes, 16 of them payload words. The bench has
-  no separate deskew run, so the skew is exercised only inside these two
-  runs.
+  words of skew between the lanes on the line, 16 of them payload words,
+  at 1.000 ns, and by their phases on the ``lowrate`` case (16 payload
+  words of skew) at 2.000 ns, 300 ppm fast and slow. The ``trigger`` run
+  goes on with the same case at 1.481 ns. Each skew is one arrangement of
+  the lanes at the testbench's fixed clock phases.
+
+- Deskew's silent-lane count has the least margin at 2.000 ns after a lock:
+  the latest lane's first word can come 53 core cycles after the earliest
+  lane's AM, and the held AMs are dropped no sooner than about 59 cycles
+  after it (specification, Deskew hold limits). The margin is derived, not
+  measured; the ``lowrate`` phases pass at 300 ppm slow.
+
+- ``ppm_plus``'s late-lane phase runs lane 3 about 30 words behind the held
+  AMs, beyond the specified 16 words of skew, so that the 24-word limit
+  acts. Its margin over the limit is about 6 words, so a change of the
+  lane's latency can cost the catch of the word-count mutant.
+
+- The ``core_reset`` run cuts trace reads (55 points), histogram reads
+  (28), arms (28) and allocation writes (8) with ``core_rst_n``, 0 to
+  110 ns after the ring drives the write's first byte. An arm that the core
+  ran just before the reset, before any symbol was stored, leaves no trace
+  (about 88 to 100 ns), so those points are not judged. Stop and clear
+  commands, configuration writes and the status snapshot are not cut, and
+  no run produces a refused trace read in that window.
+
+- A ring reset during a histogram or trace read that the core has started
+  withdraws the work (``handshake_sink``), and no bench run reaches that
+  case.
+
+- The sign-off bench is built without Verilator's ``--assert``, so it does
+  not evaluate the RTL assertions. A probe build of the same bench with
+  ``--assert`` at commit ``d24a2eb`` passed all 12 runs with no assertion
+  failing.
 
 Four-state simulation
 ---------------------
