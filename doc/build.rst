@@ -201,7 +201,8 @@ Each prints a verdict line and fails on anything it cannot read.
    * - ``make check-clocks``
      - clock insertion and skew per level and across the hierarchy, each
        gate's subtree (75 ps), each partition clock pin's transition
-       (60 ps) and the memory clocks' offsets
+       (60 ps), the memory clocks' offsets and the spread of rx_clk over
+       the lane's 20 rxd capture flops (30 ps)
    * - ``make formal``
      - proof that no elastic FIFO entry is clocked while it holds an unread
        word, on the gated RTL, and the failing variant with a registered
@@ -218,7 +219,10 @@ Each prints a verdict line and fails on anything it cannot read.
 
 The clock report holds the top's memory clocks to -20 to +5 ps of the mean
 of the registers that write each memory, at SS and FF. The lane's FEC
-buffer is reported against that window without a limit. ``CHECK_STAGE=4_cts``
+buffer is reported against that window without a limit. The lane's rxd
+capture flops are found as the ends of timed paths from the rxd ports, and
+their rx_clk arrivals must lie within 30 ps of each other at SS and at FF.
+``CHECK_STAGE=4_cts``
 reads both trees before routing, where the port registers of core_clk and
 ring_clk are held to 30 ps, and ``CLOCK_LEVELS=lane`` reads the lane alone
 before the top has a tree.

@@ -174,8 +174,9 @@ the payload and event ports on ``core_clk`` and the ring node on
 ``ring_clk``.
 
 lane_capture
-  Registers ``rxd`` at the west edge. The 20 capture flops share one leaf of
-  the tree.
+  Registers ``rxd`` at the west edge. The 20 capture flops stand in one
+  block beside the rxd pins and share one leaf of the tree, so that their
+  rx_clk arrivals lie within 30 ps of each other.
 
 block_sync
   A 20-to-132 gearbox and the lock state machine. Blocks are tested at a
