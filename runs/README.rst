@@ -266,6 +266,15 @@ Runs
      - 0
      - 0
      - 4,126 um2 of cells, 25,570 placed cells
+   * - C1
+     - lane
+     - release 1.3 work, the capture flops' block and shared leaf, GDS and ECO in a work tree (``THREADS=6``); sign-off's timing checks only
+     - +203
+     - 0
+     - +9
+     - 0
+     - not run
+     - not read
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
@@ -304,6 +313,13 @@ survivor in lane 1's elastic FIFO, recorded in ``M3_mutants.rst``.
 M4 is the bench, mutants and coverage at both levels after a hold of lane 1
 alone was added to the ``overlap`` run for the top's ``rx_ready``
 survivor, recorded in ``M4_mutant19.rst``.
+
+B2 is the top's bench on release 1.2's RTL and on release 1.3's mended RTL,
+with the new phases for deskew at 2.000 ns, a lane's lock loss and ring
+requests cut by a core reset. M5 and M6 are the mutants at the top and the
+lane after further phases for the survivors (top 30 of 30, lane 27 of 30).
+All three are recorded in ``B2_M5_M6_repairs.rst``. C1 is recorded in
+``C1_capture_leaf.rst``.
 
 Before release 1.0: flat checks and netlist runs on L3 and T4
 -------------------------------------------------------------
