@@ -143,7 +143,8 @@ TOP_WORK = build/top
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base LANE_VIEWS=$(LANE_ABSTRACT)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/top/base
 
-$(LANE_ABSTRACT)/mpa_lane.lef:
+# The views follow the lane's ECO result once it exists.
+$(LANE_ABSTRACT)/mpa_lane.lef: $(wildcard $(LANE_ECO_RESULTS)/6_final.odb)
 	$(MAKE) lane-abstract
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
