@@ -264,8 +264,15 @@ Clock tree and ECO
 
 - The lane's ECO (``flow/lane/eco.tcl``) still repairs on the extraction
   alone, so the nets that it builds are timed without wire, as the top's
-  were. The lane is unchanged in release 1.2 and this was not changed; its
-  sign-off hold is +10.8 ps (L11).
+  were. Release 1.3 did not change that; the lane's sign-off hold is
+  +12.4 ps (L13).
+
+- The lane's ECO swaps the leaf buffers of a clock gate subtree over 72 ps
+  at SS to SLVT. On L13 it acted on 15 elastic FIFO entry gates, which had
+  read up to 77.6 ps against the clock report's 75 ps on L12. The swap
+  gains about 6.5 ps, so a subtree over about 81 ps would still fail, and
+  the swap moves those 34-flop entries about 6.5 ps earlier than the rest
+  of rx_clk's registers.
 
 - The top's ECO meets DRT-1231 (a pin without access point) on most
   builds, and it releases the nets of that pin's instance and its
@@ -286,12 +293,12 @@ Spread report
 Run time
 --------
 
-- CI aims at 20 minutes. The last two measured CI runs took 35 min 40 s
-  (commit ``5551d94``, with other runs sharing the machine) and 2,018 s
-  (33.6 min).
+- CI aims at 20 minutes. The last two measured CI runs took 2,372 s
+  (39.5 min, commit ``3e38700``) and 2,602 s (43.4 min, commit
+  ``876eafc``), each with a flow run sharing the machine.
 
-- The bench's runs take 28 s together at each level on an idle machine,
-  and 38 to 68 s when other runs share the machine (run M4), mostly over
-  the 40 s that the sign-off tool asks for. Most of it is the build. The
-  simulation itself took 4.7 s and 5.6 s in run M4, of which 0.3 s to
-  0.6 s is the ``overlap`` run.
+- The bench's step takes 50 to 80 s at each level on a shared machine
+  (runs B2 and M5), over the 40 s that the sign-off tool asks for.
+  Most of it is the build. The simulation itself took 25.0 s at the lane's
+  sign-off (L13), of which the ``core_reset`` run is the longest (6.6 to
+  9.3 s of wall time).
