@@ -1,14 +1,12 @@
 Molerat-PA open items
 =====================
 
-Release 1.2 is signed off at both levels by runs L11 and T15, which one
-``make signoff`` built from an empty ``build/``. Every own check passes
-there but one item of the clock report (the release 1.2 memory clock item
-below). The other items below do not fail a check, but each limits what a
-passing check shows, or needs care when the design or the tools change.
-Where an item has a figure, it names the run that measured it. The bench
-is locked for releases 1.1 and 1.2, so the items that need a bench change
-stay open.
+Release 1.3 is built by runs L13 and T18, from one ``make signoff``, and
+both levels sign off. Every own check passes there but two items of the clock
+report at trace pair 0 (the memory clock item under Clock tree and ECO). The
+other items below do not fail a check, but each limits what a passing check
+shows, or needs care when the design or the tools change. Where an item has
+a figure, it names the run that measured it.
 
 Bench and mutants
 -----------------
@@ -214,34 +212,33 @@ Timing views and extraction
 Clock tree and ECO
 ------------------
 
-- Release 1.2 holds each top memory clock to -20 to +5 ps of the
-  registers that write it, at SS and FF, in the own clock report. One pin
-  misses it on every build: ``u_hist2`` rclk, +5.4 ps at FF on T13, +5.2 ps
-  on T14 and +6.0 ps on T16 and T15, at -3.2 to -3.8 ps at SS. Its writers
-  include strip 2's event head registers, which stand about 5 ps before the
-  others at FF, and its gate and buffer are SLVT, which gains less at FF
-  than at SS. Three attempts missed it: the tree stage's feed search with
-  ICGx3 and SLVT (T12, T13), the ECO's flavour trim (T13), and the ECO's
-  size-up of its buffer to BUFx16f (T16, T15). The ECO's session read the
-  size-up as +2.5 ps at FF, but the legalizer placed the wider buffer 3.7 um
-  west of the pin, and routed, the gate, buffer and wire took 36.5 ps at
-  FF against T13's 36.8 ps. A feed one level up lands about 28 ps
-  earlier, beyond -20 ps at SS. The end trace pairs' pins stand 100 to
+- Each top memory clock is held to -20 to +5 ps of the registers that
+  write it, at SS and FF, in the own clock report. On T18 two items at trace
+  pair 0 miss. The west bank's clock read -16.1 ps at SS and +6.4 ps at FF
+  on the routed top, 22.5 ps apart in a window 25 ps wide, and the ECO's
+  flavour trim that brought FF inside (+4.1 ps) took SS to -22.6 ps. The
+  east bank's clock read -44.3 ps at SS, and the trim slowed it by taking
+  its gate and buffers to RVT, which made the gate's subtree 94.3 ps
+  against the gate limit of 75 ps. The window asks for a slower east bank
+  clock and the gate limit forbids this one; a delay cell ahead of the gate
+  was not tried. ``u_hist2`` rclk, which missed at FF on every build of
+  release 1.2 (+5.2 to +6.0 ps) after three attempts, is inside on T18
+  (-6.2 ps at SS, -11.1 ps at FF). The far trace pairs' pins stand 100 to
   140 um from their writers, so their offsets drift by up to 20 ps between
   the placement estimate and the routed top, and the ECO's first round
-  trims them by cell flavour (5 memory clocks on T15).
+  trims them by cell flavour (7 memory clocks on T18).
 
-- The lane's FEC buffer clocks land +16.2 (rclk) and +20.8 ps (wclk) after
-  the registers that write them at SS (L9), outside the window that
-  release 1.2 holds at the top. The lane is unchanged in release 1.2, so
-  the report notes them without a limit. In release 1.1 the trace banks
+- The lane's FEC buffer clocks land +32.0 (rclk) and +34.3 ps (wclk) after
+  the registers that write them at SS (L13; +16.2 and +20.8 ps on L9),
+  outside the window that the top's memory clocks are held to. The report
+  notes them without a limit in the lane. In release 1.1 the trace banks
   read up to +79.1 ps (T11, pair 3).
 
 - The top's setup margin rests on the trace read-out, whose select net
   fans out to 128 read-out bits. Release 1.2 clocks the ``read_data``
-  leaves 25 ps after core_clk's mean; T15's sign-off read +34.5 ps
-  against the goal of +30 ps (T13 +30.4 ps). At 45 ps (T14) the skew across the hierarchy
-  and three port inputs' hold failed instead.
+  leaves 25 ps after core_clk's mean; T18's sign-off read +46.7 ps
+  against the goal of +30 ps (T15 +34.5 ps). At 45 ps (T14) the skew
+  across the hierarchy and three port inputs' hold failed instead.
 
 - Sign-off's clock-pin slew item counts register clock pins. Read in an
   OpenROAD session on T6 at SS with extracted parasitics, the partitions'

@@ -275,6 +275,42 @@ Runs
      - 0
      - not run
      - not read
+   * - L12
+     - lane
+     - release 1.3, GDS and ECO, whole sign-off run with ``--record`` (PASS); the own clock report fails five gate subtrees
+     - +71
+     - 0
+     - +10
+     - 0
+     - 0
+     - 3,873 um2 of cells, 26,129 placed cells
+   * - T17
+     - top
+     - release 1.3, on L12's views, stopped after global routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 850 hold buffers at the tree stage, 214 at global routing
+   * - L13
+     - lane
+     - release 1.3, L12's routed lane through the ECO with the gate trim, whole sign-off run with ``--record`` (PASS)
+     - +71
+     - 0
+     - +12
+     - 0
+     - 0
+     - as L12
+   * - T18
+     - top
+     - release 1.3, from synthesis on L13's views, GDS and ECO, whole sign-off run with ``--record`` (PASS); the own clock report fails two items at trace pair 0
+     - +47
+     - 0
+     - +1
+     - 0
+     - 0
+     - 4,138 um2 of cells, 25,635 placed cells
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
@@ -535,6 +571,47 @@ release 1.2's build by one ``make signoff`` at ``07789ec`` from an empty
 ``build/``: SIGNOFF PASS at both levels, top setup +34.5 ps, and one memory
 clock 1.0 ps outside its window at FF (`run record L11 and T15
 <L11_T15_release_1_2.rst>`_).
+
+.. csv-table:: Release 1.2 targets against results (commit ``07789ec``)
+   :header: target, specification or goal, result, run
+   :widths: 38, 17, 35, 10
+
+   "lane power, workload at TT (sign-off)", 14.0 mW (goal), 9.81 mW, L11
+   "top power with four partitions (sign-off)", 130.0 mW (goal), 88.0 mW, T15
+   lane synthesized cells, "28,400 (goal)", "25,432", L11
+   "lane setup and hold (sign-off)", >= 0 ps, "+220.3 ps, +10.8 ps", L11
+   "top setup (sign-off, SS)", +30 ps (goal), +34.5 ps, T15
+   "top hold (sign-off, FF)", >= 0 ps, +1.3 ps, T15
+   "top hold buffers, tree stage and global routing", "2,000", "1,172 (1,063 and 109)", T15
+   "register clock pins over 60 ps, gates and subtrees over 72 ps, port registers over 35 ps from their mean, before the ECO (flow, SS)", none, "none; the ECO's four clock steps find nothing (its memory trim acts on 5 memory clocks)", T15
+   "lane rx_clk insertion and skew (own clock report, SS)", "350 ps, 80 ps", "228.7 ps, 65.9 ps", L11
+   "gate and its subtree (own clock report, SS)", 75 ps, "lane at most 73.1 ps (74 gates), top at most 74.5 ps", "L11, T15"
+   "core_clk insertion and skew across the hierarchy (flat, SS)", "595 ps, 100 ps", "407.7 ps, 83.3 ps", T15 with L11
+   "top memory clock against the registers that write it (own clock report, SS and FF)", -20 to +5 ps, "SS -15.5 to -3.8 ps; FF -13.6 to +6.0 ps (``u_hist2`` rclk misses)", T15 with L11
+   "core_clk port registers from their mean (top, SS)", "30 ps at the tree stage", 23.7 ps, T15
+   "partition clock pin transition (own clock report, SS)", 60 ps, 14.7 to 20.5 ps, T15
+   "lane utilization, final database", 56% or more, 57.7%, L11
+   SLVT share overall, 25%, 7.1%, T15 with L11
+   channels between partitions, 12 um, 5.94 um, T15
+   "Gray pointer bits and spread, all four placements (own spread report, flat)", "700 ps, 200 ps", "112.8 ps, 104.7 ps", T15 with L11
+   "codeword pairs accepted (bench figure ``bench_pair_cycles``)", one per 198 rx cycles, 198, "L11, T15"
+   "trigger match to trace write (bench figure ``bench_trigger_cycles``)", <= 9 core cycles, 6, "L11, T15"
+
+The rows of release 1.2 name L11 and T15, as its README gave them.
+
+Release 1.3
+-----------
+
+Release 1.3 mends deskew's hold limit at 2.000 ns, the loss of whole frames
+at a lane's lock loss and ring requests cut by a core reset, with new bench
+phases that fail on release 1.2's RTL and pass on the mends (run B2), and
+further phases for the surviving mutants (runs M5 and M6, `run record B2,
+M5 and M6 <B2_M5_M6_repairs.rst>`_). The lane's rxd capture flops are put
+on one leaf (run C1, `run record C1 <C1_capture_leaf.rst>`_). Both levels
+were laid out again: L12 failed five lane gate subtrees in the own clock
+report, the lane's ECO now trims them, T17 was stopped after global
+routing, and L13 and T18 are the release build (`run record L12, T17, L13
+and T18 <L13_T18_release_1_3.rst>`_).
 
 L1: lane through clock tree synthesis
 -------------------------------------
