@@ -6,7 +6,6 @@ module deskew (
 
   // lane strips
   input  logic [3:0]        lane_ready,
-  input  logic [3:0]        lane_locked,
   input  logic [3:0]        word_valid,
   input  logic [3:0]        word_full,        // skid buffer full
   input  logic [3:0][1:0]   word_tag,
@@ -31,13 +30,17 @@ module deskew (
   // measures the hold along the line and so serves every rx rate. SILENT_CYCLES covers a lane
   // that is locked but has no word yet. It counts only while a held lane's skid buffer is
   // full, which takes 7 words behind the AM and so stretches with the rx period, and it must
-  // stay under the time that lane's elastic FIFO takes to fill at 1.000 ns.
+  // stay under the time that lane's elastic FIFO takes to fill at 1.000 ns. Both limits
+  // assume that little stands behind a held AM when the hold starts, so an AM is held only in
+  // a lane whose skid buffer has run empty since deskew left ALIGNED (drained); in a lane that
+  // still carries its share of the skew, the AM is discarded like any other word.
   localparam int HOLD_WORDS = 24;
   localparam int SILENT_CYCLES = 40;
 
-  logic       all_up;
   logic       all_ready;
   logic [3:0] head_am;
+  logic [3:0] drained;                 // skid buffer empty in some cycle since ALIGNED was left
+  logic [3:0] held;                    // heads held: an AM in a drained lane
   logic       all_am;
   logic       all_valid;
   logic       tags_match;
@@ -51,7 +54,6 @@ module deskew (
   logic [3:0] symbol_clk;
   logic       leave;
 
-  assign all_up = &(lane_ready & lane_locked);
   assign all_ready = &lane_ready;
   assign all_valid = &word_valid;
   assign all_am = &head_am;
@@ -63,10 +65,25 @@ module deskew (
     end
   end
 
+  // DRAINED LANES
+  // Set by an empty skid buffer, cleared when deskew leaves ALIGNED, where every skid buffer
+  // holds a word and an early lane holds its share of the skew.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 4'b1111;
+    end else if (leave) begin
+      drained <= 4'b0000;
+    end else begin
+      drained <= drained | ~word_valid;
+    end
+  end
+
+  assign held = head_am & drained;
+
   // HOLD COUNTS
-  assign holding = !aligned && all_up && head_am != 4'b0000 && !all_am;
-  assign passing = word_valid & ~head_am;
-  assign backed_up = |(head_am & word_full);
+  assign holding = !aligned && all_ready && held != 4'b0000 && !all_am;
+  assign passing = word_valid & ~held;
+  assign backed_up = |(held & word_full);
 
   always_comb begin
     hold_expired = 1'b0;
@@ -84,7 +101,7 @@ module deskew (
     end else begin
       for (int k = 0; k < 4; k++) begin
         passed_count[k] <= passed_count[k] + 5'(passing[k]);
-        if (passing[k] || head_am[k]) begin
+        if (passing[k] || held[k]) begin
           silent_count[k] <= 6'd0;
         end else if (backed_up) begin
           silent_count[k] <= silent_count[k] + 6'd1;
@@ -99,7 +116,7 @@ module deskew (
     emit = 1'b0;
     leave = 1'b0;
     if (!aligned) begin
-      if (!all_up) begin
+      if (!all_ready) begin
         word_take = word_valid;
       end else if (all_am) begin
         word_take = 4'b1111;
@@ -107,7 +124,7 @@ module deskew (
       end else if (hold_expired) begin
         word_take = word_valid;
       end else begin
-        word_take = word_valid & ~head_am;
+        word_take = word_valid & ~held;
       end
     end else begin
       if (!all_ready) begin
@@ -129,7 +146,7 @@ module deskew (
       aligned <= 1'b0;
       realign <= 1'b0;
     end else begin
-      if (!aligned && all_up && all_am) begin
+      if (!aligned && all_ready && all_am) begin
         aligned <= 1'b1;
       end else if (leave) begin
         aligned <= 1'b0;

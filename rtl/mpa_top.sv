@@ -431,7 +431,6 @@ module mpa_top #(
     .rst_n         (core_reset_n),
     .test_enable   (scan_en),
     .lane_ready    (strip_ready),
-    .lane_locked   (strip_locked),
     .word_valid    (word_valid),
     .word_full     (word_full),
     .word_tag      (word_tag),
