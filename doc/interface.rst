@@ -340,7 +340,8 @@ Top registers
      - RO
      - 0
      - bits 1:0 state (0 IDLE, 1 ARMED, 2 TRIGGERED, 3 STOPPED),
-       bit 2 wrapped, bit 3 trigger address valid
+       bit 2 wrapped (set when the write address wraps from 2,047 to
+       0), bit 3 trigger address valid
    * - 0x04
      - ``TRIGGER_ADDR``
      - RO
@@ -438,6 +439,11 @@ Configuration written while armed
   symbol is matched either wholly against the old values or wholly against
   the new ones.
 
+A trace or histogram read written while one is busy
+  A ``TRACE_READ`` or ``HIST_READ`` written while a read of its kind is
+  busy is served after it. The busy bit stays set, and the data registers
+  end with the later read.
+
 Two commands in one ``CAPTURE_CMD`` write
   Stop wins over arm, and the arm is then ignored. A clear runs alongside
   either.
@@ -469,13 +475,16 @@ Resets alone
        keep their lock. The ring and its registers keep their values, and
        the configuration is copied into the core domain again. A trace or
        histogram read, ``CAPTURE_CMD`` or ``ALLOC_WRITE`` that the reset
-       cuts is held and served after it ends, as if written then.
+       cuts is held and served after it ends, as if written then. The
+       trace entries are kept, and both MTP allocation tables (pending and
+       active) are cleared.
      - a credit in the first cycle is ignored; a trace read is served (the
        capture is IDLE); a histogram read waits for the clear
    * - ``ring_rst_n``
      - every register returns to its reset value and is pushed into the rx
        and core copies; packets in flight are dropped. Lane data, FIFOs,
-       trace and histograms are not touched, and ``lane_ready`` stays high.
+       trace, histograms and the MTP allocation tables are not touched,
+       and ``lane_ready`` stays high.
      - a packet that starts in the first ring cycle after the release is
        dropped, and one that starts in any later cycle is answered
 

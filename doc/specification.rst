@@ -188,14 +188,16 @@ block_sync
   the lock state.
 
 fec_frame
-  Frame lock and de-interleave. After block lock, the first control block is
-  taken as block 0 and the lane has frame lock. From then the block count
-  runs modulo 30. A control block at a position other than 0, or a data
-  block at position 0, drops frame lock, and the next control block is
-  searched for. Losing block lock drops frame lock too. A frame that is not
-  received whole under frame lock is discarded. Output: frame-aligned 20-bit
-  words with their index 0 to 197, and a mark on the first word of a frame
-  that does not follow the previous output frame without a break.
+  Frame lock and de-interleave. The first control block after the block
+  that completes block lock is taken as block 0, and the lane has frame
+  lock. From then the block count runs modulo 30. A control block at a
+  position other than 0, or a data block at position 0, drops frame lock,
+  and the next control block is searched for. Losing block lock drops frame
+  lock too. A frame that is not received whole under frame lock is
+  discarded, and so is a frame in which lock is lost at any of its blocks.
+  Output: frame-aligned 20-bit words with their index 0 to 197, and a mark
+  on the first word of a frame that does not follow the previous output
+  frame without a break.
   ``lane_locked`` is block lock and frame lock together.
 
 fec_syndrome
@@ -238,7 +240,8 @@ fec_correct
 descramble
   Rebuilds the 132-bit blocks from the corrected frame words, strips the
   sync headers and the parity, and descrambles the payload with the lane's
-  seed. A new seed takes effect at the next frame start.
+  seed. A new seed applies from the first frame that descramble starts
+  after the copy lands.
 
 payload_pack
   Splits the payload into 32-bit words with their tags as listed under
@@ -457,11 +460,12 @@ trace_ctrl
   symbol store nothing. The first trigger in ARMED enters TRIGGERED and
   holds the trigger entry address: the address of the entry that holds the
   symbol presented with the trigger, or of the next stored entry if that
-  symbol is not stored. After ``post_trigger_count`` more entries the
-  capture stops. A stop command enters STOPPED at once, from any state. A
-  command takes effect in the core cycle in which it arrives, and the symbol
-  of that cycle is not stored. An arm clears the trigger-valid flag. A trace read-out
-  over the ring is served only in IDLE or STOPPED.
+  symbol is not stored. After ``post_trigger_count`` more entries, counted
+  with the value in effect at the trigger, the capture stops. A stop
+  command enters STOPPED at once, from any state. A command takes effect
+  in the core cycle in which it arrives, and the symbol of that cycle is
+  not stored. An arm clears the trigger-valid flag. A trace read-out over
+  the ring is served only in IDLE or STOPPED.
 
 trace_write
   Two register stages: stage one beside the centre column, and stage two in
