@@ -27,15 +27,16 @@ module deskew (
 
   // HOLD LIMITS
   // Held AMs are dropped once a lane without an AM has had HOLD_WORDS words discarded, which
-  // measures the hold along the line and so serves every rx rate. SILENT_CYCLES covers a lane
-  // that is locked but has no word yet. It counts only while a held lane's skid buffer is
-  // full, which takes 7 words behind the AM and so stretches with the rx period, and it must
-  // stay under the time that lane's elastic FIFO takes to fill at 1.000 ns. Both limits
-  // assume that little stands behind a held AM when the hold starts, so an AM is held only in
-  // a lane whose skid buffer has run empty since deskew left ALIGNED (drained); in a lane that
-  // still carries its share of the skew, the AM is discarded like any other word.
+  // measures the hold along the line and so serves every rx rate, or once the hold has lasted
+  // HOLD_CYCLES cycles with a held lane's skid buffer full. That count is not restarted by the
+  // words of a lane that passes a few words and then falls silent, and it stretches with the rx
+  // period because the skid buffer takes 7 words behind the AM to fill. It must stay under the
+  // time that a held lane's elastic FIFO takes to fill at 1.000 ns. Both limits assume that
+  // little stands behind a held AM when the hold starts, so an AM is held only in a lane whose
+  // skid buffer has run empty since deskew left ALIGNED (drained); in a lane that still carries
+  // its share of the skew, the AM is discarded like any other word.
   localparam int HOLD_WORDS = 24;
-  localparam int SILENT_CYCLES = 40;
+  localparam int HOLD_CYCLES = 41;
 
   logic       all_ready;
   logic [3:0] head_am;
@@ -48,7 +49,7 @@ module deskew (
   logic       backed_up;               // a held lane's skid buffer is full
   logic [3:0] passing;                 // lanes whose head is discarded past held AMs
   logic [3:0][4:0] passed_count;
-  logic [3:0][5:0] silent_count;      // backed-up cycles since the lane's last discarded word
+  logic [5:0] backed_count;           // hold cycles with a held lane's skid buffer full
   logic       hold_expired;
   logic       emit;
   logic [3:0] symbol_clk;
@@ -86,26 +87,24 @@ module deskew (
   assign backed_up = |(held & word_full);
 
   always_comb begin
-    hold_expired = 1'b0;
+    hold_expired = backed_count == 6'(HOLD_CYCLES);
     for (int k = 0; k < 4; k++) begin
-      hold_expired = hold_expired || passed_count[k] == 5'(HOLD_WORDS) || silent_count[k] == 6'(SILENT_CYCLES);
+      hold_expired = hold_expired || passed_count[k] == 5'(HOLD_WORDS);
     end
   end
 
-  // A lane stops counting once its own AM reaches the head, and it keeps that AM until the
-  // hold ends.
+  // A lane stops counting words once its own AM reaches the head, and it keeps that AM until
+  // the hold ends.
   always_ff @(posedge clk) begin
     if (!rst_n || !holding || hold_expired) begin
       passed_count <= '0;
-      silent_count <= '0;
+      backed_count <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         passed_count[k] <= passed_count[k] + 5'(passing[k]);
-        if (passing[k] || held[k]) begin
-          silent_count[k] <= 6'd0;
-        end else if (backed_up) begin
-          silent_count[k] <= silent_count[k] + 6'd1;
-        end
+      end
+      if (backed_up) begin
+        backed_count <= backed_count + 6'd1;
       end
     end
   end
