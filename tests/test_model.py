@@ -378,6 +378,41 @@ class TopTest(unittest.TestCase):
             self.assertIsNone(result.presentation[f])
         self.assertEqual(len(result.alignments), len(damaged) + 1)
 
+    def test_frame_lock_loss_keeps_block_lock(self):
+        result = cases.run(cases.framelock())
+        self.assertEqual(cases.skew_bits(result.case), cases.LOWRATE_SKEW_BITS)
+        for k, f, block in cases.FRAMELOCK_LOSSES:
+            self.assertNotEqual(k, 0)
+            self.assertNotIn(f, result.lanes[k].frames)
+            self.assertIn(f - 1, result.lanes[k].frames)
+            self.assertIn(f + 1, result.lanes[k].frames)
+            self.assertEqual(result.presentation[f - 1], "certain")
+            self.assertIsNone(result.presentation[f])
+            self.assertEqual(result.presentation[f + 1], "certain")
+        self.assertEqual({block == 0 for _, _, block in cases.FRAMELOCK_LOSSES}, {True, False})
+        damaged = [f for _, f, _ in cases.FRAMELOCK_LOSSES]
+        self.assertTrue(all(later - earlier >= 3 for earlier, later in zip(damaged, damaged[1:])))
+        for k, received in enumerate(result.lanes):
+            self.assertEqual(received.block_losses, [])
+            expected = sum(1 for lane_number, _, _ in cases.FRAMELOCK_LOSSES if lane_number == k)
+            self.assertEqual(received.drops(), expected)
+        self.assertEqual(len(result.alignments), len(cases.FRAMELOCK_LOSSES) + 1)
+
+    def test_twoloss_presents_the_frames_between(self):
+        result = cases.run(cases.twoloss())
+        self.assertLess(cases.skew_bits(result.case), cases.TWOLOSS_SKEW_BITS)
+        for first, second, f, distance in cases.TWOLOSS_PAIRS:
+            self.assertNotEqual(first, second)
+            self.assertIsNone(result.presentation[f])
+            self.assertIsNone(result.presentation[f + distance])
+            for between in range(f + 1, f + distance):
+                self.assertEqual(result.whole[between], 0xF)
+                self.assertEqual(result.presentation[between], "certain")
+            self.assertIn(f + 1, result.alignments)
+        self.assertIn(3, {distance for _, _, _, distance in cases.TWOLOSS_PAIRS})
+        self.assertEqual(len({(first, second) for first, second, _, _ in cases.TWOLOSS_PAIRS}),
+                         len(cases.TWOLOSS_PAIRS))
+
     def test_lowrate_skew_is_four_blocks(self):
         case = cases.lowrate()
         starts = [s * frame.WORD_BITS + o for s, o in zip(case.skew, case.offsets)]

@@ -213,6 +213,7 @@ class Case:
         self.post_trigger_count = 0
         self.capture_flags = 0
         self.expected_lock_losses = [0] * LANES
+        self.swapped_headers = set()
         self.overlaps = []
         self.link = Link(self.rng, frames + 1)
 
@@ -243,6 +244,14 @@ class Case:
         for i in range(4):
             if (change >> i) & 1:
                 self.flip(k, f, block * frame.BLOCK_BITS + i)
+
+    # A loss of frame lock alone: block 0 is sent with a data header, or a later block with a control
+    # header, so the lane keeps block lock and takes frame lock again at block 0 of frame f + 1.
+    def frame_lock_loss(self, k, f, block):
+        value = frame.HEADER_DATA if block == 0 else frame.HEADER_CONTROL
+        self.header(k, f * frame.BLOCKS + block, value)
+        self.swapped_headers.add((k, f, block))
+        self.expected_lock_losses[k] += 1
 
     def sparse_errors(self, first, last, step):
         for f in range(first, last + 1, step):
@@ -401,15 +410,22 @@ def lanestop():
     return case
 
 
-# The latest lane lies LOWRATE_SKEW_BITS (four blocks, 16 payload words) behind the earliest.
+# The latest lane (lane 2) lies LOWRATE_SKEW_BITS (four blocks, 16 payload words) behind the
+# earliest (lane 0), with lanes 1 and 3 between.
 LOWRATE_SKEW_BITS = 4 * frame.BLOCK_BITS
+LOWRATE_SKEW = (0, 12, 26, 20)
+LOWRATE_OFFSETS = (5, 0, 13, 17)
+
+
+def skew_bits(case):
+    starts = [s * frame.WORD_BITS + o for s, o in zip(case.skew, case.offsets)]
+    return max(starts) - min(starts)
 
 
 def lowrate():
-    case = Case("lowrate", 28, 707, (0, 12, 26, 20), (5, 0, 13, 17))
-    starts = [s * frame.WORD_BITS + o for s, o in zip(case.skew, case.offsets)]
-    if max(starts) - min(starts) != LOWRATE_SKEW_BITS:
-        raise CaseError("lowrate: skew of %d bits" % (max(starts) - min(starts)))
+    case = Case("lowrate", 28, 707, LOWRATE_SKEW, LOWRATE_OFFSETS)
+    if skew_bits(case) != LOWRATE_SKEW_BITS:
+        raise CaseError("lowrate: skew of %d bits" % skew_bits(case))
     case.comparator_plan = [(0, top.KIND_DATA, 0, (12, 40), full_mask())]
     case.post_trigger_count = 1200
     return case
@@ -426,6 +442,43 @@ def lockloss():
         for block in range(f * frame.BLOCKS + first, f * frame.BLOCKS + first + 4):
             case.header(k, block, 0x0)
         case.expected_lock_losses[k] += 1
+    case.comparator_plan = [(0, top.KIND_DATA, 0, (0, 4), 0)]
+    case.post_trigger_count = 2047
+    return case
+
+
+# Losses of frame lock alone (lane, frame, block) with the lowrate skew, none in lane 0, which is
+# the earliest. The lanes that keep lock carry their share of the skew when the link breaks. The
+# losses lie three or more frames apart, so that every lane delivers the AM of the frame after each
+# loss.
+FRAMELOCK_LOSSES = [(2, 3, 0), (1, 6, 0), (3, 9, 17), (2, 13, 1), (1, 17, 29), (3, 20, 0)]
+
+
+def framelock():
+    case = Case("framelock", 30, 1010, LOWRATE_SKEW, LOWRATE_OFFSETS)
+    if skew_bits(case) != LOWRATE_SKEW_BITS:
+        raise CaseError("framelock: skew of %d bits" % skew_bits(case))
+    for k, f, block in FRAMELOCK_LOSSES:
+        case.frame_lock_loss(k, f, block)
+    case.comparator_plan = [(0, top.KIND_DATA, 0, (0, 4), 0)]
+    case.post_trigger_count = 2047
+    return case
+
+
+# Pairs of frame lock losses (lane a, lane b, frame, distance): lane a loses frame lock in the frame
+# and lane b in the frame that lies the distance after it, each on a data header in block 0. With a
+# distance of 2 the frame between is the only one that every lane receives whole.
+TWOLOSS_PAIRS = [(1, 2, 3, 2), (3, 0, 9, 2), (0, 3, 15, 3), (2, 1, 22, 2)]
+TWOLOSS_SKEW_BITS = 200
+
+
+def twoloss():
+    case = Case("twoloss", 31, 1111, (0, 5, 2, 8), (6, 13, 2, 19))
+    if skew_bits(case) >= TWOLOSS_SKEW_BITS:
+        raise CaseError("twoloss: skew of %d bits" % skew_bits(case))
+    for first, second, f, distance in TWOLOSS_PAIRS:
+        case.frame_lock_loss(first, f, 0)
+        case.frame_lock_loss(second, f + distance, 0)
     case.comparator_plan = [(0, top.KIND_DATA, 0, (0, 4), 0)]
     case.post_trigger_count = 2047
     return case
@@ -595,6 +648,8 @@ def all_cases():
         lockloss(),
         lane2_hold(),
         phases(),
+        framelock(),
+        twoloss(),
     ]
 
 
@@ -632,7 +687,7 @@ def check_headers(case, k, f, bits):
     for block in range(frame.BLOCKS):
         header = frame.header_value(bits, block * frame.BLOCK_BITS)
         sent = frame.HEADER_CONTROL if block == 0 else frame.HEADER_DATA
-        if header != sent and frame.header_valid(header):
+        if header != sent and frame.header_valid(header) and (k, f, block) not in case.swapped_headers:
             raise CaseError("%s lane %d frame %d: header of block %d turned into the other type"
                             % (case.name, k, f, block))
 
