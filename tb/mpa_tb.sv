@@ -635,6 +635,95 @@ module mpa_tb;
     run_link("uhbr13_");
   endtask
 
+  // Trace writes from first_write on, counted by the frame of their symbol.
+  function automatic void stored_per_frame(int first_write, output int count [MAX_FRAMES], output int last_frame);
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      count[f] = 0;
+    end
+    last_frame = -1;
+    foreach (write_symbol[i]) begin
+      if (i >= first_write && write_symbol[i] >= 0) begin
+        count[bench::symbol_frame(write_symbol[i])]++;
+        last_frame = bench::symbol_frame(write_symbol[i]);
+      end
+    end
+  endfunction
+
+  // RUN: FRAME LOCK LOSSES
+  // The ppm runs go on at 1.000 ns with the framelock case: lanes 1 to 3 in turn lose frame lock
+  // alone for one frame and keep block lock, while lane 0 runs 16 words ahead of lane 2. When the
+  // link breaks, lane 0 still holds its share of the skew behind its AM of the damaged frame, and
+  // a hold on that AM would overflow its elastic FIFO before the hold limits end it.
+  task automatic run_framelock(string phase);
+    bit reached;
+    logic [31:0] link_count;
+    logic [31:0] trigger_address;
+    logic [31:0] write_address;
+    int count [MAX_FRAMES];
+    int mark;
+    int last_frame;
+    int losses;
+    int broken;
+    int read_word;
+    bit overflow;
+    string drops;
+
+    replay("framelock", 1.0);
+    program_case(1'b1);
+    wait_aligned(200, reached);
+    check(reached, {phase, "framelock_aligned"});
+
+    // The lanes lose lock once more when their files run out, so the count
+    // is read before the last whole frame starts.
+    wait_case_events_done();
+    ring_read(0, LINK_COUNT, link_count);
+    read_word = lane_word(0);
+    snapshot_lanes();
+    bench::check_counters_against_model();
+    overflow = 1'b0;
+    drops = "";
+    for (int k = 0; k < 4; k++) begin
+      overflow |= lane_drops[k][23:16] != 8'd0;
+      drops = {drops, $sformatf(" 0x%08x", lane_drops[k])};
+    end
+    check(!overflow, {phase, "framelock_no_overflow"}, {"DROPS of lanes 0 to 3:", drops});
+
+    wait_capture_state(STATE_STOPPED, 400, reached);
+    check(reached, {phase, "framelock_capture_stopped"});
+    ring_read(0, TRIGGER_ADDR, trigger_address);
+    ring_read(0, WRITE_ADDR, write_address);
+    mark = arm_marks[arm_marks.size()-1];
+    bench::analyse_trace(mark, trace_log.size());
+    check(trace_mismatches == 0 && segments.size() > 0 && segments[0].frame == 0, {phase, "framelock_trace"},
+          $sformatf("%0d entries equal the model in %0d segments, %0d mismatches", trace_log.size() - mark,
+                    segments.size(), trace_mismatches));
+    bench::check_segments_against_model({phase, "framelock_realignments_as_model"});
+
+    // PER LOSS
+    stored_per_frame(mark, count, last_frame);
+    losses = 0;
+    broken = 0;
+    for (int f = 1; f + 1 < frames && f + 1 <= last_frame; f++) begin
+      if (frame_status[f][3:0] != 4'hF) begin
+        losses++;
+        if (count[f-1] != FRAME_STORED || count[f] != 0 || count[f+1] != FRAME_STORED) begin
+          broken++;
+        end
+        $display("frame lock loss in frame %0d: %0d, %0d and %0d symbols stored of frames %0d to %0d", f,
+                 count[f-1], count[f], count[f+1], f - 1, f + 1);
+      end
+    end
+    check(losses == FRAMELOCK_LOSSES && broken == 0, {phase, "framelock_frames_around_loss"},
+          $sformatf("%0d of %0d losses in the capture leave the frame before or after short", broken, losses));
+    check(link_count[15:0] == 16'(FRAMELOCK_LOSSES) && read_word < bench::frame_start_word(frames - 1),
+          {phase, "framelock_realignments"}, $sformatf("LINK_COUNT 0x%08x at lane 0 word %0d, %0d frame lock losses",
+                                                       link_count, read_word, FRAMELOCK_LOSSES));
+    check(trigger_address[10:0] == params[21][10:0] && write_address[10:0] == params[22][10:0],
+          {phase, "framelock_trigger_and_stop"}, $sformatf("TRIGGER_ADDR %0d, WRITE_ADDR %0d, model %0d and %0d",
+                                                           trigger_address[10:0], write_address[10:0], params[21],
+                                                           params[22]));
+  endtask
+
   // RUN: LANE BEYOND THE SKEW
   // The ppm_plus run goes on with lane 3 a further LATE_LANE_WORDS rx cycles behind, about 60
   // behind lane 0. Lane 3 then has about 30 words discarded past the other lanes' held AMs
@@ -1362,6 +1451,76 @@ module mpa_tb;
                                      trace_log.size() - mark, params[22]));
     check(state[3:0] == params[23][3:0], "lockloss_status",
           $sformatf("CAPTURE_STATUS 0x%x, model 0x%x", state[3:0], params[23][3:0]));
+  endtask
+
+  // The lanestop run goes on with the twoloss case, in which two lanes lose frame lock two or three
+  // frames apart. The frame after the first loss reaches deskew whole in every lane while the second
+  // lane's lane_locked is already low, and it must be stored whole.
+  task automatic run_twoloss();
+    bit reached;
+    logic [31:0] link_count;
+    logic [31:0] trigger_address;
+    logic [31:0] write_address;
+    int count [MAX_FRAMES];
+    int mark;
+    int last_frame;
+    int losses;
+    int between;
+    int short_frames;
+    int damaged;
+    int read_word;
+    string seen;
+
+    replay("twoloss", 1.0);
+    program_case(1'b1);
+    wait_aligned(200, reached);
+    check(reached, "twoloss_aligned");
+    wait_case_events_done();
+    ring_read(0, LINK_COUNT, link_count);
+    read_word = lane_word(0);
+    snapshot_lanes();
+    bench::check_counters_against_model();
+
+    wait_capture_state(STATE_STOPPED, 400, reached);
+    check(reached, "twoloss_capture_stopped");
+    ring_read(0, TRIGGER_ADDR, trigger_address);
+    ring_read(0, WRITE_ADDR, write_address);
+    mark = arm_marks[arm_marks.size()-1];
+    bench::analyse_trace(mark, trace_log.size());
+    check(trace_mismatches == 0 && segments.size() > 0 && segments[0].frame == 0, "twoloss_trace",
+          $sformatf("%0d entries equal the model in %0d segments, %0d mismatches", trace_log.size() - mark,
+                    segments.size(), trace_mismatches));
+    bench::check_segments_against_model("twoloss_realignments_as_model");
+
+    // FRAMES BETWEEN LOSSES
+    // The whole frames between two damaged frames that lie at most three frames apart.
+    stored_per_frame(mark, count, last_frame);
+    losses = 0;
+    between = 0;
+    short_frames = 0;
+    seen = "";
+    damaged = -1;
+    for (int f = 1; f + 1 < frames; f++) begin
+      if (frame_status[f][3:0] != 4'hF) begin
+        losses++;
+        for (int g = damaged + 1; damaged >= 0 && f - damaged <= 3 && g < f && g <= last_frame; g++) begin
+          between++;
+          seen = {seen, $sformatf(" %0d (%0d)", g, count[g])};
+          if (count[g] != FRAME_STORED) begin
+            short_frames++;
+          end
+        end
+        damaged = f;
+      end
+    end
+    check(between == TWOLOSS_BETWEEN && short_frames == 0, "twoloss_frame_between_stored",
+          $sformatf("%0d of %0d frames between losses stored short; frame (symbols stored):%s", short_frames, between,
+                    seen));
+    check(link_count[15:0] == 16'(losses) && read_word < bench::frame_start_word(frames - 1), "twoloss_realignments",
+          $sformatf("LINK_COUNT 0x%08x at lane 0 word %0d, %0d frame lock losses", link_count, read_word, losses));
+    check(trigger_address[10:0] == params[21][10:0] && write_address[10:0] == params[22][10:0],
+          "twoloss_trigger_and_stop", $sformatf("TRIGGER_ADDR %0d, WRITE_ADDR %0d, model %0d and %0d",
+                                                trigger_address[10:0], write_address[10:0], params[21], params[22]));
   endtask
 
   // RUN: RX RESETS
@@ -2426,6 +2585,7 @@ module mpa_tb;
       run_link();
       if (test_name != "rates") begin
         run_lowrate();
+        run_framelock(test_name == "ppm_plus" ? "plus_" : "minus_");
       end
       if (test_name == "ppm_plus") begin
         run_late_lane();
@@ -2459,6 +2619,7 @@ module mpa_tb;
       run_lanestop();
       replay("lockloss", 1.0);
       run_lockloss();
+      run_twoloss();
       bench::finish_run();
     end else if (test_name == "rx_resets") begin
       run_rx_resets();

@@ -145,6 +145,8 @@ package mpa_tb_model;
   localparam int RELOCK_FRAMES = 6;                  // lane whose correction is switched off
   localparam int ALIGN_FRAMES = 5;                   // line frames by which the link must be aligned
   localparam int LOCKLOSS_LOSSES = 5;
+  localparam int FRAMELOCK_LOSSES = 6;
+  localparam int TWOLOSS_BETWEEN = 5;                // whole frames between the losses of a pair
   localparam int LATE_LANE_WORDS = 33;               // lane 3's further lag, rx cycles
   localparam int LATE_LANE_FRAMES = 9;
   localparam int ADDED_SLOT = 55;
