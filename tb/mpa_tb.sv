@@ -814,6 +814,7 @@ module mpa_tb;
   // credit is granted meanwhile, so each lane's event FIFO fills and drops what follows. Then arm,
   // stop and clear arrive in one command while capture runs: stop wins over arm, and the clear
   // runs alongside. A histogram read posted right behind it must be served after the clear.
+  // Last, each lane in turn takes a read that is pending while a clear runs over its word.
   task automatic run_clear();
     bit reached;
     int tickets[$];
@@ -947,6 +948,75 @@ module mpa_tb;
     check(trace_log.size() == writes_at_stop, "no_writes_after_stop",
           $sformatf("%0d trace writes after STOPPED was read", trace_log.size() - writes_at_stop));
     check_hist_ring_sample_shadow("hist_ring");
+
+    // READS PENDING DURING A CLEAR
+    for (int k = 0; k < 4; k++) begin
+      read_during_clear(k);
+    end
+  endtask
+
+  // The burst case counts a single word per lane, and no such word can be the one that a clear
+  // writes when a read reaches it, so each lane replays the phases case, whose histograms hold
+  // counts at word 60 or above. The clear command and the read cross into the core through
+  // handshakes of the same depth. A read whose packet starts n ring cycles after the clear's
+  // therefore reaches the histogram as the clear writes word 10n, which is at least 60 because a
+  // packet takes six cycles. The read asks for that word, so a read served during the clear
+  // returns its count from before the clear.
+  task automatic read_during_clear(int lane);
+    bit reached;
+    int tickets[$];
+    int word;
+    int distance;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [63:0] value;
+    logic [63:0] counted;
+    realtime command_time;
+    realtime cleared;
+    realtime clear_end;
+    realtime answered;
+    int words_per_ring;
+
+    replay("phases", 1.0);
+    program_case(1'b0);
+    wait_aligned(200, reached);
+    check(reached, $sformatf("clear_read_aligned_lane%0d", lane));
+    wait_case_events_done();
+
+    words_per_ring = int'(RING_PERIOD / core_period);
+    word = -1;
+    for (int w = 6 * words_per_ring; w < 128 && word < 0; w += words_per_ring) begin
+      if (bench::hist_value_at(lane, w, $realtime) != 64'd0) begin
+        word = w;
+      end
+    end
+    if (word < 0) begin
+      fail($sformatf("read_during_clear_lane%0d", lane), "no counted word that a clear can meet a read at");
+      return;
+    end
+    distance = word / words_per_ring;
+
+    command_time = $realtime;
+    tickets.push_back(bench::post_write(0, CAPTURE_CMD, CMD_CLEAR));
+    tickets.push_back(ring_requests::post(3'd0, RING_OP_WRITE, HIST_READ, {22'd0, 2'(lane), 1'b0, 7'(word)}, 1'b0, 6,
+                                          distance - 6));
+    foreach (tickets[i]) begin
+      collect(tickets[i], data);
+    end
+    poll_top(READ_STATUS, 32'h6, 32'h0, 40, status, reached);
+    answered = $realtime;
+    ring_read(0, HIST_DATA0, data);
+    value[31:0] = data;
+    ring_read(0, HIST_DATA1, data);
+    value[63:32] = data;
+
+    cleared = bench::find_hist_clear(lane, command_time);
+    clear_end = cleared + 127.0 * core_period;
+    counted = bench::hist_value_at(lane, word, cleared - 0.1);
+    check(reached && cleared > 0.0 && counted != 64'd0 && bench::hist_value_held(lane, word, value, clear_end, answered),
+          $sformatf("read_during_clear_lane%0d", lane),
+          $sformatf("word %0d read 0x%016x, held 0x%016x before the clear and 0x%016x when answered", word, value,
+                    counted, bench::hist_value_at(lane, word, answered)));
   endtask
 
   // Ring reads compared with the histogram as its SRAM writes left it.
