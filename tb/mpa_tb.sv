@@ -635,6 +635,95 @@ module mpa_tb;
     run_link("uhbr13_");
   endtask
 
+  // Trace writes from first_write on, counted by the frame of their symbol.
+  function automatic void stored_per_frame(int first_write, output int count [MAX_FRAMES], output int last_frame);
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      count[f] = 0;
+    end
+    last_frame = -1;
+    foreach (write_symbol[i]) begin
+      if (i >= first_write && write_symbol[i] >= 0) begin
+        count[bench::symbol_frame(write_symbol[i])]++;
+        last_frame = bench::symbol_frame(write_symbol[i]);
+      end
+    end
+  endfunction
+
+  // RUN: FRAME LOCK LOSSES
+  // The ppm runs go on at 1.000 ns with the framelock case: lanes 1 to 3 in turn lose frame lock
+  // alone for one frame and keep block lock, while lane 0 runs 16 words ahead of lane 2. When the
+  // link breaks, lane 0 still holds its share of the skew behind its AM of the damaged frame, and
+  // a hold on that AM would overflow its elastic FIFO before the hold limits end it.
+  task automatic run_framelock(string phase);
+    bit reached;
+    logic [31:0] link_count;
+    logic [31:0] trigger_address;
+    logic [31:0] write_address;
+    int count [MAX_FRAMES];
+    int mark;
+    int last_frame;
+    int losses;
+    int broken;
+    int read_word;
+    bit overflow;
+    string drops;
+
+    replay("framelock", 1.0);
+    program_case(1'b1);
+    wait_aligned(200, reached);
+    check(reached, {phase, "framelock_aligned"});
+
+    // The lanes lose lock once more when their files run out, so the count
+    // is read before the last whole frame starts.
+    wait_case_events_done();
+    ring_read(0, LINK_COUNT, link_count);
+    read_word = lane_word(0);
+    snapshot_lanes();
+    bench::check_counters_against_model();
+    overflow = 1'b0;
+    drops = "";
+    for (int k = 0; k < 4; k++) begin
+      overflow |= lane_drops[k][23:16] != 8'd0;
+      drops = {drops, $sformatf(" 0x%08x", lane_drops[k])};
+    end
+    check(!overflow, {phase, "framelock_no_overflow"}, {"DROPS of lanes 0 to 3:", drops});
+
+    wait_capture_state(STATE_STOPPED, 400, reached);
+    check(reached, {phase, "framelock_capture_stopped"});
+    ring_read(0, TRIGGER_ADDR, trigger_address);
+    ring_read(0, WRITE_ADDR, write_address);
+    mark = arm_marks[arm_marks.size()-1];
+    bench::analyse_trace(mark, trace_log.size());
+    check(trace_mismatches == 0 && segments.size() > 0 && segments[0].frame == 0, {phase, "framelock_trace"},
+          $sformatf("%0d entries equal the model in %0d segments, %0d mismatches", trace_log.size() - mark,
+                    segments.size(), trace_mismatches));
+    bench::check_segments_against_model({phase, "framelock_realignments_as_model"});
+
+    // PER LOSS
+    stored_per_frame(mark, count, last_frame);
+    losses = 0;
+    broken = 0;
+    for (int f = 1; f + 1 < frames && f + 1 <= last_frame; f++) begin
+      if (frame_status[f][3:0] != 4'hF) begin
+        losses++;
+        if (count[f-1] != FRAME_STORED || count[f] != 0 || count[f+1] != FRAME_STORED) begin
+          broken++;
+        end
+        $display("frame lock loss in frame %0d: %0d, %0d and %0d symbols stored of frames %0d to %0d", f,
+                 count[f-1], count[f], count[f+1], f - 1, f + 1);
+      end
+    end
+    check(losses == FRAMELOCK_LOSSES && broken == 0, {phase, "framelock_frames_around_loss"},
+          $sformatf("%0d of %0d losses in the capture leave the frame before or after short", broken, losses));
+    check(link_count[15:0] == 16'(FRAMELOCK_LOSSES) && read_word < bench::frame_start_word(frames - 1),
+          {phase, "framelock_realignments"}, $sformatf("LINK_COUNT 0x%08x at lane 0 word %0d, %0d frame lock losses",
+                                                       link_count, read_word, FRAMELOCK_LOSSES));
+    check(trigger_address[10:0] == params[21][10:0] && write_address[10:0] == params[22][10:0],
+          {phase, "framelock_trigger_and_stop"}, $sformatf("TRIGGER_ADDR %0d, WRITE_ADDR %0d, model %0d and %0d",
+                                                           trigger_address[10:0], write_address[10:0], params[21],
+                                                           params[22]));
+  endtask
+
   // RUN: LANE BEYOND THE SKEW
   // The ppm_plus run goes on with lane 3 a further LATE_LANE_WORDS rx cycles behind, about 60
   // behind lane 0. Lane 3 then has about 30 words discarded past the other lanes' held AMs
@@ -814,6 +903,7 @@ module mpa_tb;
   // credit is granted meanwhile, so each lane's event FIFO fills and drops what follows. Then arm,
   // stop and clear arrive in one command while capture runs: stop wins over arm, and the clear
   // runs alongside. A histogram read posted right behind it must be served after the clear.
+  // Last, each lane in turn takes a read that is pending while a clear runs over its word.
   task automatic run_clear();
     bit reached;
     int tickets[$];
@@ -947,6 +1037,75 @@ module mpa_tb;
     check(trace_log.size() == writes_at_stop, "no_writes_after_stop",
           $sformatf("%0d trace writes after STOPPED was read", trace_log.size() - writes_at_stop));
     check_hist_ring_sample_shadow("hist_ring");
+
+    // READS PENDING DURING A CLEAR
+    for (int k = 0; k < 4; k++) begin
+      read_during_clear(k);
+    end
+  endtask
+
+  // The burst case counts a single word per lane, and no such word can be the one that a clear
+  // writes when a read reaches it, so each lane replays the phases case, whose histograms hold
+  // counts at word 60 or above. The clear command and the read cross into the core through
+  // handshakes of the same depth. A read whose packet starts n ring cycles after the clear's
+  // therefore reaches the histogram as the clear writes word 10n, which is at least 60 because a
+  // packet takes six cycles. The read asks for that word, so a read served during the clear
+  // returns its count from before the clear.
+  task automatic read_during_clear(int lane);
+    bit reached;
+    int tickets[$];
+    int word;
+    int distance;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [63:0] value;
+    logic [63:0] counted;
+    realtime command_time;
+    realtime cleared;
+    realtime clear_end;
+    realtime answered;
+    int words_per_ring;
+
+    replay("phases", 1.0);
+    program_case(1'b0);
+    wait_aligned(200, reached);
+    check(reached, $sformatf("clear_read_aligned_lane%0d", lane));
+    wait_case_events_done();
+
+    words_per_ring = int'(RING_PERIOD / core_period);
+    word = -1;
+    for (int w = 6 * words_per_ring; w < 128 && word < 0; w += words_per_ring) begin
+      if (bench::hist_value_at(lane, w, $realtime) != 64'd0) begin
+        word = w;
+      end
+    end
+    if (word < 0) begin
+      fail($sformatf("read_during_clear_lane%0d", lane), "no counted word that a clear can meet a read at");
+      return;
+    end
+    distance = word / words_per_ring;
+
+    command_time = $realtime;
+    tickets.push_back(bench::post_write(0, CAPTURE_CMD, CMD_CLEAR));
+    tickets.push_back(ring_requests::post(3'd0, RING_OP_WRITE, HIST_READ, {22'd0, 2'(lane), 1'b0, 7'(word)}, 1'b0, 6,
+                                          distance - 6));
+    foreach (tickets[i]) begin
+      collect(tickets[i], data);
+    end
+    poll_top(READ_STATUS, 32'h6, 32'h0, 40, status, reached);
+    answered = $realtime;
+    ring_read(0, HIST_DATA0, data);
+    value[31:0] = data;
+    ring_read(0, HIST_DATA1, data);
+    value[63:32] = data;
+
+    cleared = bench::find_hist_clear(lane, command_time);
+    clear_end = cleared + 127.0 * core_period;
+    counted = bench::hist_value_at(lane, word, cleared - 0.1);
+    check(reached && cleared > 0.0 && counted != 64'd0 && bench::hist_value_held(lane, word, value, clear_end, answered),
+          $sformatf("read_during_clear_lane%0d", lane),
+          $sformatf("word %0d read 0x%016x, held 0x%016x before the clear and 0x%016x when answered", word, value,
+                    counted, bench::hist_value_at(lane, word, answered)));
   endtask
 
   // Ring reads compared with the histogram as its SRAM writes left it.
@@ -1362,6 +1521,76 @@ module mpa_tb;
                                      trace_log.size() - mark, params[22]));
     check(state[3:0] == params[23][3:0], "lockloss_status",
           $sformatf("CAPTURE_STATUS 0x%x, model 0x%x", state[3:0], params[23][3:0]));
+  endtask
+
+  // The lanestop run goes on with the twoloss case, in which two lanes lose frame lock two or three
+  // frames apart. The frame after the first loss reaches deskew whole in every lane while the second
+  // lane's lane_locked is already low, and it must be stored whole.
+  task automatic run_twoloss();
+    bit reached;
+    logic [31:0] link_count;
+    logic [31:0] trigger_address;
+    logic [31:0] write_address;
+    int count [MAX_FRAMES];
+    int mark;
+    int last_frame;
+    int losses;
+    int between;
+    int short_frames;
+    int damaged;
+    int read_word;
+    string seen;
+
+    replay("twoloss", 1.0);
+    program_case(1'b1);
+    wait_aligned(200, reached);
+    check(reached, "twoloss_aligned");
+    wait_case_events_done();
+    ring_read(0, LINK_COUNT, link_count);
+    read_word = lane_word(0);
+    snapshot_lanes();
+    bench::check_counters_against_model();
+
+    wait_capture_state(STATE_STOPPED, 400, reached);
+    check(reached, "twoloss_capture_stopped");
+    ring_read(0, TRIGGER_ADDR, trigger_address);
+    ring_read(0, WRITE_ADDR, write_address);
+    mark = arm_marks[arm_marks.size()-1];
+    bench::analyse_trace(mark, trace_log.size());
+    check(trace_mismatches == 0 && segments.size() > 0 && segments[0].frame == 0, "twoloss_trace",
+          $sformatf("%0d entries equal the model in %0d segments, %0d mismatches", trace_log.size() - mark,
+                    segments.size(), trace_mismatches));
+    bench::check_segments_against_model("twoloss_realignments_as_model");
+
+    // FRAMES BETWEEN LOSSES
+    // The whole frames between two damaged frames that lie at most three frames apart.
+    stored_per_frame(mark, count, last_frame);
+    losses = 0;
+    between = 0;
+    short_frames = 0;
+    seen = "";
+    damaged = -1;
+    for (int f = 1; f + 1 < frames; f++) begin
+      if (frame_status[f][3:0] != 4'hF) begin
+        losses++;
+        for (int g = damaged + 1; damaged >= 0 && f - damaged <= 3 && g < f && g <= last_frame; g++) begin
+          between++;
+          seen = {seen, $sformatf(" %0d (%0d)", g, count[g])};
+          if (count[g] != FRAME_STORED) begin
+            short_frames++;
+          end
+        end
+        damaged = f;
+      end
+    end
+    check(between == TWOLOSS_BETWEEN && short_frames == 0, "twoloss_frame_between_stored",
+          $sformatf("%0d of %0d frames between losses stored short; frame (symbols stored):%s", short_frames, between,
+                    seen));
+    check(link_count[15:0] == 16'(losses) && read_word < bench::frame_start_word(frames - 1), "twoloss_realignments",
+          $sformatf("LINK_COUNT 0x%08x at lane 0 word %0d, %0d frame lock losses", link_count, read_word, losses));
+    check(trigger_address[10:0] == params[21][10:0] && write_address[10:0] == params[22][10:0],
+          "twoloss_trigger_and_stop", $sformatf("TRIGGER_ADDR %0d, WRITE_ADDR %0d, model %0d and %0d",
+                                                trigger_address[10:0], write_address[10:0], params[21], params[22]));
   endtask
 
   // RUN: RX RESETS
@@ -2426,6 +2655,7 @@ module mpa_tb;
       run_link();
       if (test_name != "rates") begin
         run_lowrate();
+        run_framelock(test_name == "ppm_plus" ? "plus_" : "minus_");
       end
       if (test_name == "ppm_plus") begin
         run_late_lane();
@@ -2459,6 +2689,7 @@ module mpa_tb;
       run_lanestop();
       replay("lockloss", 1.0);
       run_lockloss();
+      run_twoloss();
       bench::finish_run();
     end else if (test_name == "rx_resets") begin
       run_rx_resets();
