@@ -654,6 +654,13 @@ module mpa_tb;
   // alone for one frame and keep block lock, while lane 0 runs 16 words ahead of lane 2. When the
   // link breaks, lane 0 still holds its share of the skew behind its AM of the damaged frame, and
   // a hold on that AM would overflow its elastic FIFO before the hold limits end it.
+  //
+  // The case then has pairs of losses in two lanes in consecutive frames. The first loss breaks
+  // the link a frame early, so every lane has drained when the next frame's AMs arrive, and the
+  // second lane never delivers its AM of that frame. The other lanes hold their AMs until the
+  // cycle limit drops them, while the second lane, about 13 or 16 words behind lane 0, passes the
+  // last words of the frame before. A limit that those words restart lets lane 0 overflow. The
+  // capture is armed again after the losses alone, so that it holds the frames around the pairs.
   task automatic run_framelock(string phase);
     bit reached;
     logic [31:0] link_count;
@@ -661,18 +668,94 @@ module mpa_tb;
     logic [31:0] write_address;
     int count [MAX_FRAMES];
     int mark;
+    int first_end;
     int last_frame;
     int losses;
     int broken;
     int read_word;
+    int snapshot_word;
+    int first_pair;
+    int pairs;
     bit overflow;
     string drops;
+    string seen;
 
     replay("framelock", 1.0);
     program_case(1'b1);
     wait_aligned(200, reached);
     check(reached, {phase, "framelock_aligned"});
 
+    // LOSSES ALONE, THEN PAIRS
+    first_pair = frames;
+    for (int f = frames - 2; f > 0; f--) begin
+      if (frame_status[f][3:0] != 4'hF && frame_status[f+1][3:0] != 4'hF) begin
+        first_pair = f;
+      end
+    end
+    last_frame = 0;
+    for (int f = 1; f < first_pair; f++) begin
+      if (frame_status[f][3:0] != 4'hF) begin
+        last_frame = f;
+      end
+    end
+
+    // COUNTERS AFTER THE LOSSES ALONE
+    // The capture is armed again, and the counters are taken, before the
+    // first pair starts on the line.
+    wait_lane_word(0, bench::frame_start_word(last_frame + 3));
+    ring_read(0, LINK_COUNT, link_count);
+    read_word = lane_word(0);
+    wait_capture_state(STATE_STOPPED, 400, reached);
+    check(reached, {phase, "framelock_capture_stopped"});
+    ring_read(0, TRIGGER_ADDR, trigger_address);
+    ring_read(0, WRITE_ADDR, write_address);
+    mark = arm_marks[arm_marks.size()-1];
+    first_end = trace_log.size();
+    arm_capture();
+
+    snapshot_word = lane_word(0);
+    snapshot_lanes();
+    overflow = 1'b0;
+    drops = "";
+    for (int k = 0; k < 4; k++) begin
+      overflow |= lane_drops[k][23:16] != 8'd0;
+      drops = {drops, $sformatf(" 0x%08x", lane_drops[k])};
+    end
+    check(!overflow && snapshot_word < bench::frame_start_word(first_pair), {phase, "framelock_no_overflow"},
+          $sformatf("DROPS of lanes 0 to 3:%s, snapshot from lane 0 word %0d, first pair from word %0d", drops,
+                    snapshot_word, bench::frame_start_word(first_pair)));
+
+    bench::analyse_trace(mark, first_end);
+    check(trace_mismatches == 0 && segments.size() > 0 && segments[0].frame == 0, {phase, "framelock_trace"},
+          $sformatf("%0d entries equal the model in %0d segments, %0d mismatches", first_end - mark,
+                    segments.size(), trace_mismatches));
+    bench::check_segments_against_model({phase, "framelock_realignments_as_model"});
+
+    // PER LOSS
+    stored_per_frame(mark, count, last_frame);
+    losses = 0;
+    broken = 0;
+    for (int f = 1; f + 1 < first_pair && f + 1 <= last_frame; f++) begin
+      if (frame_status[f][3:0] != 4'hF) begin
+        losses++;
+        if (count[f-1] != FRAME_STORED || count[f] != 0 || count[f+1] != FRAME_STORED) begin
+          broken++;
+        end
+        $display("frame lock loss in frame %0d: %0d, %0d and %0d symbols stored of frames %0d to %0d", f,
+                 count[f-1], count[f], count[f+1], f - 1, f + 1);
+      end
+    end
+    check(losses == FRAMELOCK_LOSSES && broken == 0, {phase, "framelock_frames_around_loss"},
+          $sformatf("%0d of %0d losses in the capture leave the frame before or after short", broken, losses));
+    check(link_count[15:0] == 16'(FRAMELOCK_LOSSES) && read_word < bench::frame_start_word(first_pair),
+          {phase, "framelock_realignments"}, $sformatf("LINK_COUNT 0x%08x at lane 0 word %0d, %0d frame lock losses",
+                                                       link_count, read_word, FRAMELOCK_LOSSES));
+    check(trigger_address[10:0] == params[21][10:0] && write_address[10:0] == params[22][10:0],
+          {phase, "framelock_trigger_and_stop"}, $sformatf("TRIGGER_ADDR %0d, WRITE_ADDR %0d, model %0d and %0d",
+                                                           trigger_address[10:0], write_address[10:0], params[21],
+                                                           params[22]));
+
+    // PAIRS OF LOSSES
     // The lanes lose lock once more when their files run out, so the count
     // is read before the last whole frame starts.
     wait_case_events_done();
@@ -686,42 +769,38 @@ module mpa_tb;
       overflow |= lane_drops[k][23:16] != 8'd0;
       drops = {drops, $sformatf(" 0x%08x", lane_drops[k])};
     end
-    check(!overflow, {phase, "framelock_no_overflow"}, {"DROPS of lanes 0 to 3:", drops});
+    check(!overflow, {phase, "framelock_pairs_no_overflow"}, {"DROPS of lanes 0 to 3:", drops});
 
-    wait_capture_state(STATE_STOPPED, 400, reached);
-    check(reached, {phase, "framelock_capture_stopped"});
-    ring_read(0, TRIGGER_ADDR, trigger_address);
-    ring_read(0, WRITE_ADDR, write_address);
     mark = arm_marks[arm_marks.size()-1];
-    bench::analyse_trace(mark, trace_log.size());
-    check(trace_mismatches == 0 && segments.size() > 0 && segments[0].frame == 0, {phase, "framelock_trace"},
-          $sformatf("%0d entries equal the model in %0d segments, %0d mismatches", trace_log.size() - mark,
-                    segments.size(), trace_mismatches));
-    bench::check_segments_against_model({phase, "framelock_realignments_as_model"});
+    bench::analyse_trace(mark, trace_log.size(), 1'b1);
+    check(trace_mismatches == 0 && segments.size() > 0, {phase, "framelock_pairs_trace"},
+          $sformatf("%0d entries equal the model in %0d segments from frame %0d, %0d mismatches",
+                    trace_log.size() - mark, segments.size(), segments.size() > 0 ? segments[0].frame : -1,
+                    trace_mismatches));
+    bench::check_segments_against_model({phase, "framelock_pairs_realignments_as_model"});
 
-    // PER LOSS
+    // PER PAIR
     stored_per_frame(mark, count, last_frame);
-    losses = 0;
+    pairs = 0;
     broken = 0;
-    for (int f = 1; f + 1 < frames && f + 1 <= last_frame; f++) begin
-      if (frame_status[f][3:0] != 4'hF) begin
-        losses++;
-        if (count[f-1] != FRAME_STORED || count[f] != 0 || count[f+1] != FRAME_STORED) begin
+    seen = "";
+    for (int f = first_pair; f + 2 < frames && f + 2 <= last_frame; f++) begin
+      if (frame_status[f][3:0] != 4'hF && frame_status[f+1][3:0] != 4'hF) begin
+        pairs++;
+        if (count[f-1] != FRAME_STORED || count[f] != 0 || count[f+1] != 0 || count[f+2] != FRAME_STORED) begin
           broken++;
         end
-        $display("frame lock loss in frame %0d: %0d, %0d and %0d symbols stored of frames %0d to %0d", f,
-                 count[f-1], count[f], count[f+1], f - 1, f + 1);
+        seen = {seen, $sformatf(" %0d (lanes %b, %b: %0d %0d %0d %0d)", f, ~frame_status[f][3:0],
+                                ~frame_status[f+1][3:0], count[f-1], count[f], count[f+1], count[f+2])};
       end
     end
-    check(losses == FRAMELOCK_LOSSES && broken == 0, {phase, "framelock_frames_around_loss"},
-          $sformatf("%0d of %0d losses in the capture leave the frame before or after short", broken, losses));
-    check(link_count[15:0] == 16'(FRAMELOCK_LOSSES) && read_word < bench::frame_start_word(frames - 1),
-          {phase, "framelock_realignments"}, $sformatf("LINK_COUNT 0x%08x at lane 0 word %0d, %0d frame lock losses",
-                                                       link_count, read_word, FRAMELOCK_LOSSES));
-    check(trigger_address[10:0] == params[21][10:0] && write_address[10:0] == params[22][10:0],
-          {phase, "framelock_trigger_and_stop"}, $sformatf("TRIGGER_ADDR %0d, WRITE_ADDR %0d, model %0d and %0d",
-                                                           trigger_address[10:0], write_address[10:0], params[21],
-                                                           params[22]));
+    check(pairs == FRAMELOCK_PAIRS && broken == 0, {phase, "framelock_pairs_frames_around"},
+          $sformatf("%0d of %0d pairs in the capture leave a frame short; %s:%s", broken, pairs,
+                    "first frame (lanes lost, symbols stored of the frame before to the second after)", seen));
+    check(link_count[15:0] == 16'(FRAMELOCK_LOSSES + FRAMELOCK_PAIRS) &&
+          read_word < bench::frame_start_word(frames - 1), {phase, "framelock_pairs_realignments"},
+          $sformatf("LINK_COUNT 0x%08x at lane 0 word %0d, %0d losses alone and %0d pairs", link_count, read_word,
+                    FRAMELOCK_LOSSES, FRAMELOCK_PAIRS));
   endtask
 
   // RUN: LANE BEYOND THE SKEW

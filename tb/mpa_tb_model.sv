@@ -146,6 +146,7 @@ package mpa_tb_model;
   localparam int ALIGN_FRAMES = 5;                   // line frames by which the link must be aligned
   localparam int LOCKLOSS_LOSSES = 5;
   localparam int FRAMELOCK_LOSSES = 6;
+  localparam int FRAMELOCK_PAIRS = 5;                // losses in two lanes in consecutive frames
   localparam int TWOLOSS_BETWEEN = 5;                // whole frames between the losses of a pair
   localparam int LATE_LANE_WORDS = 33;               // lane 3's further lag, rx cycles
   localparam int LATE_LANE_FRAMES = 9;
@@ -531,15 +532,10 @@ package mpa_tb_model;
       int missing;
 
       wrong = 0;
-      expected = 1;
       for (int i = 1; i < segments.size(); i++) begin
         if (segments[i].frame != realign_frame_after(segments[i-1].frame)) begin
           wrong++;
         end
-      end
-      first = (segments.size() > 0) ? realign_frame_after(segments[0].frame) : -1;
-      for (int f = first; f >= 0; f = realign_frame_after(f)) begin
-        expected++;
       end
 
       for (int f = 0; f < MAX_FRAMES; f++) begin
@@ -554,6 +550,14 @@ package mpa_tb_model;
           last = symbol_frame(write_symbol[i]) > last ? symbol_frame(write_symbol[i]) : last;
         end
       end
+
+      // Realignments after the last stored frame cannot start a segment.
+      expected = 1;
+      for (int f = (segments.size() > 0) ? realign_frame_after(segments[0].frame) : -1; f >= 0 && f <= last;
+           f = realign_frame_after(f)) begin
+        expected++;
+      end
+
       missing = 0;
       for (int f = first + 1; f < last; f++) begin
         if (frame_status[f][12] && count[f] != FRAME_STORED) begin

@@ -395,8 +395,35 @@ class TopTest(unittest.TestCase):
         for k, received in enumerate(result.lanes):
             self.assertEqual(received.block_losses, [])
             expected = sum(1 for lane_number, _, _ in cases.FRAMELOCK_LOSSES if lane_number == k)
+            expected += sum((first == k) + (second == k) for first, second, _ in cases.FRAMELOCK_PAIRS)
             self.assertEqual(received.drops(), expected)
-        self.assertEqual(len(result.alignments), len(cases.FRAMELOCK_LOSSES) + 1)
+        self.assertEqual(len(result.alignments), len(cases.FRAMELOCK_LOSSES) + len(cases.FRAMELOCK_PAIRS) + 1)
+
+    def test_frame_lock_pairs_break_the_link_once(self):
+        result = cases.run(cases.framelock())
+        last_alone = max(f for _, f, _ in cases.FRAMELOCK_LOSSES)
+        firsts = [f for _, _, f in cases.FRAMELOCK_PAIRS]
+        self.assertGreater(firsts[0], last_alone + 3)
+        self.assertTrue(all(later - earlier >= 4 for earlier, later in zip(firsts, firsts[1:])))
+        for first, second, f in cases.FRAMELOCK_PAIRS:
+            self.assertNotEqual(first, second)
+            self.assertNotIn(f, result.lanes[first].frames)
+            self.assertIn(f + 1, result.lanes[first].frames)
+            self.assertIn(f, result.lanes[second].frames)
+            self.assertNotIn(f + 1, result.lanes[second].frames)
+            self.assertEqual(result.presentation[f - 1], "certain")
+            self.assertIsNone(result.presentation[f])
+            self.assertIsNone(result.presentation[f + 1])
+            self.assertEqual(result.presentation[f + 2], "certain")
+            self.assertIn(f + 2, result.alignments)
+
+        lines = [s * frame.WORD_BITS + o for s, o in zip(result.case.skew, result.case.offsets)]
+        earliest = lines.index(min(lines))
+        latest = lines.index(max(lines))
+        pairs = {(first, second) for first, second, _ in cases.FRAMELOCK_PAIRS}
+        self.assertEqual(len(pairs), len(cases.FRAMELOCK_PAIRS))
+        self.assertTrue(any(latest not in pair for pair in pairs))
+        self.assertIn(earliest, {first for first, _ in pairs})
 
     def test_twoloss_presents_the_frames_between(self):
         result = cases.run(cases.twoloss())

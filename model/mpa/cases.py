@@ -453,13 +453,26 @@ def lockloss():
 # loss.
 FRAMELOCK_LOSSES = [(2, 3, 0), (1, 6, 0), (3, 9, 17), (2, 13, 1), (1, 17, 29), (3, 20, 0)]
 
+# Pairs of losses in consecutive frames (lane a, lane b, frame), after the losses alone: lane a
+# loses frame lock in the frame and lane b in the next, each on a data header in block 0. The link
+# breaks at lane a's frame, so every lane has drained when the AMs of the next frame arrive, and
+# lane b never delivers its AM of that frame. Lane b lags lane 0 by about 13 or 16 words, and
+# lane 0 holds its AM while lane b passes the last words of the frame before. The pairs start late
+# enough for the testbench to read the counters and arm the capture again after the losses alone,
+# lie three or more frames apart, and avoid realigning on a frame whose first MTP header carries
+# ACT.
+FRAMELOCK_PAIRS = [(1, 3, 33), (0, 3, 37), (2, 3, 41), (3, 2, 45), (1, 2, 50)]
+
 
 def framelock():
-    case = Case("framelock", 30, 1010, LOWRATE_SKEW, LOWRATE_OFFSETS)
+    case = Case("framelock", 59, 1010, LOWRATE_SKEW, LOWRATE_OFFSETS)
     if skew_bits(case) != LOWRATE_SKEW_BITS:
         raise CaseError("framelock: skew of %d bits" % skew_bits(case))
     for k, f, block in FRAMELOCK_LOSSES:
         case.frame_lock_loss(k, f, block)
+    for first, second, f in FRAMELOCK_PAIRS:
+        case.frame_lock_loss(first, f, 0)
+        case.frame_lock_loss(second, f + 1, 0)
     case.comparator_plan = [(0, top.KIND_DATA, 0, (0, 4), 0)]
     case.post_trigger_count = 2047
     return case
