@@ -33,7 +33,10 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
        4-entry (event) skid buffers in the lane strips. Deskew holds an early
        lane back by withholding credits.
      - ``workload`` and ``ppm_plus`` (16 words of skew, +300 ppm), which
-       read the ``DROPS`` overflow field of every lane and require zero
+       read the ``DROPS`` overflow field of every lane and require zero, and
+       the phases of ``ppm_plus`` and ``ppm_minus`` on the ``framelock``
+       case, which do the same after losses of frame lock in one lane and
+       in two lanes in consecutive frames
    * - R2
      - Writing a trace entry every core cycle stores the empty cycles too,
        and their places depend on the phase of the asynchronous clocks, so
@@ -138,12 +141,15 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
        high. Deskew withholds credits from the other lanes, whose buffers
        overflow unmarked, and on relock old words are joined to new ones.
      - serious
-     - In SEARCH, deskew discards every lane's words while any lane is
-       unlocked or not ready. A lane that loses lock writes a gap word after
-       its last whole frame, and an overflow is marked in the stream by a
-       gap word. In ALIGNED a gap word, a tag mismatch or a lane that is not
+     - Deskew holds an AM only within the hold limits, which drop it before
+       a held lane can overflow, and only in a lane that has drained since
+       ALIGNED was left. A lane that loses lock writes a gap word after its
+       last whole frame, and an overflow is marked in the stream by a gap
+       word. In ALIGNED a gap word, a tag mismatch or a lane that is not
        ready forces realignment.
-     - ``lanestop``, with its phase on the ``lockloss`` case
+     - ``lanestop``, with its phases on the ``lockloss`` and ``twoloss``
+       cases, and ``ppm_plus`` and ``ppm_minus`` with their phases on the
+       ``framelock`` case
    * - R14
      - Histogram SRAMs are never cleared, so counts start from the power-up
        contents. A model that starts at zero passes every test.

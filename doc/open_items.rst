@@ -104,11 +104,13 @@ Bench and mutants
   goes on with the same case at 1.481 ns. Each skew is one arrangement of
   the lanes at the testbench's fixed clock phases.
 
-- Deskew's silent-lane count has the least margin at 2.000 ns after a lock:
-  the latest lane's first word can come 53 core cycles after the earliest
-  lane's AM, and the held AMs are dropped no sooner than about 59 cycles
-  after it (specification, Deskew hold limits). The margin is derived, not
-  measured; the ``lowrate`` phases pass at 300 ppm slow.
+- Deskew's hold cycle limit of 41 lies three cycles inside each of the
+  two bounds measured in run B3: 37 counted cycles at a true match with 16
+  words of skew at 2.000 ns, and a first elastic FIFO overflow with the
+  limit at 45 at 1.000 ns (specification, Deskew hold limits). Both were
+  measured at the testbench's fixed clock phases with one arrangement of
+  the skew, so a change of the lane's latency or of the skid buffer's fill
+  time can take up either margin.
 
 - ``ppm_plus``'s late-lane phase runs lane 3 about 30 words behind the held
   AMs, beyond the specified 16 words of skew, so that the 24-word limit

@@ -407,24 +407,30 @@ Top
 
 deskew
   Takes words from each lane's 8-entry skid buffer in the lane strip. In
-  SEARCH, while every lane is ready and locked, a lane whose head word is not
-  an AM has it discarded, and a lane whose head is an AM holds it. When all
-  four heads are AMs they are taken together, the link is aligned, and the AM
-  link symbol is passed on. Held AMs are discarded by the hold limits
-  (Deskew hold limits).
-  While any lane is not ready or not locked, SEARCH discards every lane's
-  words, held AMs included.
+  SEARCH, while every lane is ready, a lane whose head word is not an AM has
+  it discarded, and a lane whose head is an AM holds it. When all four heads
+  are AMs they are taken together, the link is aligned, and the AM link
+  symbol is passed on. Held AMs are discarded by the hold limits (Deskew
+  hold limits). While any lane is not ready, SEARCH discards every lane's
+  words, held AMs included. An AM is held only in a lane whose skid buffer
+  has been empty in some cycle since deskew last left ALIGNED. Until then
+  the lane still queues its share of the skew, and its AM is discarded like
+  any other word.
 
   In ALIGNED, one word is taken from every lane in each cycle in which all
   four skid buffers hold a word, and gives one valid link symbol. Tags that
   differ between lanes, a gap word, or a lane that is not ready return
-  deskew to SEARCH and count a realignment. ``lane_locked`` is not looked at
-  in ALIGNED. It leads the lane's words by about 340 rx cycles, so when it
-  falls the last whole frames are still on their way. The break is taken
-  instead from the gap word that the lane writes after them (payload_pack),
-  and every lane's whole frames up to the break are passed on. Up to 16
-  words of skew are absorbed, because an early lane's words wait in its skid
-  buffer and its elastic FIFO.
+  deskew to SEARCH and count a realignment. Up to 16 words of skew are
+  absorbed, because an early lane's words wait in its skid buffer and its
+  elastic FIFO.
+
+  Deskew does not look at ``lane_locked``. It leads the lane's words by
+  about 340 rx cycles, so when it falls the lane's last whole frames are
+  still on their way, and when it rises the lane delivers nothing for about
+  as long. The break is taken instead from the gap word that the lane
+  writes after its last whole frame (payload_pack), every lane's whole
+  frames up to the break are passed on, and the link aligns again on the
+  first frame that every lane delivers whole.
 
 mtp_track
   Counts slots over data link symbols. Out of MTP lock, a data symbol with
@@ -502,19 +508,33 @@ top_regs
 Deskew hold limits
 ~~~~~~~~~~~~~~~~~~
 
-A hold starts when an AM reaches the head of some lane in SEARCH with every
-lane ready and locked. It ends when all four heads are AMs, when some lane
-is no longer ready and locked, or when a limit is reached. During a hold,
-deskew keeps two counts for every lane that does not hold an AM:
+A hold starts when an AM reaches the head of a drained lane in SEARCH with
+every lane ready. It ends when all four heads are AMs, when some lane is no
+longer ready, or when a limit is reached. During a hold, deskew keeps these
+counts:
 
-- the words discarded from it, with a limit of 24 words,
-- the core cycles since it last had a word discarded (or since the hold
-  started), counted only while the skid buffer of a lane that holds an AM
-  is full, with a limit of 40 cycles.
+- for every lane that does not hold an AM, the words discarded from it,
+  with a limit of 24 words (a lane stops counting once its own AM is at its
+  head),
+- for the hold as a whole, the core cycles in which the skid buffer of a
+  lane that holds an AM is full, with a limit of 41 cycles.
 
 When any count reaches its limit, every held AM is discarded together with
-the other heads, the counts clear, and the search goes on. A lane stops
-counting once its own AM is at its head.
+the other heads, the counts clear, and the search goes on.
+
+Both limits take a held lane's queue behind its AM as empty, apart from up
+to 3 words in flight, when the hold starts. A lane in SEARCH has every
+word discarded as it arrives, so that holds once the lane has been seen
+empty. When deskew leaves ALIGNED, each early lane still queues its share
+of the skew: at 16 words the earliest lane's skid buffer is full and its
+elastic FIFO holds about 9 words more. Held from there, that lane's AM
+would leave room for about 20 more words, 34 cycles at 1.000 ns, which is
+shorter than the cycle limit. Such an AM is discarded instead. In SEARCH a
+lane drains at one word a cycle less its rx rate (0.41 words a cycle at
+1.000 ns), which takes about 41 cycles for the earliest lane's share of
+the skew, and about 95 for the 39 words that a dropped hold leaves at most.
+Both end well before the lane's next AM, written 198 rx cycles after the
+last.
 
 The word limit sets the hold by the other lanes' progress along the line, so
 it is the same at every rx rate. A lane delivers 117 words per 198 rx cycles
@@ -534,27 +554,29 @@ these two bounds:
   the passing lane's words may include a block 29. Up to 3 words of the
   held lane are in flight when the hold starts, which leaves 34 of 39.
 
-The cycle limit serves a lane that is locked but delivers no word yet.
+The cycle limit serves a lane that is ready but delivers no word, because
+it is out of lock or has just locked, and a lane that passes the last words
+of a frame and then falls silent because it lost the next one.
 ``lane_locked`` rises about 340 rx cycles before the lane's first gap word
-and AM, so the other lanes' AMs must not wait for it. A held lane's skid
-buffer is full once the AM block and the next block have arrived, 7 words
-behind the AM and about 10 rx cycles after it, so the count starts later at
-a slower rx rate. The limit is set by these bounds:
+and AM, and a lane out of lock delivers nothing until then, so the other
+lanes' AMs must not wait for it. The count runs from the start of the hold
+whatever the other lanes deliver, so no lane can stretch the hold past it.
+A held lane's skid buffer is full once the AM block and the next block have
+arrived, 7 words behind the AM and about 10 rx cycles after it, so the
+count starts later at a slower rx rate. The limit lies between these two
+bounds, both measured with 16 words of skew in run B3:
 
-- After a lock, the latest lane's first word (the gap word one rx cycle
-  ahead of its AM) trails the earliest lane's AM by at most 16 words less
-  one rx cycle, 25.4 rx cycles, plus 2 core cycles of crossing jitter. At
-  2.000 ns and 300 ppm slow that is 53 core cycles, against at least 59
-  (about 10 rx cycles of filling, then 40 counted cycles) before the held
-  AMs are dropped. At 1.000 and 1.481 ns the margin is larger.
-- A flowing lane's longest gap between words is 7 rx cycles (word 116 to
-  the next AM), 17 core cycles at 2.000 ns with the jitter, so a flowing
-  lane never reaches the limit.
-- At 1.000 ns and 300 ppm fast the held AMs are dropped about 50 cycles into
-  the hold, when the held lane has received at most 8 blocks (32 words,
-  plus up to 3 in flight when the hold started) against its room for 39
-  words behind the AM. It would overflow no
-  sooner than about 59 cycles into the hold.
+- In a true match the latest lane's AM trails the earliest lane's by 16
+  words (26.4 rx cycles) plus up to 2 core cycles of crossing jitter.
+  Counted cycles at the match were at most 37 at 2.000 ns (300 ppm fast,
+  slow and five rates between), 27 at 1.481 ns and 19 at 1.000 ns.
+- Once its skid buffer is full, a held lane fills its elastic FIFO at its
+  rx rate, 0.59 words a cycle at 1.000 ns. With the limit raised, the
+  earliest lane first overflowed at a limit of 45 (3 words at 1.000 ns,
+  300 ppm fast or slow), and not at 44.
+
+The limit of 41 leaves three cycles on each side. At 1.000 ns the held AMs
+are then dropped 51 or 52 cycles into a hold whose partner never comes.
 
 Trigger latency
 ~~~~~~~~~~~~~~~
