@@ -806,10 +806,20 @@ module mpa_tb;
   // RUN: LANE BEYOND THE SKEW
   // The ppm_plus run goes on with lane 3 a further LATE_LANE_WORDS rx cycles behind, about 60
   // behind lane 0. Lane 3 then has about 30 words discarded past the other lanes' held AMs
-  // before its own AM arrives, so every hold ends at the 24-word limit, and lane 3's AM is
-  // dropped in turn once the others have passed 24 words. The link must never align, and no
-  // lane may overflow.
-  task automatic run_late_lane();
+  // before its own AM arrives, so every hold after frame 0 ends at the 24-word limit, and lane
+  // 3's AM is dropped in turn once the others have passed 24 words. The link must never align,
+  // and no lane may overflow.
+  //
+  // The late_relock pass puts lane 3 a further LATE_RELOCK_WORDS rx cycles behind (48 behind
+  // lane 0, about 28 payload words), where the word limit alone keeps the link apart. At 1.000
+  // ns lane 3's 24th word ends each hold about 40 cycles in, and its AM would arrive about 48
+  // cycles in, a few cycles before the cycle limit. At the testbench's clock phases the link
+  // stayed apart for further lags from 18 up, and with lane 3's word count held below the limit
+  // it aligned at every lag up to 24. Each lane passes only a gap word ahead of its first AM
+  // after lock, so frame 0 would align on the cycle limit. Lanes 0 to 2 are put back into rx
+  // reset until frame 1 for that reason, and lock again on frames that lane 3 delivers whole
+  // (by frame 9).
+  task automatic run_late_lane(string name, int lag, bit relock, int first_frame, int last_frame);
     bit aligned_seen;
     bit lanes_up;
     int polls;
@@ -817,15 +827,25 @@ module mpa_tb;
     logic [31:0] status;
     logic [31:0] link_count;
 
-    replay("ppm_plus", 1.0, 3, LATE_LANE_WORDS);
+    replay("ppm_plus", 1.0, 3, lag);
+    if (relock) begin
+      rx_rst_n[2:0] = 3'b000;
+      for (int k = 0; k < 3; k++) begin
+        fec_restart(k);
+      end
+    end
     program_case(1'b0);
     mark = arm_marks[arm_marks.size()-1];
+    if (relock) begin
+      wait_lane_word(0, bench::frame_start_word(1));
+      rx_rst_n[2:0] = 3'b111;
+    end
 
-    wait_lane_word(0, bench::frame_start_word(2));
+    wait_lane_word(0, bench::frame_start_word(first_frame));
     aligned_seen = 1'b0;
     lanes_up = 1'b1;
     polls = 0;
-    while (lane_word(0) < bench::frame_start_word(LATE_LANE_FRAMES)) begin
+    while (lane_word(0) < bench::frame_start_word(last_frame)) begin
       ring_read(0, READ_STATUS, status);
       polls++;
       aligned_seen |= status[16];
@@ -834,14 +854,14 @@ module mpa_tb;
     ring_read(0, LINK_COUNT, link_count);
     snapshot_lanes();
 
-    check(lanes_up && !aligned_seen, "late_lane_never_aligned",
-          $sformatf("%0d READ_STATUS polls over frames 2 to %0d, every lane ready and locked, aligned %0d", polls,
-                    LATE_LANE_FRAMES, aligned_seen));
-    check(link_count == 32'd0, "late_lane_link_count", $sformatf("LINK_COUNT 0x%08x", link_count));
-    check(trace_log.size() == mark, "late_lane_nothing_stored",
+    check(lanes_up && !aligned_seen, {name, "_never_aligned"},
+          $sformatf("%0d READ_STATUS polls over frames %0d to %0d, every lane ready and locked %0d, aligned %0d", polls,
+                    first_frame, last_frame, lanes_up, aligned_seen));
+    check(link_count == 32'd0, {name, "_link_count"}, $sformatf("LINK_COUNT 0x%08x", link_count));
+    check(trace_log.size() == mark, {name, "_nothing_stored"},
           $sformatf("%0d trace writes after the arm", trace_log.size() - mark));
     for (int k = 0; k < 4; k++) begin
-      check(lane_drops[k] == 32'd0, $sformatf("late_lane%0d_drops", k), $sformatf("DROPS 0x%08x", lane_drops[k]));
+      check(lane_drops[k] == 32'd0, $sformatf("%s%0d_drops", name, k), $sformatf("DROPS 0x%08x", lane_drops[k]));
     end
   endtask
 
@@ -2737,7 +2757,8 @@ module mpa_tb;
         run_framelock(test_name == "ppm_plus" ? "plus_" : "minus_");
       end
       if (test_name == "ppm_plus") begin
-        run_late_lane();
+        run_late_lane("late_lane", LATE_LANE_WORDS, 1'b0, 2, LATE_LANE_FRAMES);
+        run_late_lane("late_relock", LATE_RELOCK_WORDS, 1'b1, LATE_RELOCK_FIRST, LATE_RELOCK_LAST);
       end
       bench::finish_run();
     end else if (test_name == "burst") begin

@@ -150,6 +150,9 @@ package mpa_tb_model;
   localparam int TWOLOSS_BETWEEN = 5;                // whole frames between the losses of a pair
   localparam int LATE_LANE_WORDS = 33;               // lane 3's further lag, rx cycles
   localparam int LATE_LANE_FRAMES = 9;
+  localparam int LATE_RELOCK_WORDS = 21;             // lane 3's lag with lanes 0 to 2 locked again
+  localparam int LATE_RELOCK_FIRST = 10;             // frames polled
+  localparam int LATE_RELOCK_LAST = 17;
   localparam int ADDED_SLOT = 55;
   localparam int ADDED_VC = 33;
 
