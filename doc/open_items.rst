@@ -112,10 +112,15 @@ Bench and mutants
   the skew, so a change of the lane's latency or of the skid buffer's fill
   time can take up either margin.
 
-- ``ppm_plus``'s late-lane phase runs lane 3 about 30 words behind the held
-  AMs, beyond the specified 16 words of skew, so that the 24-word limit
-  acts. Its margin over the limit is about 6 words, so a change of the
-  lane's latency can cost the catch of the word-count mutant.
+- ``ppm_plus``'s ``late_relock`` pass catches the mutant of deskew's word
+  count (lane 3 never reaching 24 words) only where the word limit ends a
+  hold before lane 3's AM arrives and the cycle limit would not. With lane
+  3 behind lane 0 by 45 to 51 rx cycles the real RTL never aligns and the
+  mutant aligns; the pass uses 48, at 1.000 ns, 300 ppm fast, and the
+  testbench's fixed clock phases. A change of the lane's latency, the skid
+  buffer's fill time or either hold limit can move that window. The pass
+  also relies on lanes 0 to 2 locking again by frame 10 after an rx reset
+  (about frame 8 now).
 
 - The ``core_reset`` run cuts trace reads (55 points), histogram reads
   (28), arms (28) and allocation writes (8) with ``core_rst_n``, 0 to
