@@ -613,6 +613,32 @@ report, the lane's ECO now trims them, T17 was stopped after global
 routing, and L13 and T18 are the release build (`run record L12, T17, L13
 and T18 <L13_T18_release_1_3.rst>`_).
 
+.. csv-table:: Release 1.3 targets against results (commit ``6c1545a``)
+   :header: target, specification or goal, result, run
+   :widths: 38, 17, 35, 10
+
+   "lane power, workload at TT (sign-off)", 14.0 mW (goal), 9.83 mW, L13
+   "top power with four partitions (sign-off)", 130.0 mW (goal), 88.1 mW, T18
+   lane synthesized cells, "28,400 (goal)", "25,501", L13
+   "lane setup and hold (sign-off)", >= 0 ps, "+70.7 ps, +12.4 ps", L13
+   "top setup (sign-off, SS)", +30 ps (goal), +46.7 ps, T18
+   "top hold (sign-off, FF)", >= 0 ps, +1.4 ps, T18
+   "top hold buffers, tree stage and global routing", "2,000", "1,064 (850 and 214)", T18
+   "lane rxd capture flop spread of rx_clk (own clock report, SS and FF)", 30 ps, "2.0 ps, 2.2 ps", L13
+   "lane rx_clk insertion and skew (own clock report, SS)", "350 ps, 80 ps", "234.6 ps, 66.1 ps", L13
+   "gate and its subtree (own clock report, SS)", 75 ps, "lane at most 71.8 ps (74 gates); top at most 69.9 ps but trace pair 0 east, 94.3 ps (misses)", "L13, T18"
+   "core_clk insertion and skew across the hierarchy (flat, SS)", "595 ps, 100 ps", "416.4 ps, 88.3 ps", T18 with L13
+   "top memory clock against the registers that write it (own clock report, SS and FF)", -20 to +5 ps, "SS -22.6 to -1.3 ps (trace pair 0 west misses); FF -17.3 to +4.3 ps", T18 with L13
+   "partition clock pin transition (own clock report, SS)", 60 ps, 14.7 to 20.7 ps, T18
+   "lane utilization, final database", 56% or more, 57.9%, L13
+   SLVT share overall, 25%, 5.3%, T18 with L13
+   channels between partitions, 12 um, 5.94 um, T18
+   "Gray pointer bits and spread, all four placements (own spread report, flat)", "700 ps, 200 ps", "106.8 ps, 96.8 ps", T18 with L13
+   "codeword pairs accepted (bench figure ``bench_pair_cycles``)", one per 198 rx cycles, 198, "L13, T18"
+   "trigger match to trace write (bench figure ``bench_trigger_cycles``)", <= 9 core cycles, 6, "L13, T18"
+
+The rows of release 1.3 name L13 and T18, as its README gave them.
+
 L1: lane through clock tree synthesis
 -------------------------------------
 

@@ -4,20 +4,75 @@
 # input captured by a new clock leaf read -2.5 ps in the flow's view after rerouting, where
 # the repair had seen +5.1 ps. In run T9 the first round's clock leaves also moved one port
 # register 63.6 ps from the mean of core_clk's port registers, against sign-off's 50 ps.
-# This round reads the latest database and extraction and, only if a hold miss remains at
-# either corner, a leaf buffer of the first round hangs on a gate more than 40 um away
-# (flow/top/gate_clone.tcl), a gate and its subtree read more than 72 ps (the budget is
-# 75 ps) or a port register lies more than 35 ps from that mean, copies such gates beside
-# their far leaf, gives slow gates and their leaves the SLVT cells, moves such registers
-# onto a nearby leaf that arrives within 12 ps of the mean (or a late one onto the net above
-# its leaf), repairs hold on the extracted parasitics and routes the changed nets again. The
-# Makefile runs it up to three times, each in a session of its own; a pass that finds
-# nothing to mend leaves the database as it is. In run T10 one pass left a scan link 7.1 ps
-# short of hold at SS after rerouting.
+# This round reads the latest database and extraction and acts only if a hold miss remains
+# at either corner, a pin misses its slew limit at SS, a leaf buffer of the first round hangs
+# on a gate more than 40 um away (flow/top/gate_clone.tcl), a gate and its subtree read more
+# than 72 ps (the budget is 75 ps) or a port register lies more than 35 ps from that mean.
+# It then copies such gates beside their far leaf, gives slow gates and their leaves the
+# SLVT cells, moves such registers onto a nearby leaf that arrives within 12 ps of the mean
+# (or a late one onto the net above its leaf), upsizes the drivers of slew misses, repairs
+# hold on the extracted parasitics and routes the changed nets again. The Makefile runs it
+# up to three times, each in a session of its own; a pass that finds nothing to mend leaves
+# the database as it is. In run T10 one pass left a scan link 7.1 ps short of hold at SS
+# after rerouting.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/top/port_skew.tcl
 source flow/top/gate_clone.tcl
 source flow/top/partition_hold.tcl
+
+# SLEW
+# A driver whose output still misses its slew limit at SS takes the next larger drive of its
+# own cell, up to four steps. In run T19 the first round's repair_design left an inverter
+# that drives a lane's ring input 180 um away at 329 ps against 320.
+proc mpa::slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scene slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mpa::upsize_slew_drivers {} {
+  set count 0
+  foreach name [mpa::slew_violators] {
+    set inst [[get_pins $name] instance]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)x([0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> family size flavour]} {
+      continue
+    }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet "*/${family}x*${flavour}"] {
+      set cell_name [get_property $cell name]
+      if {![regexp "^${family}x(\[0-9\]+)${flavour}\$" $cell_name -> other] || $other <= $size} {
+        continue
+      }
+      set usable 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $cell_name]} {
+          set usable 0
+        }
+      }
+      if {$usable} {
+        lappend sizes [list $other $cell_name]
+      }
+    }
+    foreach candidate [lrange [lsort -integer -index 0 $sizes] 0 3] {
+      replace_cell $inst [lindex $candidate 1]
+      if {[lsearch -exact [mpa::slew_violators] $name] < 0} {
+        puts "ECO: [get_full_name $inst] $master to [lindex $candidate 1] for slew"
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
 load_design 6_1_fill.odb 6_1_fill.sdc
 mpa::reload_constraints
 set_dont_use $::env(DONT_USE_CELLS)
@@ -38,9 +93,11 @@ puts "ECO: $far_gated leaf buffers more than $gate_reach um from their gate"
 set gate_limit 72
 set slow_gates [expr {[llength [mpa::slow_gates $gate_limit]] / 2}]
 puts "ECO: $slow_gates gates whose subtree reads more than $gate_limit ps"
+set slow_pins [llength [mpa::slew_violators]]
+puts "ECO: $slow_pins pins over their slew limit at SS"
 if {[sta::worst_slack -min -scene fast] >= 0 && [sta::worst_slack -min -scene slow] >= 0 &&
-    $port_worst <= $port_target && !$far_gated && !$slow_gates} {
-  puts "ECO: no hold miss, no port register off the mean, no far gated leaf and no slow gate; the database stands"
+    $port_worst <= $port_target && !$far_gated && !$slow_gates && !$slow_pins} {
+  puts "ECO: no hold miss, no port register off the mean, no far gated leaf, no slow gate and no slew miss; the database stands"
   mpa::write_eco_figures $::env(REPORTS_DIR)/eco_hold_figures.tsv
   exit
 }
@@ -58,6 +115,7 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $out/eco.spef
 }
+puts "ECO: [mpa::upsize_slew_drivers] drivers upsized for slew"
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 mpa::eco_figures repaired
 
