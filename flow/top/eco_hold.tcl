@@ -109,13 +109,15 @@ global_route -start_incremental
 mpa::clone_far_gates $gate_reach 15
 mpa::speed_slow_gates $gate_limit
 mpa::repair_port_skew core_clk $port_pins $port_target 12 40
+# A cell swapped under the estimates stops the repair (EST-0104), so the slew drivers are
+# sized first, on the extraction.
+puts "ECO: [mpa::upsize_slew_drivers] drivers upsized for slew"
 # As in the first round (eco.tcl), the nets that change are estimated from their incremental
 # global route, and the rest keep the extraction, after the clock steps' odb edits.
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $out/eco.spef
 }
-puts "ECO: [mpa::upsize_slew_drivers] drivers upsized for slew"
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 mpa::eco_figures repaired
 
