@@ -1,19 +1,19 @@
 Molerat-PA open items
 =====================
 
-Release 1.3 is built by runs L13 and T18, from one ``make signoff``, and
-both levels sign off. Every own check passes there but two items of the clock
-report at trace pair 0 (the memory clock item under Clock tree and ECO). The
-other items below do not fail a check, but each limits what a passing check
+Release 1.4 is built by runs L14 (L13's lane signed off again) and T20,
+from one ``make signoff``, and both levels sign off. Every own check passes there but two items of the clock report at
+trace pair 0 (the memory clock item under Clock tree and ECO). The other
+items below do not fail a check, but each limits what a passing check
 shows, or needs care when the design or the tools change. Where an item has
 a figure, it names the run that measured it.
 
 Bench and mutants
 -----------------
 
-- Release 1.3's bench catches 30 of 30 top mutants and 20 of 20 in the
-  top's control logic (run M5), and 27 of 30 lane mutants and 19 of 20 in
-  the lane's control logic (run M6). The four lane survivors stand in
+- Release 1.4's bench catches 30 of 30 top mutants and 20 of 20 in the
+  top's control logic (run M7), and 27 of 30 lane mutants and 19 of 20 in
+  the lane's control logic (run M8). The four lane survivors stand in
   ``signoff/pending``:
 
   - the elastic FIFO's rx sequencer with DONE held true (below);
@@ -220,31 +220,36 @@ Clock tree and ECO
 ------------------
 
 - Each top memory clock is held to -20 to +5 ps of the registers that
-  write it, at SS and FF, in the own clock report. On T18 two items at trace
-  pair 0 miss. The west bank's clock read -16.1 ps at SS and +6.4 ps at FF
-  on the routed top, 22.5 ps apart in a window 25 ps wide, and the ECO's
-  flavour trim that brought FF inside (+4.1 ps) took SS to -22.6 ps. The
-  east bank's clock read -44.3 ps at SS, and the trim slowed it by taking
-  its gate and buffers to RVT, which made the gate's subtree 94.3 ps
-  against the gate limit of 75 ps. The window asks for a slower east bank
-  clock and the gate limit forbids this one; a delay cell ahead of the gate
-  was not tried. ``u_hist2`` rclk, which missed at FF on every build of
-  release 1.2 (+5.2 to +6.0 ps) after three attempts, is inside on T18
-  (-6.2 ps at SS, -11.1 ps at FF). The far trace pairs' pins stand 100 to
-  140 um from their writers, so their offsets drift by up to 20 ps between
-  the placement estimate and the routed top, and the ECO's first round
-  trims them by cell flavour (7 memory clocks on T18).
+  write it, at SS and FF, in the own clock report. On T20 two items at
+  trace pair 0 miss. The west bank's clock read +1.9 ps at SS and +24.7 ps
+  at FF in the ECO's session on the routed top, 22.8 ps apart in a window
+  25 ps wide, and the memory trim's flavour swap left it at -27.8 and
+  +12.8 ps in that session. The own clock report reads it at -53.5 ps (SS)
+  and -14.5 ps (FF), about 26 ps earlier than the trim's session at both
+  corners; where the difference arises (a later ECO step, or the flat
+  reading with the lane's netlist) was not traced. The east bank's gate
+  subtree takes 75.1 ps against the gate limit of 75 ps after the trim
+  slowed its clock (-32.5 to -12.9 ps at SS in the trim's reading). On T18
+  the same two items missed (-22.6 ps, 94.3 ps). A delay cell ahead of
+  the east gate was not tried. ``u_hist2`` rclk, which missed at FF on
+  every build of release 1.2, is inside on T18 and T20 (-11.7 ps at SS,
+  -11.6 ps at FF on T20). The far trace pairs' pins stand 100 to 140 um
+  from their writers, so their offsets drift by up to 20 ps between the
+  placement estimate and the routed top, and the ECO's first round trims
+  them by cell flavour (10 memory clocks on T20).
 
 - The lane's FEC buffer clocks land +32.0 (rclk) and +34.3 ps (wclk) after
-  the registers that write them at SS (L13; +16.2 and +20.8 ps on L9),
+  the registers that write them at SS (L13 and L14; +16.2 and +20.8 ps on
+  L9),
   outside the window that the top's memory clocks are held to. The report
   notes them without a limit in the lane. In release 1.1 the trace banks
   read up to +79.1 ps (T11, pair 3).
 
 - The top's setup margin rests on the trace read-out, whose select net
   fans out to 128 read-out bits. Release 1.2 clocks the ``read_data``
-  leaves 25 ps after core_clk's mean; T18's sign-off read +46.7 ps
-  against the goal of +30 ps (T15 +34.5 ps). At 45 ps (T14) the skew
+  leaves 25 ps after core_clk's mean; T20's sign-off read +29.996 ps,
+  0.004 ps short of the goal of +30 ps (T18 +46.7 ps, T15 +34.5 ps). The
+  ECO repairs setup with a margin of 5 ps and does not aim at the goal. At 45 ps (T14) the skew
   across the hierarchy and three port inputs' hold failed instead.
 
 - Sign-off's clock-pin slew item counts register clock pins. Read in an
@@ -255,6 +260,10 @@ Clock tree and ECO
   to 60 ps (14.7 to 20.5 ps on T11). The lane's timing view models its
   clock pin's slew, and every cell pin stays under the 320 ps electrical
   limit, but no check holds the inputs of the ECO's leaf buffers to 60 ps.
+  The ECO's first round can leave a pin over the 320 ps limit (T19: an
+  inverter 180 um from the lane pin that it drives), which its second
+  round mends by upsizing the driver; a driver that no size of its own
+  cell mends is left as it is.
 
 - The top's ECO repairs on the extraction, with the nets that it builds or
   changes estimated from their incremental global route. Before release
@@ -297,12 +306,12 @@ Spread report
 Run time
 --------
 
-- CI aims at 20 minutes. The last two measured CI runs took 2,372 s
-  (39.5 min, commit ``3e38700``) and 2,602 s (43.4 min, commit
-  ``876eafc``), each with a flow run sharing the machine.
+- CI aims at 20 minutes. The last measured CI runs took 2,602 s (43.4
+  min, commit ``876eafc``) and 2,418 s (40.3 min, commit ``b95078e`` in a
+  clone on this machine), each with flow or sign-off runs sharing the
+  machine.
 
 - The bench's step takes 50 to 80 s at each level on a shared machine
-  (runs B2 and M5), over the 40 s that the sign-off tool asks for.
-  Most of it is the build. The simulation itself took 25.0 s at the lane's
-  sign-off (L13), of which the ``core_reset`` run is the longest (6.6 to
-  9.3 s of wall time).
+  (runs B2, B3 and M7), over the 40 s that the sign-off tool asks for.
+  Most of it is the build. The simulation itself took 30.6 s at the lane's
+  sign-off (L14).

@@ -311,6 +311,33 @@ Runs
      - 0
      - 0
      - 4,138 um2 of cells, 25,635 placed cells
+   * - L14
+     - lane
+     - release 1.4, L13's routed lane unchanged, whole sign-off run with ``--record`` (PASS)
+     - +71
+     - 0
+     - +12
+     - 0
+     - 0
+     - as L13
+   * - T19
+     - top
+     - release 1.4, from synthesis on L13's views, GDS and ECO; sign-off stopped after the electrical check failed one slew at SS
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - as T20 but one inverter
+   * - T20
+     - top
+     - release 1.4, T19's routed top through the ECO with the slew step, whole sign-off run with ``--record`` (FAIL on the goals check alone); setup misses the +30 ps goal by 0.004 ps, and the own clock report fails two items at trace pair 0
+     - +30
+     - 0
+     - +4
+     - 0
+     - 0
+     - 4,146 um2 of cells, 25,691 placed cells
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
@@ -638,6 +665,17 @@ and T18 <L13_T18_release_1_3.rst>`_).
    "trigger match to trace write (bench figure ``bench_trigger_cycles``)", <= 9 core cycles, 6, "L13, T18"
 
 The rows of release 1.3 name L13 and T18, as its README gave them.
+
+Release 1.4
+-----------
+
+Release 1.4 mends deskew after a loss of lock in one lane, with bench
+phases that fail on release 1.3's RTL and pass on the mends, and checks
+for the two mutants that survived the mended RTL (runs B3, M7 and M8,
+`run record B3, M7 and M8 <B3_M7_M8_deskew.rst>`_). Only the top's RTL
+changed: L14 is L13's lane signed off again, T19 the top built again from
+synthesis, and T20 T19's routed top through the ECO with its new slew step
+(`run record L14, T19 and T20 <L14_T20_release_1_4.rst>`_).
 
 L1: lane through clock tree synthesis
 -------------------------------------
