@@ -197,9 +197,9 @@ top-eco: top-final .WAIT $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) top-final
 
-# A second round repairs hold and port-register skew on the latest extraction, where a miss
-# remains, in up to three passes.
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/eco_hold.tcl flow/top/port_skew.tcl flow/top/gate_clone.tcl flow/top/partition_hold.tcl flow/top/memory_trim.tcl flow/lib/eco.tcl
+# A second round trims the memory clocks by cell flavour and repairs setup, hold and
+# port-register skew on the latest extraction, where a miss remains, in up to three passes.
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/top/eco_hold.tcl flow/top/port_skew.tcl flow/top/gate_clone.tcl flow/top/partition_hold.tcl flow/top/memory_trim.tcl flow/top/goals.tcl flow/lib/eco.tcl
 	mkdir -p $(@D)
 	$(TOP_FLOW) run RUN_SCRIPT=flow/top/eco.tcl MPA_ECO_OUT=$(abspath $(@D)) RUN_LOG_NAME_STEM=eco
 	for pass in 1 2 3; do \

@@ -106,7 +106,10 @@ ECO stage
 Each level's flow ends with an ECO stage (``flow/lane/eco.tcl``,
 ``flow/top/eco.tcl``) on the routed database and its extracted parasitics.
 It repairs slew, capacitance, setup and hold with margins of 5 ps or 5%,
-legalizes only the cells it added or resized, and reroutes only their nets
+except the top's setup, which it repairs to sign-off's setup goal plus
+10 ps (``flow/top/goals.tcl`` reads the goal from
+``signoff/top.limits.toml``). It legalizes only the cells it added or
+resized, and reroutes only their nets
 (and those of neighbouring cells when a pin loses its access point). The
 result is finished as the flow variant ``eco``, whose ``6_final`` files are
 the level's final result. The databases that chip integration receives are
@@ -117,10 +120,16 @@ In release 1.1 the top's ECO first gives every register clock pin whose
 slew at SS exceeds sign-off's clock-pin limit a leaf buffer of its own. The
 limit is 60 ps, which sign-off holds at TT. The buffer is placed among
 those pins and fed from the net above their present driver. In release 1.2
-it then trims each memory clock that lies more than 18 ps before or 2 ps
-after the registers that write its memory, at SS or FF, by the flavour of
-its cells, and sizes up the buffers of a late one whose cells are already
-SLVT (``flow/top/memory_trim.tcl``). The repairs above follow.
+it then trims the memory clocks (``flow/top/memory_trim.tcl``). Each
+memory clock is read as the own clock report reads it: its late arrival
+less the mean late arrival at the registers that write its memory, in each
+corner's own scene, and its gate's subtree at SS. A memory clock that lies more than 18 ps
+before or 2 ps after its writers, at SS or FF, or whose gate subtree reads
+over 72 ps, then takes the set of cell flavours (of the same footprint and
+pins) that best meets both, tried over every such set of its feed buffer,
+gate buffer, gate and memory buffer. A late one whose best set still misses
+has its buffers sized up to BUFx16f. A flavour swap is recorded as no
+change, so its nets keep their wires. The repairs above follow.
 
 The top's repairs read the extraction for every net that they leave alone,
 and estimate each net that they build or split from its incremental global
@@ -131,16 +140,25 @@ timing then missed that path's setup by 6.3 ps. On T13's routed database the
 first round's hold repair now inserts 81 buffers in place of 125.
 
 A second round (``flow/top/eco_hold.tcl``) then runs up to three passes,
-each in a session of its own on the latest extraction. A pass that finds
-nothing to mend leaves the database as it is. Otherwise it:
+each in a session of its own on the latest extraction. Each pass first
+trims the memory clocks by flavour alone, as above, which needs no new
+routing, so that what it reads is what sign-off and the clock report read.
+A pass that finds nothing else to mend writes those swaps, if any, and
+leaves the routing as it is. Otherwise it:
 
 - gives a first-round leaf buffer more than 40 um from its clock gate a
   copy of that gate beside it (``flow/top/gate_clone.tcl``);
-- gives a gate whose subtree reads over 72 ps at SS, and its leaf buffers,
-  the SLVT cells;
+- gives a gate whose subtree of registers reads over 72 ps at SS, and its
+  leaf buffers, the SLVT cells (a gate that clocks a memory is left to the
+  memory clock trim);
 - moves a core_clk port register more than 35 ps from the mean of its port
   registers onto a leaf, or the net above its leaf, nearer that mean
   (``flow/top/port_skew.tcl``);
+- puts a buffer in front of the gate of a memory clock that its flavours
+  left outside -20 to +5 ps or over a 75 ps subtree, where the gate's clock
+  input slew exceeds 60 ps at SS, for the next pass to trim;
+- repairs setup to the goal plus 10 ps where the worst setup at SS reads
+  under the goal plus 5 ps;
 - repairs hold with 20 ps of uncertainty on the registers that capture a
   partition output, and reroutes.
 

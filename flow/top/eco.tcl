@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source flow/top/port_skew.tcl
 source flow/top/gate_clone.tcl
 source flow/top/memory_trim.tcl
+source flow/top/goals.tcl
 load_design 6_final.odb 6_final.sdc
 mpa::reload_constraints
 set_dont_use $::env(DONT_USE_CELLS)
@@ -25,14 +26,21 @@ puts [format "ECO: core_clk port registers within %.1f ps of their mean (the sec
 puts "ECO: [expr {[llength [mpa::slow_gates 72]] / 2}] gates whose subtree reads more than 72 ps (the second round swaps them to SLVT)"
 
 # REPAIR
-# With the extracted parasitics the flow's slack falls within a few picoseconds of sign-off's,
-# so the margins are small. Hold is repaired last, since setup repair can shorten paths.
+# With the extracted parasitics the flow's slack falls within a few picoseconds of sign-off's.
+# Setup is repaired to the sign-off goal and a margin (flow/top/goals.tcl), hold to a small
+# margin, last, since setup repair can shorten paths.
 remove_fillers
 global_route -start_incremental
+# The incremental route reads the database's guides when first asked for its routes, and
+# reads none once a net without guides exists: a memory gate's new buffer net, made first,
+# stopped the estimates below with EST-0005. They are read here, ahead of the clock steps.
+if {![grt::have_routes]} {
+  error "ECO: the incremental global route holds no routes"
+}
 # Sign-off's clock-pin slew limit (60 ps at the typical corner), read at the slow corner.
 set slow_pins [mpa::repair_clock_sinks 60 BUFx12_ASAP7_75t_L]
 puts "ECO: $slow_pins clock nets with pins over 60 ps given a leaf of their own"
-puts "ECO: [mpa::trim_memory_clocks -18.0 2.0] memory clocks trimmed by cell flavour"
+puts "ECO: [mpa::trim_memory_clocks -18.0 2.0 72.0 1] memory clocks trimmed by cell flavour"
 # PARASITICS OF CHANGED NETS
 # With the extraction alone the resizer has no parasitics source, and each net that a repair
 # builds or splits lost its wire: on T13's routed top, after repair_design, the path from
@@ -49,7 +57,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -setup -setup_margin $::mpa::setup_target -skip_last_gasp
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 mpa::eco_figures repaired
 

@@ -158,10 +158,31 @@ proc mpa::gate_subtree {gate} {
   return [expr {$latest - $start}]
 }
 
+# A gate that clocks a memory is left to the memory clock trim (flow/top/memory_trim.tcl),
+# which weighs its subtree against the memory clock's window: the subtree here counts
+# register clock pins only, and a faster gate moves the memory clock earlier.
+proc mpa::drives_memory {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$inst getMaster] isBlock] && [string match fake* [[$inst getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc mpa::slow_gates {limit_ps} {
   set slow {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[mpa::drives_memory $inst]} continue
     set subtree [mpa::gate_subtree $inst]
     if {$subtree > $limit_ps} {
       lappend slow $inst $subtree
