@@ -290,10 +290,11 @@ bench runs are those of ``tb/mpa_tb.sv`` (``+test=NAME``).
        each memory clock to -20 to +5 ps of its writers at SS and FF.
      - The own clock report, the trace read-out setup of each pair in the
        run record, and the locked bench's trace read-out runs on the final
-       netlist in sign-off. In T15 the trace banks land -14.6 to -7.8 ps at
-       SS and -13.6 to +0.5 ps at FF and the bench passes, but
-       ``u_hist2``'s read clock misses the window by 1.0 ps at FF, which
-       stays pending
+       netlist in sign-off. In T22 (release 1.5) every top memory clock
+       lands -18.5 to -2.6 ps at SS and -11.6 to +2.6 ps at FF, within the
+       window, each memory gate's subtree takes at most 73.2 ps, and the
+       bench passes; the ECO's memory trim reads these figures as the clock
+       report does
    * - R27
      - Clusters sized to sign-off's limits (60 ps at TT, 75 ps at SS) set off
        the ECO's leaf repair at 60 ps of slew at SS and its SLVT swap at

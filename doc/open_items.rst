@@ -1,12 +1,14 @@
 Molerat-PA open items
 =====================
 
-Release 1.4 is built by runs L14 (L13's lane signed off again) and T20,
-from one ``make signoff``, and both levels sign off. Every own check passes there but two items of the clock report at
-trace pair 0 (the memory clock item under Clock tree and ECO). The other
-items below do not fail a check, but each limits what a passing check
-shows, or needs care when the design or the tools change. Where an item has
-a figure, it names the run that measured it.
+Release 1.5 is built by runs L15 (L13's lane signed off again) and T22
+(release 1.4's top through the ECO's new second round), from one
+``make signoff``, which signs off both levels (SIGNOFF PASS, the lane on
+28 checks and the top on 29). Every own check, the views check and the
+spread report pass there. The items below do not fail a check, but each
+limits what a passing check shows, or needs care when the design or the
+tools change. Where an item has a figure, it names the run that measured
+it.
 
 Bench and mutants
 -----------------
@@ -220,26 +222,32 @@ Clock tree and ECO
 ------------------
 
 - Each top memory clock is held to -20 to +5 ps of the registers that
-  write it, at SS and FF, in the own clock report. On T20 two items at
-  trace pair 0 miss. The west bank's clock read +1.9 ps at SS and +24.7 ps
-  at FF in the ECO's session on the routed top, 22.8 ps apart in a window
-  25 ps wide, and the memory trim's flavour swap left it at -27.8 and
-  +12.8 ps in that session. The own clock report reads it at -53.5 ps (SS)
-  and -14.5 ps (FF), about 26 ps earlier than the trim's session at both
-  corners; where the difference arises (a later ECO step, or the flat
-  reading with the lane's netlist) was not traced. The east bank's gate
-  subtree takes 75.1 ps against the gate limit of 75 ps after the trim
-  slowed its clock (-32.5 to -12.9 ps at SS in the trim's reading). On T18
-  the same two items missed (-22.6 ps, 94.3 ps). A delay cell ahead of
-  the east gate was not tried. ``u_hist2`` rclk, which missed at FF on
-  every build of release 1.2, is inside on T18 and T20 (-11.7 ps at SS,
-  -11.6 ps at FF on T20). The far trace pairs' pins stand 100 to 140 um
-  from their writers, so their offsets drift by up to 20 ps between the
-  placement estimate and the routed top, and the ECO's first round trims
-  them by cell flavour (10 memory clocks on T20).
+  write it, at SS and FF, in the own clock report, and each gate with its
+  subtree to 75 ps at SS. On T22 every item passes, with little room at
+  trace pair 0: the west bank lands -18.5 ps at SS (1.5 ps inside) and its
+  gate takes 73.2 ps, the east bank -14.8 ps and 63.9 ps. The far trace
+  pairs' pins stand 100 to 140 um from their writers, and trace pair 0's
+  feed wires run about 150 um from the tree to their gates. How such a
+  wire is routed moves its clock a long way: on T19's routes the west
+  bank's gate saw a clock input slew of 165 ps, on T20's 85 ps (27 ps less
+  gate delay), and on T23 its new gate buffer saw 170 ps and took 138 ps
+  with its wire. The ECO's trim reads the wires that sign-off reads and
+  keeps them for flavour swaps, but a clock whose feed net is routed again
+  (for a new gate buffer, or a BUFx16f upsize in the first round) is only
+  known once the next pass has extracted it, and flavours move a clock by
+  about 40 ps at most. On T23, the ECO rebuilt at commit ``43eb8a3`` from T19's
+  routed top, the west bank ends +12.7 and +35.6 ps from its writers (SS
+  and FF) in the ECO's view, outside the window, so a rebuild is not known
+  to meet this item. No layer or width rule is set on these
+  feed nets.
+- The first round's memory trim still reads the routed top before its
+  other repairs and routes; in T21 a buffer in front of every memory gate
+  (a first version of the ECO) made the memory clocks 15 to 120 ps late
+  once routed, so such buffers are now given only in the second round, to
+  a clock that flavours leave outside.
 
 - The lane's FEC buffer clocks land +32.0 (rclk) and +34.3 ps (wclk) after
-  the registers that write them at SS (L13 and L14; +16.2 and +20.8 ps on
+  the registers that write them at SS (L13 to L15; +16.2 and +20.8 ps on
   L9),
   outside the window that the top's memory clocks are held to. The report
   notes them without a limit in the lane. In release 1.1 the trace banks
@@ -247,10 +255,12 @@ Clock tree and ECO
 
 - The top's setup margin rests on the trace read-out, whose select net
   fans out to 128 read-out bits. Release 1.2 clocks the ``read_data``
-  leaves 25 ps after core_clk's mean; T20's sign-off read +29.996 ps,
-  0.004 ps short of the goal of +30 ps (T18 +46.7 ps, T15 +34.5 ps). The
-  ECO repairs setup with a margin of 5 ps and does not aim at the goal. At 45 ps (T14) the skew
-  across the hierarchy and three port inputs' hold failed instead.
+  leaves 25 ps after core_clk's mean. The ECO repairs setup to the goal
+  plus 10 ps (40 ps), in its view of the extraction, which read within
+  0.1 ps of sign-off on T20 and T22; T22's sign-off reads +42.964 ps (T20
+  +29.996 ps, T18 +46.7 ps). The margin of 10 ps rests on those two
+  readings alone. At 45 ps (T14) the skew across the hierarchy and three
+  port inputs' hold failed instead.
 
 - Sign-off's clock-pin slew item counts register clock pins. Read in an
   OpenROAD session on T6 at SS with extracted parasitics, the partitions'

@@ -338,6 +338,42 @@ Runs
      - 0
      - 0
      - 4,146 um2 of cells, 25,691 placed cells
+   * - L15
+     - lane
+     - release 1.5, L13's routed lane unchanged, two whole sign-off runs with ``--record`` (PASS)
+     - +71
+     - 0
+     - +12
+     - 0
+     - 0
+     - as L13
+   * - T21
+     - top
+     - T19's routed top through a first version of release 1.5's ECO, with a buffer in front of every memory gate; stopped in the second round, with the memory clocks 15 to 120 ps late
+     - +43 (ECO's view)
+     - 0
+     - -75 (ECO's view, before the second round)
+     - 0
+     - not run
+     - not read
+   * - T22
+     - top
+     - release 1.5, T20's database through the ECO's new second round, two whole sign-off runs with ``--record`` (the first FAIL on a stale pending row alone, the second the second PASS)
+     - +43
+     - 0
+     - +4
+     - 0
+     - 0
+     - 4,146 um2 of cells, 25,692 placed cells
+   * - T23
+     - top
+     - T19's routed top through both rounds of release 1.5's ECO (``THREADS=4``), not signed off
+     - +44 (ECO's view)
+     - 0
+     - +2 (ECO's view)
+     - 0
+     - not run
+     - not read
 
 S2 is the synthesis of both levels after ``NUM_TRIGGERS`` was set to 2 by
 the sizing rule (specification, Sizing). L2 and L3 are recorded in
@@ -676,6 +712,43 @@ for the two mutants that survived the mended RTL (runs B3, M7 and M8,
 changed: L14 is L13's lane signed off again, T19 the top built again from
 synthesis, and T20 T19's routed top through the ECO with its new slew step
 (`run record L14, T19 and T20 <L14_T20_release_1_4.rst>`_).
+
+.. csv-table:: Release 1.4 targets against results (commit ``fc490f7``)
+   :header: target, specification or goal, result, run
+   :widths: 38, 17, 35, 10
+
+   "lane power, workload at TT (sign-off)", 14.0 mW (goal), 9.83 mW, L14
+   "top power with four partitions (sign-off)", 130.0 mW (goal), 88.2 mW, T20
+   lane synthesized cells, "28,400 (goal)", "25,501", L14
+   "lane setup and hold (sign-off)", >= 0 ps, "+70.7 ps, +12.4 ps", L14
+   "top setup (sign-off, SS)", +30 ps (goal), "+29.996 ps (misses by 0.004 ps)", T20
+   "top hold (sign-off, FF)", >= 0 ps, +3.8 ps, T20
+   "top hold buffers, tree stage and global routing", "2,000", "1,127 (1,058 and 69)", T20
+   "lane rxd capture flop spread of rx_clk (own clock report, SS and FF)", 30 ps, "2.0 ps, 2.2 ps", L14
+   "lane rx_clk insertion and skew (own clock report, SS)", "350 ps, 80 ps", "234.6 ps, 66.1 ps", L14
+   "gate and its subtree (own clock report, SS)", 75 ps, "lane at most 71.8 ps (74 gates); top at most 65.8 ps but trace pair 0 east, 75.1 ps (misses)", "L14, T20"
+   "core_clk insertion and skew across the hierarchy (flat, SS)", "595 ps, 100 ps", "399.0 ps, 77.4 ps", T20 with L14
+   "top memory clock against the registers that write it (own clock report, SS and FF)", -20 to +5 ps, "SS -53.5 to -2.6 ps (trace pair 0 west misses); FF -14.5 to +2.6 ps", T20 with L14
+   "partition clock pin transition (own clock report, SS)", 60 ps, 14.7 to 20.6 ps, T20
+   "lane utilization, final database", 56% or more, 57.9%, L14
+   SLVT share overall, 25%, 5.2%, T20 with L14
+   channels between partitions, 12 um, 5.94 um, T20
+   "Gray pointer bits and spread, all four placements (own spread report, flat)", "700 ps, 200 ps", "106.8 ps, 96.2 ps", T20 with L14
+   "codeword pairs accepted (bench figure ``bench_pair_cycles``)", one per 198 rx cycles, 198, "L14, T20"
+   "trigger match to trace write (bench figure ``bench_trigger_cycles``)", <= 9 core cycles, 6, "L14, T20"
+
+The rows of release 1.4 name L14 and T20, as its README gave them.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's RTL and bench and lays the top out again.
+The top's ECO now repairs setup to the sign-off goal plus 10 ps and trims
+the memory clocks on the wires that sign-off reads. L15 is L13's lane
+signed off again, T21 a first version of the new ECO that was stopped, T22
+release 1.4's top (T20) through the new second round, and T23 a rebuild of
+the ECO from T19's routed top (`run record L15, T21, T22 and T23
+<L15_T22_release_1_5.rst>`_).
 
 L1: lane through clock tree synthesis
 -------------------------------------
