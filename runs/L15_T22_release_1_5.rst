@@ -48,8 +48,8 @@ L15 is L13's routed lane, the same database as L14, signed off again.
 T21 was T19's routed top through a first version of that ECO, whose first
 round also put a buffer in front of every memory gate with a clock input
 slew over 60 ps at SS (11 gates). Its first round repaired setup from +4.0
-to +44.8 ps in its own view; once routed, every memory clock but one read
-15 to 120 ps late against its writers in the second round (trace pair 0
+to +44.8 ps in its own view; once routed, eleven memory clocks read 15.5
+to 120.2 ps late at SS against their writers in the second round (trace pair 0
 west +120.2 and +89.0 ps at SS and FF, +39.4 and +56.3 ps after the
 flavour trim), and hold read -74.5 ps at FF over 280 endpoints. It was
 stopped in the second round's first pass. The buffers now go only to a
