@@ -316,10 +316,10 @@ Spread report
 Run time
 --------
 
-- CI aims at 20 minutes. The last measured CI runs took 2,602 s (43.4
-  min, commit ``876eafc``) and 2,418 s (40.3 min, commit ``b95078e`` in a
-  clone on this machine), each with flow or sign-off runs sharing the
-  machine.
+- CI aims at 20 minutes. The last measured CI runs took 2,418 s (40.3
+  min, commit ``b95078e`` in a clone on this machine, with sign-off runs
+  sharing it) and 2,477 s (41.3 min, commit ``c8d8128`` in a clone on this
+  machine, with nothing else running).
 
 - The bench's step takes 50 to 80 s at each level on a shared machine
   (runs B2, B3 and M7), over the 40 s that the sign-off tool asks for.
